@@ -1,0 +1,934 @@
+========================
+Khella-DU specification
+========================
+
+Khella-DU steers fetch between the four hardware threads of our server core
+and dispatches their micro-ops to rename/map. Decode hands it up to four
+decoded micro-ops per cycle, which it keeps in a micro-op queue split by
+thread. Each cycle it picks two threads for fetch, dispatches up to four
+micro-ops of one thread under per-thread resource shares, and keeps the
+reorder buffer (ROB), which takes eight completions and retires four
+micro-ops per cycle.
+
+The block is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100
+C) with a 10-year aging grade. The processor runs around the clock for ten
+years, and that qualification drives the design more than performance does.
+The block is one flat level, ``khella_du``, of about 50,000 cells and eight
+two-port register-file macros. It has no inner partition and needs no timing
+step across levels.
+
+This document covers the structure, the sizes and their margins, the
+floorplan and the clocking. What is seen at the ports and registers, cycle
+by cycle, is in the Khella-DU interface specification. Figures that come
+from a synthesis or layout run are kept in the run table, each with the run
+and commit that made it. The figures below are derived by hand and are
+marked as estimates where they are.
+
+
+Units
+=====
+
+Each unit is one module in one file, and module names start with ``kdu_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Holds
+   * - Micro-op queue
+     - ``kdu_uop_queue``
+     - four banks, each thread's head and tail, a flop sideband with each
+       entry's destination class, a summary of each thread's next four
+       entries, decode credits
+   * - Thread selector
+     - ``kdu_thread_select``
+     - front and in-flight counters per thread, the hold and demote
+       decision, the two fetch picks, the flush request
+   * - Dispatch
+     - ``kdu_dispatch``
+     - thread choice, the share check, tag and ROB slot assignment, the
+       output stage to rename/map and the staging of ROB writes
+   * - Resource accounting
+     - ``kdu_share``
+     - each thread's use of issue-queue entries, integer tags, FP tags and
+       ROB rows, and the shared pools
+   * - Free list
+     - ``kdu_free_list``
+     - one per register class, a circular list of free tags in flops with
+       four pops and four pushes per cycle
+   * - ROB
+     - ``kdu_rob``
+     - four banks, the row free mask, per-thread row chains, row age,
+       per-slot status, completion decode, squash and hold marks
+   * - Retire
+     - ``kdu_retire``
+     - the head scan, the bank read, the retire port, tag release
+   * - Register port
+     - ``kdu_cfg_port``
+     - the four-phase handshake on ``cfg_clk`` and its crossing into
+       ``clk``
+   * - Configuration
+     - ``kdu_cfg_regs``
+     - caps, reservations, enables and thresholds, on ``clk``
+   * - Wrappers
+     - ``kdu_ram_64x64``, ``kdu_clock_gate``, ``kdu_sync``,
+       ``kdu_reset_sync``
+     - the SRAM macro, the clock gate cell, two-flop synchronizers and
+       reset synchronizers
+
+The queue, selector, dispatch, share accounting and configuration form the
+front end. The ROB, retire and the free lists form the back end. The two
+halves meet at a small set of registered signals. The back end tells
+dispatch how many slots are left in each thread's tail row, which row the
+next spill takes and the next four free tags of each class. Dispatch tells
+the back end, at the allocation edge, how many slots and tags the chosen
+thread takes. Retire reports what it freed one cycle later as a registered
+event, which the share accounting and the selector fold in.
+
+
+Pipeline
+========
+
+A micro-op moves through the stages below when nothing stalls it. Edges are
+counted from the rising edge of ``clk`` that captures the decode bundle, and
+cycle *k* is the cycle that follows edge *k*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Stage
+     - Work
+   * - E1
+     - Q0
+     - bundle, thread and lane valids are captured in input flops
+   * - E2
+     - Q1
+     - the bundle is written into the four queue banks, one micro-op per
+       bank, and the thread's tail and class sideband are updated
+   * - E3
+     - D0
+     - dispatch has chosen a thread and a prefix of up to four micro-ops
+       from registered state during cycle 2. At E3 the tags are popped, the
+       ROB slots allocated, the use counters charged and the bank read
+       addresses latched by the macros
+   * - E4
+     - D1
+     - bank data are captured, rotated to lane order, with their tags and
+       ROB tags
+   * - E5
+     - D2
+     - the group is loaded into the ``ren_`` registers and is on the port
+       in cycle 5
+   * - E7
+     - W0
+     - the old tags, returned by rename/map in cycle 6, are captured with
+       the group's ROB words
+   * - E8
+     - W1
+     - the ROB banks are written and the slots' written bits set
+
+So a micro-op reaches rename/map five edges after it arrives, against the
+limit of seven. Dispatch reads nothing from the banks before it decides. The
+destination class of each queue entry sits in a flop sideband, and each
+thread's next four entries are summarised in a register (their classes and
+how many are there). The share check for each prefix length is therefore
+worked out in cycle 2. Dispatch takes the longest prefix that passes. A
+group is read once and not replayed, and a tight cap slows a thread without
+stopping it.
+
+Completion and retire run on flops. A completion on ``cmp_`` in cycle *x* is
+captured at the edge that ends cycle *x* and decoded into the slot status at
+the next edge. Retire picks a thread from status flops in cycle *x* + 2, the
+macros latch the read addresses at the end of that cycle, and the ``ret_``
+registers are loaded at the end of cycle *x* + 3. The freed tags are pushed
+onto the free lists at that same edge. No completion, retire or squash waits
+on a bank write, and retire reads a slot only once its written bit is set,
+which happens at E8.
+
+A group that a flush kills after D0 is still written at E8, marked squashed
+and with zero old tags. Its slots then drain through retire like any other
+squashed slot (finding R1 of the design review).
+
+
+Memories
+========
+
+The block has eight instances of the kit's two-port register file
+``fakeregfile_64x64``. It holds 64 words of 64 bits, has one write port on
+``wclk`` and one read port on ``rclk``, and measures 8.36 by 28 um. Its
+signal pins lie on M4 along the west long edge, and its supply pins are M4
+stripes across its width. The kit gives a typical timing view only. Each
+instance sits behind ``kdu_ram_64x64``, which drives both clocks from
+``clk`` and ties the 64-bit write mask high. The wrapper carries our own
+behavioural model, because the kit's model has other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Instances
+     - Word address
+     - Word
+   * - ``u_uop_queue/u_bank_0`` to ``_3``
+     - thread (2 bits) and row (4 bits)
+     - the 64-bit micro-op as decode sent it
+   * - ``u_rob/u_bank_0`` to ``_3``
+     - ROB row (6 bits)
+     - slot *s* of row *r* is word *r* of bank *s* (layout below)
+
+Micro-op *i* of a thread (counted in arrival order) goes to bank *i* mod 4,
+row (*i* / 4) mod 16. A bundle is therefore rotated by the thread's tail
+before the write, and a group is rotated back after the read. Any four
+consecutive entries of a thread lie in four different banks, so a bundle
+writes each bank at most once and a group reads each bank at most once.
+
+The ROB word holds what retire needs that is not kept in flops. Tags are
+stored in 9-bit fields so that one layout serves any ``PREGS`` up to 320.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 8:0
+     - old tag
+     - previous mapping of the destination, from ``ren_old_tag`` (0 with no
+       destination or for a killed or discarded group)
+   * - 17:9
+     - new tag
+     - tag popped at D0 (0 with no destination)
+   * - 22:18
+     - architectural register
+     - micro-op bits 61:57
+   * - 24:23
+     - class
+     - micro-op bits 63:62, as received
+   * - 40:25
+     - PC offset
+     - micro-op bits 15:0
+   * - 63:41
+     - unused
+     - written as 0
+
+Consecutive slots of a thread lie in four different banks too (slot *s* of a
+row is in bank *s*, and a thread's slots run 0 to 3 and then into slot 0 of
+its next row). So the four slots of a group are written to four different
+banks at E8, and the four oldest slots that retire reads lie in four
+different banks. Writes and reads use separate macro ports, and retire reads
+a slot only after its written bit is set. No word is therefore read in the
+cycle it is written. The same holds in the queue, where an entry's credit
+returns only after its read address has been latched.
+
+The macro's clock-to-output delay is 218 ps in its typical view, which
+becomes 257 ps under the 1.177 late derate that we apply to typical-only
+instances. Its setup and hold on each input are 50 ps. The read data
+therefore have about 830 ps of library delay left to reach the D1 flops and
+the retire registers. The inputs need hold buffering at the fast corner,
+which is counted in the cell estimate below.
+
+
+Resources and shares
+====================
+
+Dispatch checks four resources for the chosen thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Resource
+     - Total
+     - Charged
+     - Credited
+   * - Issue-queue entries
+     - 64
+     - one per micro-op at the D0 edge
+     - by ``iq_credit_count``, or at once for a killed group
+   * - Integer tags
+     - ``PREGS`` - 128
+     - one per micro-op with an integer destination at the D0 edge
+     - when the micro-op retires, faults or drains
+   * - FP tags
+     - ``PREGS`` - 128
+     - one per micro-op with an FP destination at the D0 edge
+     - when the micro-op retires, faults or drains
+   * - ROB rows
+     - 64
+     - when a row leaves the free mask
+     - when it returns to the free mask
+
+ROB use is counted in rows, not entries. An entry count could allow a
+dispatch while no row is free, because the free slots may all sit in other
+threads' tail rows (case C3 of the design review).
+
+Each thread *t* has, for each resource, a reservation ``res`` and a cap
+``cap`` from the register port. A prefix of *n* micro-ops needs *n*
+issue-queue entries, one integer tag for each integer destination in it,
+one FP tag for each FP destination, and one ROB row when it does not fit in
+the free slots of the thread's tail row (or the thread holds no row). The
+prefix passes when each resource with a need *k* > 0 passes all three
+checks::
+
+    use[t] + k <= cap[t]
+
+    max(0, use[t] + k - res[t]) - max(0, use[t] - res[t]) <= pool_free
+
+    k <= physically free
+
+    pool_free = max(0, total - sum(res)) - sum over u of max(0, use[u] - res[u])
+
+The physically free count is the free-list count for tags, 64 less the
+summed use for issue-queue entries, and the rows in the free mask for ROB
+rows. It stops any register setting from over-allocating a resource. All
+figures in the check are registered counts, and the check is settled early
+in cycle 2 for all sixteen combinations of thread and prefix length.
+
+This is the reserved-plus-shared partitioning that the survey "Easing the
+Competition for Key Resource among Threads in SMT" describes in section 4.
+Each thread owns a reserved part, and the rest is a pool for which all
+threads compete. While the reservations sum to no more than the total, the
+pool check keeps the other threads out of each thread's reserved part. A
+thread below its reservation and its cap therefore always passes for one
+micro-op, which means that a thread whose caps and reservations are all one
+or more always progresses (finding R5). A cap of 0 on issue-queue entries
+stops a thread, since each micro-op needs one. A cap of 0 on a tag class
+stops it at its first micro-op with that class.
+
+Two settings need a word. When reservations sum above the total, the pool is
+empty and each thread gets up to its reservation only while the physical
+check allows, and nothing is guaranteed. When a cap is written below current
+use, nothing is taken back and the thread allocates nothing of that resource
+until its use has fallen far enough. Note that ``pool_free`` is not clamped
+at zero. If reservations are raised while other threads hold pool entries,
+it can go negative, and then no thread takes that resource, even inside its
+reservation, until the excess has drained.
+
+
+ROB order, completion and retire
+================================
+
+A thread's ROB entries form a sequence of slots. A group first fills the
+free slots of its thread's tail row and then spills into a new row, which is
+the lowest-numbered row of the 64-bit free mask. Short groups therefore
+waste no entries (finding R10). Rows are chained per thread by a next-row
+pointer, and each thread keeps a head (row and slot) and a tail. Each row
+keeps its thread and a 7-bit sequence number from a per-thread counter, so
+the age of two slots of one thread is told by sequence number and then by
+slot. Each slot keeps valid, written, done, squashed, a hold mark and a
+4-bit exception code in flops. A ROB tag is the row (6 bits) followed by the
+slot (2 bits).
+
+A row returns to the free mask once all four of its slots have been
+allocated and have left the ROB. A tail row that still has free slots stays
+with its thread even when it holds no live slot. Two cases at the head need
+care (finding R8). When retire empties a thread's last row in the same cycle
+in which D0 spills into a new row, the head moves straight to the new row,
+because the old row's next pointer is written at the same edge. When it
+empties the last row with no spill, the thread holds no row, and its next
+allocation loads the head.
+
+Each of the eight completion ports is captured in flops and decoded into the
+256 slots at the next edge. A slot that two ports name in one cycle becomes
+done with the OR of the two codes. Completions for slots that are free,
+squashed or already done are dropped.
+
+Retire looks at the four oldest slots of each thread. They lie in at most
+two rows and in four different banks. It picks one thread among those whose
+oldest slot is done, written and free to leave, round-robin from the thread
+after the last one picked, and reads the four slots. The group is the
+longest prefix of slots that are done and written, and it ends after a slot
+with a nonzero code. The head advances at the pick edge, which lets the same
+thread be picked again in the next cycle.
+
+A committed slot (code 0, or code 1 for a mispredicted branch) frees its old
+tag. A faulting slot (codes 2 to 15) leaves on the retire port with its
+code, frees its new tag and keeps its old tag live (finding R2). The thread
+then enters fault hold, and nothing more of it retires until a flush with
+``evt_flush_all``. A younger branch's flush by tag does not end a fault hold
+(case C5), and the core answers each fault with a flush of all.
+
+A branch that completes with code 1 gets a hold mark. It commits, and the
+thread then enters mispredict hold, in which nothing more retires until the
+flush for that branch has squashed the younger slots (finding R3). During
+the hold the branch's row is kept out of the free mask and its ROB tag is
+latched. A late flush therefore cannot name a reused row (case C1). A flush
+whose tag matches the latched one, or a flush of all, squashes every slot of
+the thread and ends the hold. A flush that names the branch before it
+retires clears its mark, and the hold does not start.
+
+Squashed slots are marked done and drain through retire. They free their new
+tags but do not show on the retire port. They are not reclaimed until
+``evt_flush_drained`` for the thread has been seen high after the flush. A
+late completion of a squashed micro-op therefore cannot land on a slot, tag
+or row that has already been handed to a new owner (case C2).
+
+Frees do not exceed four per class per cycle, since one group of at most
+four slots retires per cycle and each slot frees at most one tag.
+
+
+Thread selection
+================
+
+The selector keeps two counters per thread. The front count holds micro-ops
+fetched and not yet dispatched (0 to 255, saturating). The in-flight count
+holds micro-ops dispatched and not yet retired or drained (0 to 256). Each
+cycle it folds the last cycle's registered figures into both counters: the
+two fetch reports, the dispatch count and the retire event. It then ranks
+the threads on the updated counts and registers the two best. The fold and
+the choice together must fit in one cycle at the aged slow corner, which is
+why all their inputs are already in registers.
+
+A thread is eligible while it is enabled in its ``THREAD_CFG`` register, its
+``evt_l2_miss`` bit is clear, and its low-confidence branch count is no more
+than its threshold. Eligible threads are ranked in this order:
+
+1. threads without ``evt_l1d_miss`` ahead of threads with it,
+2. lower front count,
+3. lower in-flight count,
+4. a rotating priority that moves by one thread each cycle.
+
+The best thread leaves on ``fetch_tid[1:0]`` with ``fetch_valid[0]`` and the
+second on ``fetch_tid[3:2]`` with ``fetch_valid[1]``.
+
+These rules come from the survey "Easing the Competition for Key Resource
+among Threads in SMT". Ranking by the front count is the ICOUNT policy of
+section 2.1. Holding a thread whose low-confidence branches exceed a
+threshold is the SAFE-T policy of section 2.1.1. Demoting threads with an L1
+data miss behind the others and holding threads with an L2 miss follow the
+DWarn and DWarn+ policies of section 2.1.2. The flush request below is the
+stall-then-flush response that section 2.1.2 describes, in which a stalled
+thread is flushed once it has used up a resource. The enable bit was added
+because idle threads have zero counts and would otherwise take both picks
+each cycle (finding R7).
+
+The flush request is judged from the counters every cycle, whether or not
+the thread has a group waiting (finding R9). A thread's share counts as
+exhausted when, for some resource, its use has reached its cap, or its use
+is above its reservation and the pool has nothing left. The core's
+misprediction recovery answers the request with an ordinary flush.
+
+
+Flush and reset
+===============
+
+A flush names a thread and either a ROB tag or all of its micro-ops. It is
+captured at the edge that ends its cycle and acts at the next edge in all
+units at once. The queue empties the thread's part and drops the bundle that
+arrived with the flush. Dispatch kills the thread's groups that have left D0
+but not yet reached the ``ren_`` registers, and skips the thread for one
+cycle. The ROB marks the younger slots squashed and done by row age. Retire
+skips the thread for one cycle. The selector clears the front count (finding
+R15). The group already loaded into the ``ren_`` registers cannot be
+recalled. Rename/map discards it instead, and the block returns its
+issue-queue entries itself (case C4). The port-level rules, with their
+cycles, are in the interface specification.
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register-port domain.
+Each is asserted asynchronously and released through a ``kdu_reset_sync`` on
+its clock, and all other logic resets synchronously, since no ASAP7 scan
+flop has an asynchronous reset. The register-port domain also sees ``rst_n``
+through a second reset synchronizer on ``cfg_clk``, which asserts at once.
+No answer that is still crossing from the core can raise ``cfg_ack`` after
+the core reset has begun. The four-phase state, ``cfg_ack`` and the read
+data are held in the register-port domain, which takes the core's answer
+only once it is stable (finding R4). The core's read-data holding register
+is not reset and stays stable while the answer crosses.
+
+
+Size and outline
+================
+
+The cell count is estimated unit by unit at ``PREGS`` = 256 (8-bit tags).
+Flops are counted from the state each unit holds. The other cells are
+estimated from the largest structures, such as the 128-to-1 pop multiplexers
+of the free lists and the gather of head status for retire. This is an
+estimate, and the synthesized count replaces it in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Largest parts
+   * - Micro-op queue
+     - 920
+     - 2,500
+     - bundle input flops, 256 two-bit class entries, lane rotation
+   * - Thread selector
+     - 130
+     - 1,200
+     - counters, ranking of four threads on a 20-bit key
+   * - Dispatch
+     - 810
+     - 3,600
+     - sixteen prefix checks, ``ren_`` outputs, ROB-write staging
+   * - Resource accounting
+     - 180
+     - 1,000
+     - sixteen use counters, pool sums
+   * - Free lists (two)
+     - 2,090
+     - 9,000
+     - 128 entries of 8 bits each, four pops and four pushes
+   * - ROB
+     - 3,590
+     - 13,800
+     - 256 status words, completion decode, head gather, row chains
+   * - Retire
+     - 240
+     - 600
+     - ``ret_`` outputs, prefix and tag selection
+   * - Register port and configuration
+     - 400
+     - 900
+     - fields, read multiplexer, crossing
+   * - Clock gates
+     -
+     - 350
+     -
+   * - Hold and repair buffers
+     -
+     - 4,500
+     - macro inputs, long buses
+   * - Total
+     - 8,360
+     - 37,450
+     - about 46,000 cells
+
+The free lists are the only large structure that ``PREGS`` moves. They scale
+with (``PREGS`` - 128) times the tag width, which gives about 40,300 cells
+at 192 and about 54,000 at 320. By this estimate 50,000 cells is reached
+near ``PREGS`` = 288. After the first synthesis, ``PREGS`` is set within 192
+to 320 to come nearest 50,000 cells, subject to the throughput bound derived
+under Throughput.
+
+Area follows from the cell sizes. A scan flop (``SDFHx1``) is 0.365 um2, the
+logic cells average about 0.085 um2 and a clock gate is 0.277 um2. That
+gives 3,050 um2 of flops, 3,150 um2 of logic, 100 um2 of clock gates and 100
+um2 of tap cells, about 6,400 um2. We allow about 10% for upsizing during
+placement and timing repair and plan for 7,000 um2. The eight macros add 8 x
+8.36 x 28 = 1,873 um2.
+
+At 53% starting utilization the core needs (7,000 + 1,873) / 0.53 = 16,740
+um2. A 1.3 to 1 rectangle of that area is 147.5 um wide and 113.5 um high,
+so we plan for a core of about 148 by 114 um. The macros, their channels and
+halos block about 3,900 um2 of it, and the cells fill the remaining 12,800
+um2 of rows to about 55%. The synthesized cell count and the final outline
+are set from the first synthesis and recorded in the run table.
+
+
+Floorplan
+=========
+
+The floorplan follows the data flow. Decode enters at the north and feeds
+the queue banks there, rename/map leaves at the east, and completions come
+in and retirements go out at the south, where the ROB sits. The register
+port, clocks, resets and scan pins are at the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Content
+   * - North band
+     - the four queue banks in a row, 10 um below the north edge, with the
+       decode input flops in the strip above them and the queue control
+       and D1 flops below them
+   * - North-east
+     - thread selector, near the fetch pins
+   * - Centre and east
+     - dispatch, share accounting and both free lists, with the ``ren_``
+       output registers along the east edge
+   * - South band
+     - the four ROB banks in a row, 10 um above the south edge, with the
+       completion flops and slot status above them and retire toward the
+       ``ret_`` pins
+   * - West
+     - register port, configuration registers, clock and reset entry,
+       scan pins
+
+The macros stand upright (28 um tall) in mirrored pairs. In each pair the
+left macro is flipped about its vertical axis (``MY``) and the right one is
+unflipped (``R0``). Both pin edges then face a shared channel 10 um wide.
+The channel is kept free of rows, because rows that short get no tap cells,
+and its pins escape upward on M5 and M7, which cross the macros. Between the
+two pairs of a band there is a 20 um gap. Its rows are 16 um long after the
+2 um halos and get their taps. The same rule keeps each band at least 20 um
+from the east and west core edges. At the estimated outline the bands sit as
+follows (x from the west core edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Band
+     - y (um)
+     - First pair
+     - Second pair
+     - Channels
+   * - Queue (north)
+     - 76 to 104
+     - 20.00 to 46.72
+     - 66.72 to 93.44
+     - 28.36 to 38.36, 75.08 to 85.08
+   * - ROB (south)
+     - 10 to 38
+     - 37.28 to 64.00
+     - 84.00 to 110.72
+     - 45.64 to 55.64, 92.36 to 102.36
+
+The floorplan script finds the macros by instance name and computes these
+positions from the outline, and they move with it. Macro origins lie on the
+placement grid (x on the 0.054 um site, y on the 0.27 um row), and each
+macro carries a 2 um halo in which no cells are placed. The ROB band is
+centred because it exchanges data with both the dispatch logic in the centre
+and the south pins.
+
+Pins are placed by interface on their edges. Horizontal layers serve the
+east and west edges and vertical layers the north and south edges, and the
+pins of one interface alternate between the two layers of their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 16 20
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+     - Tracks
+     - Tracks used
+   * - North
+     - ``dec_``, ``fetch_``
+     - 309
+     - M5, M7
+     - 5,395
+     - 5.7%
+   * - East
+     - ``ren_``, ``iq_``
+     - 374
+     - M4, M6
+     - 4,156
+     - 9.0%
+   * - South
+     - ``cmp_``, ``ret_``, ``evt_``
+     - 326
+     - M5, M7
+     - 5,395
+     - 6.0%
+   * - West
+     - ``cfg_``, clocks, resets, scan
+     - 113
+     - M4, M6
+     - 4,156
+     - 2.7%
+
+Pin counts are at ``PREGS`` = 256. At 320 the tags grow to 9 bits, which
+adds 8 pins on the east edge and 8 on the south edge (1,138 in all). The
+track counts are the edge length divided by the pitch of each of the two
+layers (0.048 um for M4 and M5, 0.064 um for M6 and M7). The decode pins
+(263 inputs and 28 credit outputs) are spread above the queue band, about
+0.25 um apart, each lane above its bank. The fetch pins sit at the
+north-east, the ``iq_`` pins at the north end of the east edge, and the
+``cmp_`` pins at the west half of the south edge, next to the ``ret_`` and
+``evt_`` pins.
+
+Signals are routed on M1 to M7. The power grid has follow-pin rails on M1
+and M2, horizontal straps on M8 and vertical straps on M9, and stacked vias
+from M9 down to the rails and to the macros' M4 supply pins. We start with
+straps 1.0 um wide. Each rail has an M9 strap at an 8 um pitch, and any 16
+um bump pad lies over two straps of its rail. M8 straps are 8 um apart per
+rail over the logic and 4 um apart over the two macro bands, where the
+current is densest.
+
+
+Power and IR drop
+=================
+
+Static IR drop must stay within 2% of the supply on each rail, which is 12.6
+mV at 0.63 V. Each SRAM is counted at 1.5 mW, the whole of its power. The
+kit's view charges 1.345 pJ on each clock edge, about 4.3 mW per macro at
+800 MHz, which would be added on top of the 1.5 mW (finding R11). The build
+therefore derives a run-time copy of the SRAM's timing view with the power
+tables removed, and that copy is not committed.
+
+The logic is estimated at about 15 mW. The flops take about 1 fJ each per
+clock edge, which is about 7 mW for 8,360 flops at 800 MHz before gating.
+The clock tree adds about 3 mW, data switching about 4 mW, and leakage
+little. With 12 mW for the SRAMs the block draws about 27 mW, which is 43 mA
+per rail and about 1.6 W/mm2. The workload run gives the activity that
+replaces this estimate.
+
+The block is fed from the core's bumps at a 50 um pitch for each rail, with
+VDD and VSS staggered. Each bump feeds the M9 strap segments under its 16 um
+pad. Over 16,900 um2 that is six or seven bumps per rail, about 7 mA each,
+so the path from each pad to the cells it feeds must stay below about 1.8
+ohm. The drop adds to whatever the chip loses above the bumps, which the
+integration notes state.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 28 20 22
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - everything but the register port
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - register-port handshake and read data
+
+Uncertainty is 35 ps for setup and 8 ps for hold. There are two sign-off
+modes, ``func`` and ``shift``, each with a separate SDC. Shift holds
+``scan_en`` and ``scan_mode`` at 1 by case analysis, and the functional mode
+holds both at 0. The SDC that the layout flow uses leaves ``scan_en`` free,
+so that shift paths get hold repair and the clock gates pass edges in the
+timer (finding R15).
+
+The register port is the only crossing. ``cfg_req`` crosses into ``clk``
+through ``kdu_sync``, and the address, write flag and write data are taken
+only once it has been seen, which is at least two ``clk`` edges after they
+became stable. The answer crosses back the same way. Each crossing path is
+bounded with ``set_max_delay -ignore_clock_latency`` to one period of its
+destination clock, with its hold check removed, and the reason stands next
+to it in the SDC. The resets are asynchronous inputs into their
+synchronizers and are bounded the same way.
+
+Every flop is a scan flop (``SDFH``). It has only a QN output, and a bit is
+inverted at each flop along a chain. There are sixteen chains. Chains 0 to
+14 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``. With
+about 8,300 flops on ``clk`` that is about 555 flops per chain, or 5.6 us
+per load at 100 MHz. Flops are swapped to scan flops after the floorplan and
+stitched by location after a first global placement, by database scripts. No
+chain ends on the first stage of a synchronizer. The reset synchronizers
+keep their asynchronous clear and are left off the chains. Chain lengths
+come from the stitch run.
+
+Clock gating is written in the RTL through ``kdu_clock_gate`` (the kit's ICG
+cell, with its test enable on ``scan_en``) on every register group that has
+an enable. That covers the ROB status rows, the free-list entries, the queue
+sideband, the counters and the configuration, about 350 gates.
+
+Insertion delay must stay at or below 350 ps, to balance with the fetch,
+rename and scheduler partitions. We measure it at the slow corner with its
+late derate. The tree therefore has 311 ps of library delay to spend. The
+clock enters at the west centre and runs on M5 to M7 down to the leaf
+buffers. The 80 ps limit on clock transitions keeps each leaf buffer to
+about 18 sinks, which gives about 470 leaf buffers under three levels of
+branching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment (estimate)
+     - Delay at SS
+   * - clock pin and root buffer
+     - 30 ps
+   * - trunk to the block centre, about 75 um with two repeaters
+     - 70 ps
+   * - branches to the regional buffers, about 55 um
+     - 60 ps
+   * - clock gate
+     - 50 ps
+   * - leaf buffer and leaf wiring
+     - 60 ps
+   * - total
+     - 270 ps
+
+That leaves about 40 ps of library delay, or 47 ps after derate, for the
+detours that the upper-layer rule and the tighter transition limit add. The
+measured figure comes from the project's insertion-delay script and is
+recorded in the run table.
+
+The grade is applied by a script that reads the installed kit at build time,
+and it only tightens. Sign-off times each mode and corner in one session, so
+the derates are set per corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 16 28
+
+   * - Corner
+     - Cells, late
+     - Cells, early
+     - Nets, late and early
+     - SRAMs, late and early (typical view only)
+   * - SS
+     - 1.1235 (1.05 OCV times 1.07 aging)
+     - 0.95
+     - 1.05 and 0.95
+     - 1.177 and 0.90
+   * - TT
+     - as SS
+     - 0.95
+     - 1.05 and 0.95
+     - 1.177 and 0.90
+   * - FF
+     - 1.1235 on data, 1.05 on clock
+     - 0.95
+     - 1.05 and 0.95
+     - 1.177 and 0.90
+
+Setup is therefore aged at all three corners. Hold at SS is aged on the
+capture clock and gets no aging credit on the data path. Hold at FF is
+fresh. The SRAM factors are the 10% that sign-off asks of typical-only
+instances, times 1.07 for aging on the late side (finding R12). Maximum
+transition is 150 ps on data nets and 80 ps on clock nets. Clock nets above
+the leaf buffers are routed on M5 to M7, apart from pin access, which a
+per-layer clock routing report shows.
+
+
+Timing margins
+==============
+
+A register-to-register path has 1,250 - 35 = 1,215 ps, which is 1,081 ps of
+library delay at the 1.1235 late derate. An LVT inverter driving four of its
+kind takes about 22 ps at SS. A cycle therefore holds about 49 such stages,
+less the flop's clock-to-output and setup time. The paths named as risks
+stay well inside that by construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Stages
+     - Estimate
+   * - selector fold and choice
+     - add three small counts, rank four threads on a 20-bit key, pick two
+     - 26 stages
+   * - D0 decision to the bank addresses
+     - sixteen share checks, thread choice, prefix choice, tag and address
+       selection, plus 59 ps of aged macro setup
+     - 28 stages
+   * - free-list pops
+     - head pointer add, 128-to-1 multiplexing
+     - 14 stages
+   * - completion fan-in
+     - decode of eight ROB tags, OR across ports, status update, with
+       buffering across about 100 um
+     - 14 stages
+
+Port budgets count from the mean clock arrival at the registers. Each input
+is captured in a flop near its pins and each output leaves from a flop. A
+port path is therefore only a buffer, a short wire and a flop. We keep the
+port registers within 30 ps of the mean clock arrival and budget that as
+skew. What is left for the block's side is 1,250 ps less the uncertainty,
+the outside delay and the skew, divided by the late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Interface
+     - Outside delay
+     - Left at the port
+     - Library delay left
+   * - decode, retire
+     - 500 ps
+     - 685 ps
+     - 610 ps
+   * - fetch steering, issue-queue credits
+     - 560 ps
+     - 625 ps
+     - 556 ps
+   * - rename/map, events
+     - 625 ps
+     - 560 ps
+     - 498 ps
+   * - completion
+     - 680 ps
+     - 505 ps
+     - 449 ps
+   * - register port
+     - 4.0 ns (40% of 10 ns)
+     - 5,935 ps
+     - 5,283 ps
+   * - scan, in shift
+     - 4.0 ns (40% of 10 ns)
+     - 5,935 ps
+     - 5,283 ps
+
+The event inputs are captured at the south edge and feed the selector at the
+north-east in the next cycle, about 120 um away. That wire costs about 50 ps
+inside the selector's cycle and is counted in the estimate above.
+
+
+Throughput
+==========
+
+Dispatch and retire must each sustain four micro-ops per cycle. One group
+per cycle, a slot-wise ROB and no replay give that rate whenever the
+resources come back fast enough. What limits it is the time each resource
+stays charged.
+
+A tag popped at E3 is pushed back when the micro-op that frees it is loaded
+onto ``ret_``. Let *L* be the completion latency, the number of cycles from
+``ren_valid`` (cycle 5) to the micro-op's ``cmp_valid`` (cycle 5 + *L*, with
+*L* = 1 for a completion in the very next cycle). The completion is captured
+at E(6 + *L*), decoded at E(7 + *L*), picked in cycle 7 + *L*, read at E(8 +
+*L*) and pushed at E(9 + *L*). The tag is thus out of the free list for *L*
++ 6 edges. The share accounting sees the release one cycle later, through
+the registered retire event. Dispatch decisions therefore count the tag as
+used for *L* + 7 cycles after the pop. A decision also needs its four tags
+on the registered count. With each micro-op writing one class, four per
+cycle needs
+
+::
+
+    PREGS - 128 >= 4 (L + 6) + 4 + 4 = 4 (L + 8)
+
+    L <= PREGS / 4 - 40
+
+The 128 are the committed mappings, 32 per thread. The two groups of four
+above the plain round trip are the decision's group and the retire event's
+extra cycle. At ``PREGS`` = 256 the block keeps four per cycle up to *L* =
+24, at 192 up to 8 and at 320 up to 40. The final ``PREGS``, and with it the
+largest *L*, are set after synthesis. The workload runs at the largest *L*
+for the chosen ``PREGS``, with four threads enabled and decode offering
+bundles of the four threads in turn (finding R14). A single thread at the
+default reservations gets only its 8 reserved tags and the 96 of the pool.
+Alone it keeps four per cycle only up to *L* = 18.
+
+Issue-queue entries come back through ``iq_credit_count``. Let *I* be the
+number of cycles from ``ren_valid`` to the credit. The credit is captured at
+E(6 + *I*) and folded at E(7 + *I*). The entry counts as used for *I* + 4
+cycles of decisions, plus the decision's four. With 64 entries that gives 4
+(*I* + 5) <= 64, or *I* <= 11. A single thread at the default reservations
+has its 4 reserved entries and the pool of 48, which allows *I* <= 8.
+
+ROB rows are allocated at E3 and released at the pick edge E(8 + *L*). With
+groups of four, a thread takes one row per group, and four per cycle needs
+*L* + 7 rows out of 64, or *L* <= 57. ROB capacity does not bind below
+``PREGS`` = 320. At *L* = 24 about 124 micro-ops are in flight, half the
+ROB.
+
+A queue entry's credit returns in cycle 3 after its bundle's cycle 0, so
+decode can reuse it four cycles after it was spent. That needs 16 entries
+per thread at four per cycle against the 64 that each thread owns.
+
+The workload prints ``FIGURE dispatch_per_cycle`` and ``FIGURE
+retire_per_cycle`` over a steady window, and the locked goals require 4.0 or
+more for each. Its results are in the run table.
