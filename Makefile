@@ -1,0 +1,102 @@
+# Khella-DU build: synthesis and layout stages under build/flow
+
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+THREADS ?= 8
+PREGS ?= 256
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP := khella_du
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+# Kit views
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := LVT SLVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+    SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS := $(BUILD)/views/fakeregfile_64x64.lib
+
+# Flops and clock gates come from LVT only, and every flop must have a scan twin.
+# FAx1 is barred because chains of it in the share accounting missed 1250 ps at SS by 12 ps,
+# while carry logic from plain gates left 35 ps for 2% more cells.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL* FAx1*
+
+export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
+
+.PHONY: all synth floorplan place clean FORCE
+all: place check-floorplan
+
+# Content stamps: a stage reruns when the hash of its inputs changes, not their dates
+stamp = $(BUILD)/inputs/$(1).sha
+define inputs
+$(call stamp,$(1)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) | sha256sum; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SRAM view without power tables, so that each macro counts at its fixed figure alone
+$(eval $(call inputs,views,scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_64x64.lib))
+$(BUILD)/views/fakeregfile_64x64.lib: $(call stamp,views)
+	@mkdir -p $(@D)
+	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_64x64.lib $@
+
+# Synthesis
+$(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+synth: $(SYNTH_DIR)/$(TOP).v
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth)
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+# Layout stages: name, script, previous stage
+export FLOW_BUILD := $(BUILD)
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_COMMON := flow/config.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS)
+
+define stage
+$(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3)))
+$(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(call stamp,$(1))
+	@mkdir -p $(BUILD)/logs
+	@echo "stage $(1): flow/$(2).tcl"
+	@start=$$$$(date +%s); \
+	$(PNR_RUN) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s, $(THREADS) threads" >> $(BUILD)/logs/times.txt
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_2_macros,macros,$(BUILD)/2_1_floorplan.def))
+$(eval $(call stage,2_3_pins,pins,$(BUILD)/2_2_macros.def))
+$(eval $(call stage,2_4_scan,scan_swap,$(BUILD)/2_3_pins.def))
+$(eval $(call stage,2_5_taps,taps,$(BUILD)/2_4_scan.def))
+$(eval $(call stage,2_6_grid,power_grid,$(BUILD)/2_5_taps.def))
+$(eval $(call stage,3_1_global,global_place,$(BUILD)/2_6_grid.def))
+$(eval $(call stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_global.def))
+$(eval $(call stage,3_3_detail,detail_place,$(BUILD)/3_2_stitch.def))
+
+floorplan: $(BUILD)/2_6_grid.def
+place: $(BUILD)/3_3_detail.def
+
+clean:
+	rm -rf $(BUILD)
+
+# Floorplan and scan targets on the placed design
+.PHONY: check-floorplan check-floorplan-case picture
+check-floorplan: $(BUILD)/3_3_detail.def $(BUILD)/2_4_scan.def
+	scripts/check_floorplan $(BUILD)/3_3_detail.def --floorplan $(BUILD)/2_4_scan.def
+
+# The checker must refuse a layout with a bank that faces away from its pair and a pin on the wrong edge
+check-floorplan-case:
+	! scripts/check_floorplan tests/cases/check_floorplan/misplaced.def
+
+picture: $(BUILD)/3_3_detail.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(BUILD)/3_3_detail.png openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1

@@ -1,0 +1,65 @@
+# Khella-DU layout settings by stage
+
+# Kit
+set platform $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set row_height 0.270
+
+# Timing
+# The grade script reads FLOW_CORNER. The flow's session holds both corners, so it takes the
+# slow corner's derates for both, which is the tighter set.
+set ::env(FLOW_CORNER) slow
+
+# Placement times the functional mode as sign-off does. The layout SDC, which leaves scan_en free,
+# serves hold repair once the tree is built: with the test pins free, a full-adder chain read
+# 17 ps faster than with them held, so setup repair must not see it.
+set place_sdc constraints/func.sdc
+set hold_sdc constraints/flow.sdc
+
+# Floorplan
+# The core is sized from the netlist with its flops already counted as scan flops.
+set core_utilization 0.53
+set core_aspect 1.3
+set core_margin 2.16
+set macro_grid 2.16
+
+# Macros
+# Each band holds two mirrored pairs whose pins face a shared channel.
+set macro_channel 14.0
+set macro_pair_centres {0.30 0.70}
+set macro_halo 1.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pins_north {dec_* fetch_*}
+set pins_east {ren_* iq_*}
+set pins_south {cmp_* ret_* evt_*}
+set pins_west {cfg_* clk rst_n scan_*}
+
+# Taps
+set tap_distance 25
+
+# Routing layers
+set clock_layers M5-M7
+set route_layers M2-M7
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m8_width 0.08
+set grid_m8_pitch 5.94
+set grid_m9_width 1.6
+set grid_m9_pitch 5.4
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+set scan_chains_core 15
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# Placement
+# SLVT stays barred while placement repairs slew and load; timing repair may take it later.
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL}
