@@ -606,7 +606,7 @@ The block counts each thread's issue-queue entries, 64 in all. A group
 charges one entry per micro-op at its decision. The scheduler returns
 entries on ``iq_credit_count``, thread *t* in bits 4\ *t* + 3 down to 4\ *t*,
 for entries that issued and for entries that it flushed. A credit in cycle
-*x* is seen by the decisions from cycle *x* + 2 on. The core must not return
+*x* is seen by the decisions from cycle *x* + 4 on. The core must not return
 more entries than a thread holds. Entries of killed groups, and of the group
 discarded under the rule above, are returned by the block at the flush and
 not by the scheduler.
@@ -767,8 +767,9 @@ Squashed slots are drained through retire, but not before the core says that
 nothing squashed can still complete or write a register. After a flush of
 *t* in cycle *T*, the block drains none of *t*'s squashed slots until it has
 sampled ``evt_flush_drained[t]`` high in some cycle *D* > *T*. The first
-retire pick that may drain them is in cycle *D* + 1, and their tags and rows
-can appear again on ``ren_`` from cycle *D* + 6 on. The core must hold
+retire pick that may drain them is in cycle *D* + 1, and their rows can
+appear again on ``ren_`` from cycle *D* + 6 on and their tags from cycle
+*D* + 7 on. The core must hold
 ``evt_flush_drained[t]`` low from cycle *T* while any micro-op squashed by
 the flush can still complete or write a register. A core with nothing in
 flight may leave it high. A later flush of the same thread starts the wait
@@ -788,7 +789,7 @@ an ordinary flush of its choosing. The bit is high for one cycle, in cycle
 * the counts as they stand in cycle *y* show the thread's share exhausted,
   meaning that for some resource its use has reached its cap, or its use is
   above its reservation and the pool of that resource is empty
-  (``pool_free`` of zero or less),
+  (``pool_free`` of zero),
 * no request has been raised for the thread since ``evt_l2_miss[t]`` was
   last sampled low.
 
@@ -812,15 +813,18 @@ little late. The table gives the first decision that sees each change.
    * - group on ``ren_`` in cycle *r* charges its entries, tags and row
      - *r* - 2 (the next decision after the one at *r* - 3)
    * - ``iq_credit_count`` in cycle *x*
-     - *x* + 2
+     - *x* + 4
    * - tags freed by the group on ``ret_`` in cycle *x*, in the free lists
-     - *x*
-   * - the same tags, in the thread's use and the pool
      - *x* + 1
-   * - ROB row emptied by the group on ``ret_`` in cycle *x*
+   * - the same tags, in the thread's use and the pool
+     - *x* + 3
+   * - ROB row emptied by the group on ``ret_`` in cycle *x*, in the free
+       mask
      - *x*
+   * - the same row, in the thread's row use and the pool
+     - *x* + 3
    * - entries of groups killed or discarded by a flush in cycle *T*
-     - *T* + 2
+     - *T* + 4
    * - register write (see Register port)
      - any decision made after ``cfg_ack`` rises
 
@@ -847,9 +851,9 @@ The register port is a four-phase handshake on ``cfg_clk``.
    access.
 
 With ``clk`` at 800 MHz and ``cfg_clk`` at 100 MHz, ``cfg_ack`` normally
-rises three or four ``cfg_clk`` cycles after the first cycle in which
-``cfg_req`` is high, and falls three or four cycles after ``cfg_req`` is
-first seen low. The block answers each phase within 8 ``cfg_clk`` cycles
+rises in the fifth ``cfg_clk`` cycle after the first cycle in which
+``cfg_req`` is high, and falls two cycles after ``cfg_req`` is first seen
+low. The block answers each phase within 8 ``cfg_clk`` cycles
 while the core is out of reset. ``cfg_rdata`` has no meaning while
 ``cfg_ack`` is low.
 
@@ -1124,8 +1128,8 @@ Where requests meet
      - the pool is empty. Each thread can reach its reservation only while
        the physical count allows, which is not guaranteed
    * - reservations raised while other threads hold pool entries
-     - ``pool_free`` can become negative, and then no thread takes that
-       resource until the excess has drained
+     - ``pool_free`` is held at 0 until the excess has drained. A thread
+       still takes that resource up to its own reservation
    * - register read of a use or free count during traffic
      - the value at the access edge
    * - thread disabled with micro-ops in flight
@@ -1214,7 +1218,7 @@ Thread 1 dispatches one group per cycle. Groups A to D are decided in cycles
      - the first retire pick that may drain thread 1's squashed slots
    * - 16
      - X3's group on ``ren_``
-   * - 20
+   * - 21
      - earliest cycle in which a tag freed by those drains is on ``ren_``
 
 Misprediction with a late flush
@@ -1291,12 +1295,12 @@ cap 3, reservation 2). Cycles are ``cfg_clk`` cycles.
    * - 0
      - ``cfg_req`` = 1, ``cfg_write`` = 1, ``cfg_addr`` = 0x12,
        ``cfg_wdata`` = 0x0003_0002
-   * - 3 or 4
+   * - 5
      - ``cfg_ack`` = 1, ``cfg_rdata`` = 0. Decisions from here on use cap 3
        and reservation 2
-   * - 5
+   * - 6
      - ``cfg_req`` = 0
-   * - 8 or 9
+   * - 8
      - ``cfg_ack`` = 0. The next access may start
 
 Leaving core reset

@@ -281,7 +281,7 @@ checks::
 
     k <= physically free
 
-    pool_free = max(0, total - sum(res)) - sum over u of max(0, use[u] - res[u])
+    pool_free = max(0, max(0, total - sum(res)) - sum over u of max(0, use[u] - res[u]))
 
 The physically free count is the free-list count for tags, 64 less the
 summed use for issue-queue entries, and the rows in the free mask for ROB
@@ -304,10 +304,10 @@ Two settings need a word. When reservations sum above the total, the pool is
 empty and each thread gets up to its reservation only while the physical
 check allows, and nothing is guaranteed. When a cap is written below current
 use, nothing is taken back and the thread allocates nothing of that resource
-until its use has fallen far enough. Note that ``pool_free`` is not clamped
-at zero. If reservations are raised while other threads hold pool entries,
-it can go negative, and then no thread takes that resource, even inside its
-reservation, until the excess has drained.
+until its use has fallen far enough. ``pool_free`` is clamped at zero, so
+if reservations are raised while other threads hold pool entries, no thread
+takes from the pool until the excess has drained, but every thread still
+reaches its own reservation.
 
 
 ROB order, completion and retire
