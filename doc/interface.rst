@@ -24,7 +24,7 @@ A dispatch decision is made from registered state during one cycle and takes
 effect at the edge that ends it. We say *the decision of cycle d*. Its
 group, if any, is on ``ren_`` in cycle *d* + 3.
 
-``PREGS`` is the number of physical registers per class (256 unless the run
+``PREGS`` is the number of physical registers per class (192 unless the run
 table says otherwise, 192 to 320 accepted). Tags are ``TAG_W`` =
 clog2(``PREGS``) bits wide, which is 8 up to 256 and 9 above. Lane *k* of a
 bus with *W* bits per lane is bits *Wk* + *W* - 1 down to *Wk*, and the
@@ -786,7 +786,8 @@ an ordinary flush of its choosing. The bit is high for one cycle, in cycle
 *y* + 1, when all of these hold:
 
 * ``evt_l2_miss[t]`` was sampled high in cycle *y* - 1,
-* the counts as they stand in cycle *y* show the thread's share exhausted,
+* the counts registered in cycle *y* (which hold the decisions up to cycle
+  *y* - 1) show the thread's share exhausted,
   meaning that for some resource its use has reached its cap, or its use is
   above its reservation and the pool of that resource is empty
   (``pool_free`` of zero),

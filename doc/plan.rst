@@ -884,46 +884,46 @@ per cycle, a slot-wise ROB and no replay give that rate whenever the
 resources come back fast enough. What limits it is the time each resource
 stays charged.
 
-A tag popped at E3 is pushed back when the micro-op that frees it is loaded
-onto ``ret_``. Let *L* be the completion latency, the number of cycles from
-``ren_valid`` (cycle 5) to the micro-op's ``cmp_valid`` (cycle 5 + *L*, with
-*L* = 1 for a completion in the very next cycle). The completion is captured
-at E(6 + *L*), decoded at E(7 + *L*), picked in cycle 7 + *L*, read at E(8 +
-*L*) and pushed at E(9 + *L*). The tag is thus out of the free list for *L*
-+ 6 edges. The share accounting sees the release one cycle later, through
-the registered retire event. Dispatch decisions therefore count the tag as
-used for *L* + 7 cycles after the pop. A decision also needs its four tags
-on the registered count. With each micro-op writing one class, four per
-cycle needs
+A tag popped by the decision of cycle 2 is pushed back when the micro-op
+that frees it is loaded onto ``ret_``. Let *L* be the completion latency, the
+number of cycles from ``ren_valid`` (cycle 5) to the micro-op's
+``cmp_valid`` (cycle 5 + *L*, with *L* = 1 for a completion in the very next
+cycle). The completion is captured at E(6 + *L*) and decoded at E(7 + *L*),
+retire picks in cycle 7 + *L*, and the group is on ``ret_`` in cycle 9 + *L*.
+The tag is back in the free list for the decision of cycle 10 + *L*, and in
+the thread's use and the pool for the decision of cycle 12 + *L*, because the
+share check is computed two cycles ahead of its decision. The share check
+therefore counts a tag as used for *L* + 10 decisions. With every micro-op
+writing one class, four per cycle needs
 
 ::
 
-    PREGS - 128 >= 4 (L + 6) + 4 + 4 = 4 (L + 8)
+    PREGS - 128 >= 4 (L + 10)
 
-    L <= PREGS / 4 - 40
+    L <= PREGS / 4 - 42
 
-The 128 are the committed mappings, 32 per thread. The two groups of four
-above the plain round trip are the decision's group and the retire event's
-extra cycle. At ``PREGS`` = 256 the block keeps four per cycle up to *L* =
-24, at 192 up to 8 and at 320 up to 40. The final ``PREGS``, and with it the
-largest *L*, are set after synthesis. The workload runs at the largest *L*
-for the chosen ``PREGS``, with four threads enabled and decode offering
-bundles of the four threads in turn (finding R14). A single thread at the
-default reservations gets only its 8 reserved tags and the 96 of the pool.
-Alone it keeps four per cycle only up to *L* = 18.
+The 128 are the committed mappings, 32 per thread. At ``PREGS`` = 192 the
+block keeps four per cycle up to *L* = 6, at 256 up to 22 and at 320 up to
+38. The workload runs at the largest *L* for the chosen ``PREGS``, with four
+threads enabled, decode offering bundles of the four threads in turn and
+every micro-op writing an integer register, which is the worst case for one
+class (finding R14). With half of the destinations in each class the same
+tags last for twice the latency. A single thread at the default reservations
+gets its 8 reserved tags and the 32 of the pool at ``PREGS`` = 192, which
+does not hold four per cycle for any *L*.
 
 Issue-queue entries come back through ``iq_credit_count``. Let *I* be the
-number of cycles from ``ren_valid`` to the credit. The credit is captured at
-E(6 + *I*) and folded at E(7 + *I*). The entry counts as used for *I* + 4
-cycles of decisions, plus the decision's four. With 64 entries that gives 4
-(*I* + 5) <= 64, or *I* <= 11. A single thread at the default reservations
-has its 4 reserved entries and the pool of 48, which allows *I* <= 8.
+number of cycles from ``ren_valid`` to the credit. The decision of cycle
+*I* + 7 is the first to see the credit, so an entry counts as used for
+*I* + 7 decisions. With 64 entries that gives 4 (*I* + 7) <= 64, or
+*I* <= 9. A single thread at the default reservations has its 4 reserved
+entries and the pool of 48, which allows *I* <= 6.
 
-ROB rows are allocated at E3 and released at the pick edge E(8 + *L*). With
-groups of four, a thread takes one row per group, and four per cycle needs
-*L* + 7 rows out of 64, or *L* <= 57. ROB capacity does not bind below
-``PREGS`` = 320. At *L* = 24 about 124 micro-ops are in flight, half the
-ROB.
+ROB rows are charged at E3 and seen free again by the share check in the
+decision of cycle 12 + *L*. With groups of four a thread takes one row per
+group, so four per cycle needs *L* + 10 rows out of 64, or *L* <= 54. ROB
+capacity does not bind anywhere in the accepted range of ``PREGS``. At
+*L* = 6 about 52 micro-ops are in flight.
 
 A queue entry's credit returns in cycle 3 after its bundle's cycle 0, so
 decode can reuse it four cycles after it was spent. That needs 16 entries
