@@ -510,6 +510,13 @@ near ``PREGS`` = 288. After the first synthesis, ``PREGS`` is set within 192
 to 320 to come nearest 50,000 cells, subject to the throughput bound derived
 under Throughput.
 
+The first synthesis of the full RTL (run r01 at commit 6bf76a1 in the run
+table) gave 60,614 cells at ``PREGS`` = 192, 61,788 at 256 and 64,677 at
+320. The estimate above was low, mostly in the ROB's completion decode and
+code capture and in the inverters behind the QN-only flops. ``PREGS`` = 192
+comes nearest 50,000 and is the value used, which sets the largest
+completion latency for four per cycle at *L* = 6.
+
 Area follows from the cell sizes. A scan flop (``SDFHx1``) is 0.365 um2, the
 logic cells average about 0.085 um2 and a clock gate is 0.277 um2. That
 gives 3,050 um2 of flops, 3,150 um2 of logic, 100 um2 of clock gates and 100

@@ -1,0 +1,36 @@
+========
+Run table
+========
+
+Each row is a run that decided something. Slacks are in ps at SS with the
+grade applied (aged late derate, 35 ps setup and 8 ps hold uncertainty) in
+the functional mode, unless the record says otherwise. Placement rows use
+ideal clocks and placement parasitics. Hold is the worst at either corner
+for the stage's own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 12 8 7 7 8 7 8 10 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - r01
+     - 6bf76a1
+     - detailed placement
+     - +46.7
+     - 0
+     - +0.9
+     - not run
+     - not run
+     - 60,614
+     - 9,653 (cells, synthesis)
+     - `r01_first_synthesis.rst`
