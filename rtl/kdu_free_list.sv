@@ -208,8 +208,8 @@ module kdu_free_list
   assign free_tag = out_tag_q;
   assign free_count = count_q;
 
-  // Pops never exceed the list, and pushes never overfill it. The checks start at the first reset, because
-  // the synchronized reset itself is arbitrary until the first clock edge.
+  // Pops never exceed the list, and pushes never overfill it. The checks wait for the first reset, because in
+  // a two-state simulation the synchronized reset is arbitrary until the first clock edge.
   logic reset_seen;
 
   initial reset_seen = 1'b0;

@@ -612,9 +612,22 @@ module khella_du
     end else begin
       row_charge <= alloc_valid && take_row[alloc_tid];
       row_charge_tid <= alloc_tid;
-      assert (row_alloc_valid == row_charge && (!row_charge || row_alloc_tid == row_charge_tid));
-      assert (rob_spare_valid == (rob_rows_free != '0));
     end
   end
+
+  // Checks wait until a reset has reached the core. In a two-state simulation the flops,
+  // the synchronizer included, power up at random, so the port level covers the first edge.
+  logic reset_seen;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !core_rst_n;
+  end
+
+  assign checks_on = rst_n && core_rst_n && reset_seen;
+
+  assert property (@(posedge clk) disable iff (!checks_on)
+    row_alloc_valid == row_charge && (!row_charge || row_alloc_tid == row_charge_tid));
+  assert property (@(posedge clk) disable iff (!checks_on) rob_spare_valid == (rob_rows_free != '0));
 
 endmodule
