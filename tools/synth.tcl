@@ -30,7 +30,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Instantiated clock gates stay, also those that are always open in functional mode
 set_dont_touch [get_cells -quiet -hierarchical *u_icg]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Words after the script name go to synthesize (the stages for the equivalence check)
+synthesize -effort $::env(SYNTH_EFFORT) {*}$argv
 
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cell_usage.rpt

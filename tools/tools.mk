@@ -2,12 +2,26 @@
 
 # Synthesis: tools/synth.tcl reads its files and settings from the environment
 SYNTH_EFFORT ?= medium
-SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl
+SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl -stages $(SYNTH_DIR)/stages
 
 # Layout: one stage script a run, which loads the last stage's database
 PNR_RUN = laypnr -exit
+# Scripts in the layout tool's own commands, which the stages source where they offer a hook
+PNR_HOOKS ?= $(wildcard tools/hooks/*.tcl)
+export PNR_HOOKS
+
+# Four-state simulation for the project's own checks (scripts/scan_shift_sim, scripts/xcheck).
+# Each is a command template: the scripts fill in {top}, {files} (a file list) and {options}
+# (plusargs only). It compiles and runs at once in the folder it is called from, and exits
+# nonzero on $error or a failed assertion.
+SIM_FOUR_STATE = poppy sim --threads 4 --top {top} -f {files} {options}
+# Gate-level netlists from X, with the cell models' specify paths and timing checks off
+SIM_FOUR_STATE_NETLIST = poppy sim --threads 4 -nospecify --top {top} -f {files} {options}
 
 # Versions, for the README
 tool-versions:
 	@gatesyn --version
 	@laypnr -version
+	@poppy --version
+
+include tools/equiv.mk
