@@ -3,12 +3,14 @@
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 THREADS ?= 8
-PREGS ?= 256
+PREGS ?= 192
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP := khella_du
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include scripts/checks.mk
+include ci.mk
 
 # Kit views
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -29,8 +31,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
-.PHONY: all synth floorplan place clean FORCE
-all: place check-floorplan
+.PHONY: all synth floorplan place cts global_route route final gds views picture-final clean FORCE
+all: views check-floorplan checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -83,8 +85,52 @@ $(eval $(call stage,3_1_global,global_place,$(BUILD)/2_6_grid.def))
 $(eval $(call stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_global.def))
 $(eval $(call stage,3_3_detail,detail_place,$(BUILD)/3_2_stitch.def))
 
+$(eval $(call stage,4_1_cts,cts,$(BUILD)/3_3_detail.def))
+$(eval $(call stage,4_2_post_cts,post_cts,$(BUILD)/4_1_cts.def))
+$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_2_post_cts.def $(PNR_HOOKS)))
+$(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.def))
+$(eval $(call stage,5_3_eco,eco,$(BUILD)/5_2_detail_route.def))
+$(eval $(call stage,5_4_fill,fill,$(BUILD)/5_3_eco.def))
+$(eval $(call stage,6_final,finish,$(BUILD)/5_4_fill.def))
+$(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.def
+
 floorplan: $(BUILD)/2_6_grid.def
 place: $(BUILD)/3_3_detail.def
+cts: $(BUILD)/4_2_post_cts.def
+global_route: $(BUILD)/5_1_global_route.def
+route: $(BUILD)/5_3_eco.def
+final: $(BUILD)/6_final.def
+
+# Hand-off views
+# The kit ships no layout for the register file, so its instances stay empty in the GDS.
+PYTHON_EXE ?= python3
+VIEWS := $(BUILD)/views
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $@.tmp > $(BUILD)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
+view_file = $(word $(2),$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc)
+define view
+$(call view_file,$(1),$(2)): $(BUILD)/6_final.def flow/views.tcl $(FLOW_COMMON)
+	VIEW=$(1) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+endef
+$(eval $(call view,abstract,1))
+$(eval $(call view,liberty,2))
+$(eval $(call view,func,3))
+$(eval $(call view,shift,4))
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1
+
+gds: $(BUILD)/6_final.gds
+picture-final: $(BUILD)/6_final.png
+views: gds $(foreach index,1 2 3 4,$(call view_file,,$(index))) $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	@ls -l $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/$(TOP)*
 
 clean:
 	rm -rf $(BUILD)
@@ -100,3 +146,9 @@ check-floorplan-case:
 
 picture: $(BUILD)/3_3_detail.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(BUILD)/3_3_detail.png openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command
+.PHONY: signoff
+signoff: views
+	$(MAKE) check-floorplan checks checks-bad-inputs
+	signoff run signoff/khella_du.toml -j $(THREADS) --out build/signoff/khella_du

@@ -41,10 +41,6 @@ set pins_west {cfg_* clk rst_n scan_*}
 # Taps
 set tap_distance 25
 
-# Routing layers
-set clock_layers M5-M7
-set route_layers M2-M7
-
 # Power grid
 set grid_rail_width 0.018
 set grid_m8_width 0.08
@@ -63,3 +59,32 @@ set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFH
 # SLVT stays barred while placement repairs slew and load; timing repair may take it later.
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL}
+
+# Clock tree
+# The trunk starts with a strong buffer at the west pin, and leaf clusters stay small enough
+# for the 80 ps clock transition. The skew bound keeps the port registers near the mean arrival.
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 24
+set cts_max_skew 40
+set cts_ndr half
+
+# Timing repair
+# SLVT is free from the tree on, for the paths that LVT can't close. The hold margin covers
+# the gap between the flow's timing and sign-off's extraction.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* DFF*_SL SDF*_SL}
+set setup_margin 10
+set hold_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Routing layers
+set clock_layers M5-M7
+set route_layers M2-M7
+set route_adjustment 0.25
+set route_time_limit 3600
+
+# Fill and netlist
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

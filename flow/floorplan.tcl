@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_verilog $::env(NETLIST)
 link_design khella_du
-read_sdc $place_sdc
+read_constraints $place_sdc
 source $platform/setRC.tcl
 
 # Core size

@@ -9,26 +9,82 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-define_corners slow fast
-foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $library
+if {![info exists session_corners]} {
+    set session_corners {slow fast}
 }
-foreach library [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $library
+define_corners {*}$session_corners
+foreach corner $session_corners {
+    set libraries [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+    foreach library [concat $libraries $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $library
+    }
+}
+
+# Constraints
+# The timer only warns where a pattern matches nothing, so the warnings of read_sdc are caught
+# and any one of them stops the stage.
+proc read_constraints {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        error $message
+    }
+    if {[regexp {WARNING} $text]} {
+        error "$sdc: a constraint matched nothing or was refused"
+    }
 }
 
 proc load_stage {stage} {
     global build place_sdc platform dont_use_cells
     read_db $build/$stage.odb
-    read_sdc $place_sdc
     source $platform/setRC.tcl
     # Clock wires are estimated as M5, where the trunks will run, not at the platform's mean.
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
+    read_constraints $place_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+}
+
+# Slack, limits and area at both corners
+proc timing_reports {stage} {
+    global build
+    file mkdir $build/reports
+    set reports $build/reports/$stage
+    report_worst_slack -max > $reports.wns.rpt
+    report_tns -max >> $reports.wns.rpt
+    report_worst_slack -min >> $reports.wns.rpt
+    report_tns -min >> $reports.wns.rpt
+    report_design_area >> $reports.wns.rpt
+    foreach corner {slow fast} {
+        report_check_types -corner $corner -max_delay -min_delay > $reports.$corner.checks.rpt
+        report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_count 1 -format end > $reports.$corner.setup.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 20 -endpoint_count 1 -format end > $reports.$corner.hold.rpt
+        report_checks -corner $corner -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports.$corner.setup_paths.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports.$corner.hold_paths.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
+}
+
+# Insertion delay, skew and the mean arrival that the port budgets count from
+proc clock_reports {stage} {
+    global build
+    set reports $build/reports/$stage
+    report_clock_latency -digits 1 > $reports.clock.rpt
+    report_clock_skew -setup -digits 1 >> $reports.clock.rpt
+    report_clock_skew -hold -digits 1 >> $reports.clock.rpt
+    set channel [open $reports.clock.rpt a]
+    foreach corner {slow fast} {
+        puts $channel [format "Mean arrival of clk at %s: %.1f" $corner [mean_clock_arrival clk $corner]]
+    }
+    close $channel
 }

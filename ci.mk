@@ -1,0 +1,22 @@
+# Continuous integration
+
+SIGNOFF_CONFIG := signoff/khella_du.toml
+
+.PHONY: ci ci-function ci-early tools-check
+
+# Steps run in this order, and a failed step does not stop the steps that do not need its
+# result, so one run reports every failure.
+ci:
+	$(MAKE) --keep-going ci-function place equiv ci-early check-floorplan
+
+# Testbench and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early: $(BUILD)/3_3_detail.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_3_detail.def --out build/signoff/ci_early
+
+tools-check: tool-versions equiv-version
+	@signoff --version
+	@python3 --version
