@@ -1,0 +1,66 @@
+# Project checks beyond sign-off: scan shift, unknowns after reset, the clock tree and cell mix
+
+CHECKS := build/checks
+CHECK_LIMITS ?= scripts/checks.limits
+CHECK_TIMEOUT ?= 1800
+
+# Layouts: the last stage that exists, from detailed placement on, fixed for the whole run
+LAYOUT_STAGES := $(wildcard $(BUILD)/3_3_detail.def $(BUILD)/4_*.def $(BUILD)/5_*.def $(BUILD)/6_*.def)
+ifndef SCAN_DEF
+SCAN_DEF := $(or $(lastword $(LAYOUT_STAGES)),$(BUILD)/3_3_detail.def)
+endif
+ifndef CLOCK_DEF
+CLOCK_DEF := $(lastword $(filter-out $(BUILD)/3_%,$(LAYOUT_STAGES)))
+endif
+ifndef CELL_DEF
+CELL_DEF := $(SCAN_DEF)
+endif
+
+# Output of one check into its log, shown and kept, with the script's own status
+run_check = mkdir -p $(CHECKS); { $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+    cat $(CHECKS)/$(1).log; exit $$status
+
+.PHONY: checks scan-sim xcheck xcheck-netlist clock-report cell-report checks-bad-inputs
+checks: scan-sim xcheck xcheck-netlist clock-report cell-report
+
+scan-sim: $(SCAN_DEF)
+	@$(call run_check,scan_shift_sim,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/scan_shift_sim $(SCAN_DEF) --work $(CHECKS)/scan_shift_sim)
+
+xcheck:
+	@$(call run_check,xcheck_rtl,SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --work $(CHECKS)/xcheck_rtl)
+
+xcheck-netlist: $(SYNTH_DIR)/$(TOP).v
+	@$(call run_check,xcheck_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(SYNTH_DIR)/$(TOP).v --work $(CHECKS)/xcheck_netlist)
+
+# Needs a layout with a clock tree; the clock layers are judged only once it is routed
+clock-report:
+	@test -n "$(CLOCK_DEF)" || { echo "CHECK insertion_delay_ps none: no layout with a clock tree in $(BUILD) FAIL"; exit 1; }
+	@$(call run_check,clock_report,CLOCK_LAYOUT=$(CLOCK_DEF) CLOCK_LIMITS=$(CHECK_LIMITS) \
+	    CLOCK_WORK=$(CHECKS)/clock_report timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 4 \
+	    scripts/clock_report.tcl)
+
+# The count at synthesis sets PREGS; the SLVT share is judged on the netlist and on the layout
+cell-report: $(SYNTH_DIR)/$(TOP).v $(CELL_DEF)
+	@$(call run_check,cell_report_netlist,scripts/cell_report $(SYNTH_DIR)/$(TOP).v --limits $(CHECK_LIMITS))
+	@$(call run_check,cell_report_layout,scripts/cell_report $(CELL_DEF) --limits $(CHECK_LIMITS))
+
+# Each check on its own bad input from tests/cases, where it must fail
+BAD_CASES := tests/cases
+checks-bad-inputs: $(SCAN_DEF)
+	@mkdir -p $(CHECKS)/bad
+	@for case in \
+	    "scan_cut|SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/cut_chain.patch --work $(CHECKS)/bad/scan_cut" \
+	    "scan_swap|SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/swapped_flops.patch --work $(CHECKS)/bad/scan_swap" \
+	    "xcheck_unreset|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --variant $(BAD_CASES)/xcheck/kdu_reset_sync.sv --work $(CHECKS)/bad/xcheck" \
+	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
+	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
+	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)"; do \
+	    name=$${case%%|*}; \
+	    if sh -c "$${case#*|}" > $(CHECKS)/bad/$$name.log 2>&1; then \
+	        echo "$$name: passed on a bad input"; failed=1; \
+	    else \
+	        echo "$$name: failed as it must"; grep '^CHECK' $(CHECKS)/bad/$$name.log | sed 's/^/    /'; \
+	    fi; \
+	done; exit $${failed:-0}
