@@ -667,8 +667,8 @@ the port, oldest slot in lane 0.
      - 0
      - its new tag
 
-For a valid lane, ``ret_pc_offset``, ``ret_arch`` (class as received and
-register), ``ret_tag``, ``ret_old_tag`` and ``ret_exc`` describe the slot.
+For a valid lane, ``ret_pc_offset``, ``ret_arch`` (class and register,
+where class 3 reads as 0 because the block treats it as none), ``ret_tag``, ``ret_old_tag`` and ``ret_exc`` describe the slot.
 Both tags are 0 for a slot without destination. Because drained lanes are
 not valid, ``ret_valid`` need not be a prefix (for example ``1100`` after
 two drained slots). A group made only of drained slots shows ``ret_valid`` =
@@ -823,7 +823,8 @@ little late. The table gives the first decision that sees each change.
        mask
      - *x*
    * - the same row, in the thread's row use and the pool
-     - *x* + 3
+     - *x* + 3, or *x* + 4 when the row's last slots left in the groups of
+       two consecutive picks
    * - entries of groups killed or discarded by a flush in cycle *T*
      - *T* + 4
    * - register write (see Register port)
