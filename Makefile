@@ -31,7 +31,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
-.PHONY: all synth floorplan place cts global_route route final gds views picture-final clean FORCE
+.PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
 all: views check-floorplan checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
@@ -126,6 +126,12 @@ $(eval $(call view,shift,4))
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1
+
+# The README's picture: macro pins on M4, upper signal wiring on M7 and the M8 straps
+README_PICTURE := runs/khella_du_layout.png
+readme-picture: $(BUILD)/6_final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(README_PICTURE) 40/0,70/0,80/0 640x500 \
+	    > $(BUILD)/logs/picture_readme.log 2>&1
 
 gds: $(BUILD)/6_final.gds
 picture-final: $(BUILD)/6_final.png

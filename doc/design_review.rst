@@ -36,7 +36,7 @@ been run and what they gave.
      - high
      - A faulting slot does not commit. It frees its new tag, keeps its
        old tag, and the thread holds until the core's flush.
-     - ``+test=exceptions``
+     - ``+test=branch``
    * - R3
      - A branch mispredicts and the wrong-path slots after it are done.
        The flush comes one or two cycles after the completion, and retire
@@ -44,7 +44,7 @@ been run and what they gave.
      - high
      - Code 1 marks a misprediction. The branch commits and its thread
        retires nothing more until the flush for it.
-     - ``+test=exceptions``
+     - ``+test=branch``
    * - R4
      - A core reset hits while a read's acknowledge is crossing back.
        ``cfg_ack`` pulses with bad data while ``cfg_req`` is high, and the
@@ -69,13 +69,13 @@ been run and what they gave.
        its micro-ops dispatch.
      - high
      - Two fetch reports per cycle, both folded in the same cycle.
-     - ``+test=fetch``
+     - ``+test=workload``, ``+test=random``
    * - R7
      - Two halted threads have zero counts and take both fetch picks every
        cycle, and dispatch falls far below four per cycle.
      - high
      - An enable bit per thread. A disabled thread is not picked.
-     - ``+test=fetch``, ``+test=workload`` with two threads disabled
+     - ``+test=shares`` (two threads disabled, 3.98 per cycle)
    * - R8
      - A thread's only row retires in the cycle in which a new row is
        appended. The head follows a stale next pointer and a row is lost
@@ -141,7 +141,7 @@ been run and what they gave.
      - low
      - A flush clears the thread's front count. The flow's SDC leaves
        ``scan_en`` free, and sign-off's modes hold it by case analysis.
-     - ``+test=fetch``, shift-mode hold slack in the full sign-off run
+     - ``+test=flush``, ``+test=random``, shift-mode hold slack in the full sign-off run
    * - C1
      - A mispredicted branch commits and its row empties and is reused
        before the late flush arrives. The flush names the old tag and
@@ -150,7 +150,7 @@ been run and what they gave.
      - The held branch's row stays out of the free mask and its tag is
        latched. A flush matching it, or a flush of all, squashes every slot
        of the thread and ends the hold.
-     - ``+test=rob``
+     - ``+test=branch``, ``+test=rob``
    * - C2
      - A squashed micro-op is still executing when its slot drains and is
        reused. Its late completion marks the new owner done.
@@ -181,4 +181,4 @@ been run and what they gave.
      - high
      - Only a flush of all ends a fault hold, and the core answers each
        fault with one.
-     - ``+test=exceptions``
+     - ``+test=branch``
