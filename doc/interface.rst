@@ -821,10 +821,10 @@ little late. The table gives the first decision that sees each change.
      - *x* + 3
    * - ROB row emptied by the group on ``ret_`` in cycle *x*, in the free
        mask
-     - *x*
+     - *x*, or *x* + 1 when the row's last slot left with a nonzero code
    * - the same row, in the thread's row use and the pool
-     - *x* + 3, or *x* + 4 when the row's last slots left in the groups of
-       two consecutive picks
+     - *x* + 3, or *x* + 4 when the row's last slot left with a nonzero
+       code
    * - entries of groups killed or discarded by a flush in cycle *T*
      - *T* + 4
    * - register write (see Register port)

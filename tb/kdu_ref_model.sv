@@ -57,7 +57,6 @@ package kdu_ref_pkg;
     int u_tid [POOL];
     logic [63:0] u_bits [POOL];
     int u_cls [POOL];
-    int u_raw [POOL];
     int u_arch [POOL];
     int u_arrive [POOL];
     int u_d0 [POOL];
@@ -193,7 +192,9 @@ package kdu_ref_pkg;
 
     // Flush requests
     bit frq_armed [4];
-    int frq_run [4];
+    int take_cyc;
+    int take_tid;
+    int take_need [4];
     int frq_count [4];
 
     // Registers
@@ -360,10 +361,10 @@ package kdu_ref_pkg;
       reg_amb_until[a] = NEVER;
     endfunction
 
+    // A read after an interrupted write tells whether the write landed
     function void reg_resolve(int a, int value);
       if (!reg_writable(a)) return;
       cfg_dirty = 1;
-      if (reg_amb_until[a] == NEVER) return;
       if (value == reg_alt[a]) reg_val[a] = reg_alt[a];
       reg_alt[a] = reg_val[a];
       reg_amb_until[a] = -1;
@@ -462,7 +463,6 @@ package kdu_ref_pkg;
         front_lo[t] = 0;
         front_hi[t] = 0;
         frq_armed[t] = 1;
-        frq_run[t] = 0;
         frq_count[t] = 0;
         for (int r = 0; r < COUNTS; r++) begin
           use_alloc[t][r] = 0;
@@ -502,6 +502,7 @@ package kdu_ref_pkg;
       de_tail = 0;
       cache_valid = 0;
       last_disp = 3;
+      take_cyc = -1000;
       rows_since_reset = 0;
       rows_in_order = 1;
       for (int r = 0; r < 64; r++) phys_rec[r] = -1;
@@ -540,6 +541,12 @@ package kdu_ref_pkg;
       de_maybe[e] = maybe;
       de_sure[e] = sure;
       de_tail++;
+    endfunction
+
+    // A release first seen by the decision of cycle first. Where the cycle of the release itself is not
+    // known, it may have been seen any time before.
+    function void add_release(int t, int r, int amount, int first, bit exact, int extra);
+      add_dec(t, r, amount, exact ? first : first - 100, first + extra);
     endfunction
 
     function void use_range(int t, int r, int d, output int lo, output int hi_use);
@@ -676,7 +683,6 @@ package kdu_ref_pkg;
       if (id >= POOL && !u_gone[k] && !u_killed[k]) fail($sformatf("model record %0d reused while its micro-op is still live", k));
       u_tid[k] = t;
       u_bits[k] = bits;
-      u_raw[k] = bits[63:62];
       u_cls[k] = (bits[63:62] == 2'd3) ? 0 : bits[63:62];
       u_arch[k] = bits[61:57];
       u_arrive[k] = x;
@@ -892,6 +898,9 @@ package kdu_ref_pkg;
       use_alloc[t][HELD_FP] += need[RES_FP];
       use_alloc[t][HELD_ROW] += need[RES_ROB];
       last_disp = t;
+      take_cyc = d;
+      take_tid = t;
+      take_need = need;
       if (gp_killed[d % 8]) kill_group(d % 8, d);
     endfunction
 
@@ -906,7 +915,7 @@ package kdu_ref_pkg;
           else unknown_held[u_cls[k]]++;
         end
       end
-      add_dec(gp_tid[g], RES_IQ, gp_n[g], t_flush + 3, t_flush + 5);
+      add_release(gp_tid[g], RES_IQ, gp_n[g], t_flush + 4, 1, 0);
       stat_kills++;
     endfunction
 
@@ -1020,7 +1029,7 @@ package kdu_ref_pkg;
         end
       end
       if (discard) begin
-        add_dec(gp_tid[g], RES_IQ, n, r + 2, r + 4);
+        add_release(gp_tid[g], RES_IQ, n, r + 3, 1, 0);
         stat_discards++;
       end
     endfunction
@@ -1072,15 +1081,15 @@ package kdu_ref_pkg;
       if (rr_rel[rec] || rr_fin[rec] < 4 || rr_keep[rec]) return;
       rr_rel[rec] = 1;
       rows_held[rr_tid[rec]]--;
-      add_dec(rr_tid[rec], HELD_ROW, 1, exact ? c - 1 : c - 100, c + 1 + slack);
-      add_dec(rr_tid[rec], RES_ROB, 1, exact ? c + 2 : c - 100, c + 4 + slack);
+      add_release(rr_tid[rec], HELD_ROW, 1, c, exact, slack);
+      add_release(rr_tid[rec], RES_ROB, 1, c + 3, exact, slack);
       rows_in_order = 0;
     endfunction
 
     function void free_counts(int t, int cl, int c, bit exact);
       if (cl == 0) return;
-      add_dec(t, held_of(cl), 1, exact ? c : c - 100, c + 2);
-      add_dec(t, cl, 1, exact ? c + 2 : c - 100, c + 4);
+      add_release(t, held_of(cl), 1, c + 1, exact, 0);
+      add_release(t, cl, 1, c + 3, exact, 0);
     endfunction
 
     function void drain(int k, int c, bit exact);
@@ -1227,8 +1236,8 @@ package kdu_ref_pkg;
         fail($sformatf("ret_pc_offset lane %0d is %h, expected %h", lane, pc[16*lane +: 16], u_bits[k][15:0]));
       end
       got_class = arch[7*lane+5 +: 2];
-      if (arch[7*lane +: 5] != u_arch[k] || (u_raw[k] != 3 && got_class != u_raw[k]) || (u_raw[k] == 3 && got_class != 3 && got_class != 0)) begin
-        fail($sformatf("ret_arch lane %0d is %h, expected class %0d register %0d", lane, arch[7*lane +: 7], u_raw[k], u_arch[k]));
+      if (arch[7*lane +: 5] != u_arch[k] || got_class != u_cls[k]) begin
+        fail($sformatf("ret_arch lane %0d is %h, expected class %0d register %0d", lane, arch[7*lane +: 7], u_cls[k], u_arch[k]));
       end
       if (exc[4*lane +: 4] != u_exc[k]) fail($sformatf("ret_exc lane %0d is %0d, expected %0d", lane, exc[4*lane +: 4], u_exc[k]));
       if (tags[9*lane +: 9] != u_new[k]) fail($sformatf("ret_tag lane %0d is %0d, expected %0d", lane, tags[9*lane +: 9], u_new[k]));
@@ -1271,7 +1280,8 @@ package kdu_ref_pkg;
         rr_keep[u_rowrec[k]] = 1;
         stat_holds++;
       end
-      finish_row(u_rowrec[k], c, 1, 0);
+      // A row that ends on a nonzero code is released a cycle later, after the hold kind is known
+      finish_row(u_rowrec[k], (u_slot[k] == 3 && u_exc[k] != 0) ? c + 1 : c, 1, 0);
     endfunction
 
     // Completion ports: code is the OR of same-cycle completions of one slot
@@ -1290,7 +1300,7 @@ package kdu_ref_pkg;
     endfunction
 
     function void note_iq_return(int t, int amount, int x);
-      add_dec(t, RES_IQ, amount, x + 3, x + 5);
+      add_release(t, RES_IQ, amount, x + 4, 1, 0);
     endfunction
 
     // Flush port
@@ -1600,8 +1610,9 @@ package kdu_ref_pkg;
       end
     endfunction
 
-    // Flush request, seen two cycles after the miss and one after the counts
-    function bit exhausted(int t, int d, bit worst, int variant);
+    // Flush request in cycle x: the miss sampled in x - 2 and the counters registered in x - 1. Those hold
+    // the decisions up to x - 2 and the releases that the decision of x + 1 sees.
+    function bit exhausted(int t, int x, bit worst, int variant);
       for (int r = 0; r < 4; r++) begin
         int use_of [4];
         int lo;
@@ -1609,8 +1620,9 @@ package kdu_ref_pkg;
         int sum_res;
         int pool_free;
         for (int u = 0; u < 4; u++) begin
-          use_range(u, r, d, lo, h);
+          use_range(u, r, x + 1, lo, h);
           use_of[u] = worst ? h : lo;
+          if (take_cyc == x - 1 && take_tid == u) use_of[u] -= take_need[r];
         end
         if (use_of[t] >= cfg_cap(r, t, variant)) return 1;
         sum_res = 0;
@@ -1626,36 +1638,26 @@ package kdu_ref_pkg;
 
     function void check_flush_req(logic [3:0] req);
       int x;
-      bit possible [4];
-      bit certain [4];
       x = cycle;
-      // The counts of the cycle before the request, or of the request's own cycle
-      for (int t = 0; t < 4; t++) begin
-        possible[t] = exhausted(t, x - 1, 1, 0) || exhausted(t, x - 1, 1, 1);
-        certain[t] = exhausted(t, x - 1, 0, 0) && exhausted(t, x - 1, 0, 1);
-      end
-      for (int t = 0; t < 4; t++) begin
-        if (req[t] && !possible[t]) possible[t] = exhausted(t, x, 1, 0) || exhausted(t, x, 1, 1);
-      end
       for (int t = 0; t < 4; t++) begin
         bit l2;
+        bit possible;
+        bit certain;
         l2 = (ev_cyc[hi(x - 2)] == x - 2 && x - 2 >= first_cycle) ? ev_l2[hi(x - 2)][t] : 0;
+        possible = exhausted(t, x, 1, 0) || exhausted(t, x, 1, 1);
+        certain = exhausted(t, x, 0, 0) && exhausted(t, x, 0, 1);
         if (req[t]) begin
           stat_flush_req++;
           frq_count[t]++;
           if (!l2) fail($sformatf("evt_flush_req[%0d] without evt_l2_miss two cycles before", t));
           else if (!frq_armed[t]) fail($sformatf("evt_flush_req[%0d] a second time in one miss episode", t));
-          else if (!possible[t]) fail($sformatf("evt_flush_req[%0d] while the share of thread %0d is not exhausted (%s)", t, t, share_text(t, x - 1)));
+          else if (!possible) fail($sformatf("evt_flush_req[%0d] while the share of thread %0d is not exhausted (%s)", t, t, share_text(t, x + 1)));
+          frq_armed[t] = 0;
+        end else if (l2 && frq_armed[t] && certain) begin
+          fail($sformatf("no evt_flush_req[%0d] although thread %0d misses L2 with its share exhausted (%s)", t, t, share_text(t, x + 1)));
           frq_armed[t] = 0;
         end
         if (!l2) frq_armed[t] = 1;
-        if (l2 && frq_armed[t] && certain[t]) frq_run[t]++;
-        else frq_run[t] = 0;
-        if (frq_run[t] > 1) begin
-          fail($sformatf("no evt_flush_req[%0d] although thread %0d misses L2 with its share exhausted (%s)", t, t, share_text(t, x - 1)));
-          frq_run[t] = 0;
-          frq_armed[t] = 0;
-        end
       end
     endfunction
 

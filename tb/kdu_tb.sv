@@ -155,6 +155,16 @@ module kdu_tb;
     return rng_state[31:0] ^ rng_state[63:32];
   endfunction
 
+  // Second generator for later additions, which leaves the main stream of every run unchanged
+  longint unsigned aux_state;
+
+  function automatic int unsigned aux32();
+    aux_state ^= aux_state << 13;
+    aux_state ^= aux_state >> 7;
+    aux_state ^= aux_state << 17;
+    return aux_state[31:0] ^ aux_state[63:32];
+  endfunction
+
   function automatic int urange(int lo, int hi);
     if (hi <= lo) return lo;
     return lo + int'(rand32() % (hi - lo + 1));
@@ -366,6 +376,16 @@ module kdu_tb;
 
   function automatic void drive_completions(int x);
     int used;
+    int port [8];
+    for (int p = 0; p < 8; p++) port[p] = p;
+    for (int p = 7; p > 0; p--) begin
+      int q;
+      int swap;
+      q = int'(aux32() % (p + 1));
+      swap = port[p];
+      port[p] = port[q];
+      port[q] = swap;
+    end
     cmp_valid = '0;
     cmp_rob = {2{rand32()}};
     cmp_exc = rand32();
@@ -385,9 +405,9 @@ module kdu_tb;
         cq_code[k] = 0;
       end
       cq_live[k] = 0;
-      cmp_valid[used] = 1;
-      cmp_rob[8*used +: 8] = 8'(model.rob_tag(id % POOL));
-      cmp_exc[4*used +: 4] = 4'(cq_code[k]);
+      cmp_valid[port[used]] = 1;
+      cmp_rob[8*port[used] +: 8] = 8'(model.rob_tag(id % POOL));
+      cmp_exc[4*port[used] +: 4] = 4'(cq_code[k]);
       model.note_completion(id, cq_code[k], x);
       if (cq_code[k] == 1 && !cq_late[k]) queue_flush(x + urange(mp_delay_lo, mp_delay_hi), model.u_tid[id % POOL], id, 0);
       used++;
@@ -400,12 +420,20 @@ module kdu_tb;
   int fq_tid [$];
   int fq_id [$];
   bit fq_all [$];
+  bit fq_named [$];
 
   function automatic void queue_flush(int when, int t, int id, bit all);
     fq_when.push_back(when);
     fq_tid.push_back(t);
     fq_id.push_back(id);
     fq_all.push_back(all);
+    fq_named.push_back(0);
+  endfunction
+
+  // A flush of all that still puts the tag of micro-op id on evt_flush_rob
+  function automatic void queue_flush_all_naming(int when, int t, int id);
+    queue_flush(when, t, id, 1);
+    fq_named[fq_named.size() - 1] = 1;
   endfunction
 
   // Everything younger than the named slot (or every live slot) will be squashed
@@ -441,15 +469,18 @@ module kdu_tb;
       int t;
       int id;
       bit all;
+      bit named;
       int from;
       int rob;
       t = fq_tid[pick];
       id = fq_id[pick];
       all = fq_all[pick];
+      named = fq_named[pick];
       fq_when.delete(pick);
       fq_tid.delete(pick);
       fq_id.delete(pick);
       fq_all.delete(pick);
+      fq_named.delete(pick);
       from = 0;
       rob = rand32() & 8'hFF;
       if (!all && id >= 0) begin
@@ -472,6 +503,11 @@ module kdu_tb;
         $display("bench %0d: flush thread %0d id %0d rob %02h all %0d (gone %0d, hold %0d/%0d, live %0d, from %0d)", x, t, id, rob & 8'hFF,
                  all, (id >= 0) ? model.u_gone[id % POOL] : 0, model.hold[t], model.hold_id[t], model.live_count(t), from);
       end
+      if (all && model.live_count(t) > 0 && aux32() % 2 == 0) begin
+        rob = model.rob_tag(model.live_id(t, int'(aux32() % model.live_count(t))) % POOL);
+        if (rob < 0) rob = 0;
+      end
+      if (named && model.rob_tag(id % POOL) >= 0) rob = model.rob_tag(id % POOL);
       doom(t, from, x);
       evt_flush_valid = 1;
       evt_flush_tid = 2'(t);
@@ -587,6 +623,7 @@ module kdu_tb;
     fq_tid.delete();
     fq_id.delete();
     fq_all.delete();
+    fq_named.delete();
     old_keep = '0;
     pick_valid_prev = '0;
     evt_l1d_miss = '0;
@@ -865,12 +902,25 @@ module kdu_tb;
 
     if (in_cfg_reset || cfg_cycle < cfg_first) begin
       if (cfg_state != CFG_IDLE && ca_write.size() > 0) begin
-        if (ca_write[0]) model.reg_write_lost(ca_addr[0], ca_data[0]);
+        int lost_write;
+        int lost_addr;
+        lost_write = ca_write[0];
+        lost_addr = ca_addr[0];
+        if (lost_write) model.reg_write_lost(ca_addr[0], ca_data[0]);
         void'(ca_write.pop_front());
         void'(ca_addr.pop_front());
         void'(ca_data.pop_front());
         void'(ca_mode.pop_front());
         void'(ca_expect.pop_front());
+        // Read back an interrupted write before any other access. The model can follow only one
+        // unknown value per register.
+        if (lost_write && model.reg_writable(lost_addr)) begin
+          ca_write.push_front(0);
+          ca_addr.push_front(lost_addr);
+          ca_data.push_front(0);
+          ca_mode.push_front(MODE_MODEL);
+          ca_expect.push_front(0);
+        end
       end
       cfg_state = CFG_IDLE;
       cfg_req = 0;
@@ -1296,6 +1346,19 @@ module kdu_tb;
       random_register_traffic();
       steps(urange(200, 500));
     end
+    // Deep ROB with long latencies and few destinations, to bring every event to the high rows
+    random_phase_settings();
+    latency = urange(60, 100);
+    latency_jitter = 30;
+    mix_int = 15;
+    mix_fp = 15;
+    mix_none = 70;
+    iq_delay = 1;
+    dec_rate = 100;
+    dec_mask = 4'hF;
+    dec_on = 1;
+    restore_defaults();
+    steps(1200);
     restore_defaults();
     check_all_back("random");
     read_all_registers();
@@ -1374,7 +1437,8 @@ module kdu_tb;
     int delays [4];
     $display("covers: R3 (misprediction flush 0, 1, 2 and 10 cycles after the branch completes, younger micro-ops done),");
     $display("covers: R2 (faults with integer and FP destinations, tag count), case 1 (late flush naming the held branch while rows");
-    $display("covers: are reused by other threads), case 5 (a younger branch's flush does not end a fault hold)");
+    $display("covers: are reused by other threads), case 5 (a younger branch's flush does not end a fault hold), a flush of all");
+    $display("covers: naming a marked branch before it retires");
     directed_quiet();
     delays[0] = 0;
     delays[1] = 1;
@@ -1443,6 +1507,19 @@ module kdu_tb;
       for (int k = 0; k < 4; k++) override(id2 + k, 5, 0);
       steps(90);
     end
+    wait_quiet(4000);
+
+    // Flush of all naming a marked branch that has not retired, with the oldest slot still busy
+    mp_delay_lo = 200;
+    mp_delay_hi = 200;
+    for (int i = 0; i < 6; i++) begin
+      send_now(3, 4, (i % 2) ? 2 : 1, id);
+      override(id, 30, 0);
+      for (int k = 1; k < 4; k++) override(id + k, 3 + k, (k == 1 + i % 3) ? 1 : 0);
+      steps(12);
+      queue_flush_all_naming(cycle, 3, id + 1 + i % 3);
+      steps(60);
+    end
     check_all_back("branches and faults");
   endtask
 
@@ -1458,7 +1535,9 @@ module kdu_tb;
     int total;
     $display("covers: case 3 and R10 (short groups until every ROB row is held, no dispatch without a row, then retire at four");
     $display("covers: per cycle), case 2 (late completions of squashed micro-ops while evt_flush_drained is low, rows recycled by");
-    $display("covers: other threads), R8 (a one-row thread retiring in the cycle of an append and around it), full and empty ROB");
+    $display("covers: other threads), R8 (a one-row thread retiring in the cycle of an append and around it), full and empty ROB,");
+    $display("covers: a full ROB completing on random ports with mispredictions, faults and flushes by tag in every row,");
+    $display("covers: a mispredicted branch at every ROB slot, held until a late flush, and flushed by age at its completion");
     directed_quiet();
 
     // Short groups until every row is held, then the drain
@@ -1558,6 +1637,96 @@ module kdu_tb;
       steps(40);
     end
     check_all_back("one-row thread");
+
+    // Every row held, then completions on random ports with mispredictions, faults and flushes by tag
+    for (int round = 0; round < 4; round++) begin
+      directed_quiet();
+      mix_int = 20;
+      mix_fp = 20;
+      mix_none = 60;
+      mix_three = 0;
+      dec_full = 0;
+      dec_lanes_max = 1 + round % 2;
+      dec_mask = 4'hF;
+      dec_rate = 100;
+      latency = 2 + round;
+      latency_jitter = 40 + 10 * round;
+      p_mispredict = 80;
+      p_fault = 25;
+      mp_delay_lo = 0;
+      mp_delay_hi = 6;
+      fault_delay_lo = 1;
+      fault_delay_hi = 6;
+      late_percent = 50;
+      drain_extra = 10;
+      cmp_hold = 1;
+      dec_on = 1;
+      c0 = cycle;
+      total = 0;
+      while (cycle - c0 < 1500 && total < ROB_ROWS) begin
+        step();
+        total = 0;
+        for (int t = 0; t < 4; t++) total += model.rows_held[t];
+      end
+      dec_on = 0;
+      $display("full ROB round %0d: %0d rows held at cycle %0d", round, total, cycle);
+      steps(10);
+      p_nuke = 30;
+      cmp_hold = 0;
+      steps(300);
+      p_nuke = 0;
+      wait_quiet(6000);
+    end
+    check_all_back("full ROB with exceptions");
+    rob_sweep();
+  endtask
+
+  // One mispredicted branch per thread in a full ROB, at every slot of every row in turn. In the first
+  // half its flush comes after the branch has retired, and the hold must keep the younger slots back. In
+  // the second half the flush comes with the completion and squashes by age within the branch's row.
+  task automatic rob_sweep();
+    int first [4][16];
+    int id;
+
+    // Fill the partial tail rows first. Each thread's groups of four then start at slot 0.
+    directed_quiet();
+    for (int t = 0; t < 4; t++) begin
+      if (model.next_slot[t] != 0) begin
+        int lanes;
+        lanes = 4 - model.next_slot[t];
+        send_now(t, lanes, 0, id);
+        for (int k = 0; k < lanes; k++) override(id + k, 2, 0);
+      end
+    end
+    wait_quiet(2000);
+
+    for (int f = 0; f < 128; f++) begin
+      int row_index;
+      int slot;
+      row_index = (f % 64) / 4;
+      slot = f % 4;
+      directed_quiet();
+      mix_int = 0;
+      mix_fp = 0;
+      mix_none = 1;
+      mix_three = 0;
+      mp_delay_lo = (f < 64) ? 200 : 0;
+      mp_delay_hi = mp_delay_lo;
+      cmp_hold = 1;
+      for (int g = 0; g < 16; g++) begin
+        for (int t = 0; t < 4; t++) begin
+          send_now(t, 4, 0, first[t][g]);
+          for (int k = 0; k < 4; k++) begin
+            if (g == row_index && k == slot) override(first[t][g] + k, 2, 1);
+            else override(first[t][g] + k, 2 + k, 0);
+          end
+        end
+      end
+      steps(8);
+      cmp_hold = 0;
+      wait_quiet(4000);
+    end
+    check_all_back("branch at every slot");
   endtask
 
   // Shares, caps, reservations, flush requests, disabled threads
@@ -1871,6 +2040,7 @@ module kdu_tb;
     cfg_trace = $test$plusargs("cfg_trace");
     reset_edges = 3;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    aux_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
     model = new(PREGS);
     cfg_read_value = 0;
     // Each phase is answered within 8 cfg_clk cycles at the nominal clock ratio
@@ -1905,6 +2075,11 @@ module kdu_tb;
     cq_head = 0;
     cq_tail = 0;
     reset_neighbours();
+    // Both resets fall 50 ps after time 0. The synchronizers then see an edge and clear whatever
+    // state the flops power up in.
+    rst_n = 1;
+    cfg_rst_n = 1;
+    #0.05;
     rst_n = 0;
     cfg_rst_n = 0;
     rst_fall_cycle = -1;
@@ -1941,7 +2116,7 @@ module kdu_tb;
       finish_run();
     end
     model.set_pregs(cfg_read_value[8:0]);
-    if (!$value$plusargs("latency=%d", latency_arg)) latency_arg = (model.pregs - 128) / 4 - 6;
+    if (!$value$plusargs("latency=%d", latency_arg)) latency_arg = model.pregs / 4 - 42;
     latency = latency_arg;
     $display("kdu_tb: PREGS %0d, completion latency %0d", model.pregs, latency_arg);
 
