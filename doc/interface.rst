@@ -1015,7 +1015,9 @@ Core reset
 ----------
 
 From the first rising edge of ``clk`` at which ``rst_n`` is low, all outputs
-of the core domain are 0 and all core-domain inputs are ignored. Let *R* be
+of the core domain are 0 and all core-domain inputs are ignored. The scan
+outputs are the exception: once the chains are stitched, each shows the
+inverted state of its chain's last flop. Let *R* be
 the first rising edge at which ``rst_n`` is sampled high again. The
 synchronizer releases the internal reset at edge *R* + 1, the registers load
 their first values at edge *R* + 2, and the cycle that starts there is the

@@ -666,7 +666,7 @@ module kdu_tb;
       end
       if ({fetch_valid, ren_valid, ret_valid, evt_flush_req} != 0 || fetch_tid != 0 || ren_tid != 0 || ren_uop != 0
           || ren_tag != 0 || ren_rob != 0 || ret_tid != 0 || ret_pc_offset != 0 || ret_arch != 0 || ret_tag != 0
-          || ret_old_tag != 0 || ret_exc != 0 || scan_out != 0) begin
+          || ret_old_tag != 0 || ret_exc != 0) begin
         model.fail("core outputs are not 0 while the core is in reset");
       end
       if (x != core_first && dec_credit_count != 0) model.fail("dec_credit_count is not 0 while the core is in reset");
