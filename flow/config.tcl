@@ -42,8 +42,11 @@ set pins_west {cfg_* clk rst_n scan_*}
 set tap_distance 25
 
 # Power grid
+# M8 straps stay narrower than 80 nm. A strap's centre lies 115 nm from the M8 pads of the rail
+# stacks, and the deck wants 80 nm of space beside an edge of 80 to 120 nm, so an 80 nm strap
+# (75 nm of space) failed where its cut end met a stack squeezed beside a bank's halo.
 set grid_rail_width 0.018
-set grid_m8_width 0.08
+set grid_m8_width 0.064
 set grid_m8_pitch 5.94
 set grid_m9_width 1.6
 set grid_m9_pitch 5.4

@@ -9,10 +9,10 @@ set reports $build/reports/5_1_global_route
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 # Clock nets above the leaf buffers
-# A net that feeds a clock buffer, inverter or clock gate is above the leaves. The layer range
-# above leaves out nets that reach a clock pin, and a clock gate's CLK is one, so these nets go
-# to the tool hooks (PNR_HOOKS) as well, which hold them to the clock layers by the tool's own
-# per-net setting.
+# A net that feeds a clock buffer, inverter or clock gate is above the leaves. The clock layer
+# range covers only nets that reach no clock pin, and a clock gate's CLK counts as one, so the
+# nets into clock gates would fall to the signal layers. The list goes to the tool hooks
+# (PNR_HOOKS), which hold these nets to the clock layers.
 set block [ord::get_db_block]
 set clock_upper_nets {}
 set pending {}
@@ -47,6 +47,7 @@ if {[info exists ::env(PNR_HOOKS)]} {
         source $hook
     }
 }
+
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 100
 
