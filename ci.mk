@@ -9,9 +9,9 @@ SIGNOFF_CONFIG := signoff/khella_du.toml
 ci:
 	$(MAKE) --keep-going ci-function place equiv ci-early check-floorplan
 
-# Testbench and mutants on the RTL
+# Testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(BUILD)/3_3_detail.def
