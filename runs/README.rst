@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is a run that decided something. Slacks are in ps at SS with the
 grade applied (aged late derate, 35 ps setup and 8 ps hold uncertainty) in
@@ -33,4 +33,26 @@ for the stage's own constraints.
      - not run
      - 60,614
      - 9,653 (cells, synthesis)
-     - `r01_first_synthesis.rst`
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - e899d1e
+     - routed, ECO, GDS
+     - +43.4
+     - 0
+     - +10.8
+     - 0 (1,088 tracks over the adjusted capacity)
+     - 0 (router)
+     - 75,525
+     - 11,791 (placed cells)
+     - ``r02_tree_and_route.rst``
+   * - r03
+     - 1e04026
+     - full sign-off
+     - +43.4
+     - 0
+     - +10.8
+     - 0
+     - 6 (deck, M8.S.5)
+     - 75,525
+     - 11,791
+     - ``r03_first_full_signoff.rst``
