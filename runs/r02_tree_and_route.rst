@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r02: clock tree, routing and the ECO stage
-=========================================
+==========================================
 
 These runs brought the stages after placement up on the RTL of 6bf76a1 at
 ``PREGS`` = 192, in side build folders while the stage scripts were being
