@@ -4,6 +4,9 @@ BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 THREADS ?= 8
 PREGS ?= 192
+# The installed platform; FLOW_HOME is set on the build machines
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP := khella_du
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
