@@ -56,3 +56,14 @@ for the stage's own constraints.
      - 75,525
      - 11,791
      - ``r03_first_full_signoff.rst``
+   * - r04
+     - ebcbaf8
+     - full sign-off, clean build
+     - +43.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 75,517
+     - 9,809 (cells, sign-off)
+     - ``r04_full_signoff.rst``
