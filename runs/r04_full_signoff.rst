@@ -82,6 +82,6 @@ covers the banks' straps, which moves the bump assumption and is a question
 for the package.
 
 Also left open: the mutant count of 25 of 30 (26 needed) with the five
-survivors of ``tb/pending``, and one compare point of the RTL check
+survivors listed in ``signoff/pending``, and one compare point of the RTL check
 (``u_share.flush_req[0]``) that rests on 20,000 random cycles instead of a
 proof.

@@ -11,7 +11,7 @@ register-file macros.
 ![Routed layout: macro pins on M4, wiring on M7, straps on M8](runs/khella_du_layout.png)
 
 **Status: not signed off.** The sign-off command does not yet give SIGNOFF PASS. Open items are
-listed below and in `signoff/pending` and `tb/pending`.
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -58,12 +58,12 @@ Closed:
 - CI (`make ci`) ran in 18 minutes 22 seconds from a clean clone of commit 728b0be, with every
   step passing and mutants open as listed.
 
-Open, each with its row in `signoff/pending` or `tb/pending`:
+Open, each with its row in `signoff/pending`:
 
 - Static IR drop: 4.29% on VDD and 3.13% on VSS against 2%. The worst points are the north banks,
   which hang on M9 straps that no bump pad covers. Record r04 gives the analysis and the next change.
 - Mutants: 25 of 30 caught over all modules, one short. The five survivors change no output at the
-  ports by the reasoning in `tb/pending`, and the check's own proof did not finish on them.
+  ports by the reasoning in `signoff/pending`, and the check's own proof did not finish on them.
 - Size: 60,606 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
   planned. About 6,400 hold buffers on the scan inputs, where each QN drives the next SI across the
   tree's skew, bring the layout to 75,517 cells. Ordering the chains by clock leaf would remove
