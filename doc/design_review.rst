@@ -108,7 +108,8 @@ been run and what they gave.
      - Each macro is taken at 1.5 mW in all, through a run-time view
        without the kit's power tables. Each bump feeds the M9 straps under
        its pad, and the straps are denser over the macros.
-     - sign-off IR drop check at the first full run
+     - sign-off IR drop check, run r04: 4.29% on VDD and 3.13% on VSS,
+       still above 2% and listed as open
    * - R12
      - The typical-only macros need 10% derates but got 5%, and the aged
        hold at SS made the early derate 1.017.
