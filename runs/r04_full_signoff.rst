@@ -73,13 +73,20 @@ Two changes were tried on side builds and not adopted:
    * - wider stacks into the banks, M8 in every gap
      - 7.17%
      - 7.19%
+   * - one-cut stacks kept, M8 in every gap (DRC passes)
+     - 3.68%
+     - 2.10%
 
 The wider stacks created columns of nodes on the 1.6 um M9 strap that exist
 only over the banks, and the solver then carried each bank's current
 through one long M9 segment. An M8 strap in every gap between rails with the
-one-cut stacks kept is the next candidate. The other lever is a feed that
-covers the banks' straps, which moves the bump assumption and is a question
-for the package.
+one-cut stacks kept took 0.6 points off VDD and 1 point off VSS, with DRC
+still clean, but neither rail reached 2%, so the committed grid was left as
+r04 built it. Both trials ran ``--only power,ir,drc`` on side builds of the
+same netlist. What remains is the lateral path to the banks' own straps: a
+feed that covers those straps moves the bump assumption and is a question
+for the package, and more one-cut stacks along the strap centre over each
+bank would shorten the last part.
 
 Also left open: the mutant count of 25 of 30 (26 needed) with the five
 survivors listed in ``signoff/pending``, and one compare point of the RTL check
