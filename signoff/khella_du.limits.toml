@@ -112,3 +112,8 @@ min = 4.0
 [[goal]]
 figure = "bench_retire_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 163.35 x 126.90 um of die, from 53% starting utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 20730
