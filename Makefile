@@ -130,11 +130,11 @@ $(eval $(call view,shift,4))
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1
 
-# The README's picture: macro pins on M4, upper signal wiring on M7 and the M8 straps
+# The README's picture: cell density, banks, pins by edge and the M8/M9 grid of the final layout
 README_PICTURE := runs/khella_du_layout.png
-readme-picture: $(BUILD)/6_final.gds flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(README_PICTURE) 40/0,70/0,80/0 640x500 \
-	    > $(BUILD)/logs/picture_readme.log 2>&1
+readme-picture: $(BUILD)/6_final.def flow/floorplan_picture.py
+	openroad -python -no_init flow/floorplan_picture.py $< $(README_PICTURE) > $(BUILD)/logs/picture_readme.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/picture_readme.log; exit 1; }
 
 gds: $(BUILD)/6_final.gds
 picture-final: $(BUILD)/6_final.png
@@ -156,8 +156,10 @@ check-floorplan-case:
 picture: $(BUILD)/3_3_detail.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(BUILD)/3_3_detail.png openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	$(MAKE) check-floorplan checks checks-bad-inputs
-	signoff run signoff/khella_du.toml -j $(THREADS) --out build/signoff/khella_du
+	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du

@@ -8,7 +8,8 @@ shares, allocates ROB entries and destination tags, and retires four micro-ops p
 at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64x64 two-port
 register-file macros.
 
-![Routed layout: macro pins on M4, wiring on M7, straps on M8](runs/khella_du_layout.png)
+![Final layout of run r04: cell density in blue, the eight banks in grey, M9 straps in red and M8
+straps in green, block pins marked by edge (north violet, east orange, south blue, west teal)](runs/khella_du_layout.png)
 
 **Status: not signed off.** The sign-off command does not yet give SIGNOFF PASS. Open items are
 listed below and in `signoff/pending`.
