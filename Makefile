@@ -153,8 +153,8 @@ check-floorplan: $(BUILD)/3_3_detail.def $(BUILD)/2_4_scan.def
 check-floorplan-case:
 	! scripts/check_floorplan tests/cases/check_floorplan/misplaced.def
 
-picture: $(BUILD)/3_3_detail.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(BUILD)/3_3_detail.png openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/3_3_detail.def flow/floorplan_picture.py
+	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_3_detail.png > $(BUILD)/logs/picture.log 2>&1
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
