@@ -18,9 +18,12 @@ set place_sdc constraints/func.sdc
 set hold_sdc constraints/flow.sdc
 
 # Floorplan
-# The core is sized from the netlist with its flops already counted as scan flops.
+# The outline was sized at RTL freeze from the netlist of that time, with its flops counted as
+# scan flops, at 53% starting utilization and 1.3:1. It is now fixed, so later synthesis changes
+# move the utilization and not the bump-aligned banks and grid.
 set core_utilization 0.53
 set core_aspect 1.3
+set core_size {159.03 122.58}
 set core_margin 2.16
 set macro_grid 2.16
 

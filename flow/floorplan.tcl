@@ -32,9 +32,12 @@ foreach library [[ord::get_db] getLibs] {
     if {$row_site ne "NULL"} break
 }
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
-puts [format "Core: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set sized_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set sized_height [expr {round($core_area / $sized_width / (2 * $row_height)) * 2 * $row_height}]
+lassign $core_size core_width core_height
+puts [format "Core: cells %.1f um2, macros %.1f um2, %.3f x %.3f um at %.0f%%, fixed outline %.3f x %.3f um at %.1f%%" \
+    $cell_area $macro_area $sized_width $sized_height [expr {100 * $core_utilization}] \
+    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
