@@ -74,7 +74,7 @@ module khella_du
   output logic [31:0]          cfg_rdata
 );
 
-  // Scan chains are stitched in the layout. scan_mode has no load in the RTL.
+  // Scan chains are stitched in the layout
   assign scan_out = '0;
 
   // Resets
@@ -85,12 +85,14 @@ module khella_du
   kdu_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
 
   kdu_reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_n_in  (cfg_rst_n),
+    .scan_mode (scan_mode),
     .rst_n_out (cfg_reset_n)
   );
 
@@ -98,6 +100,7 @@ module khella_du
   kdu_reset_sync u_core_up_sync (
     .clk       (cfg_clk),
     .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
     .rst_n_out (core_up)
   );
 
