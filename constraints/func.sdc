@@ -60,7 +60,8 @@ port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_ou
 port_budget $port_clock {scan_in[15] scan_out[15]} 4000
 
 # Resets
-# rst_n reaches only the asynchronous clear of its reset synchronizer, which releases it on clk.
+# rst_n reaches the asynchronous clear of its reset synchronizers, and the registers only
+# through the test-mode bypass, which scan_mode cuts here.
 # Bound its wire to one core period and drop the hold check of an asynchronous edge.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.

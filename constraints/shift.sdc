@@ -48,12 +48,12 @@ port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_ou
 port_budget $port_clock {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* scan_in[15] scan_out[15]} 4000
 
 # Resets
-# rst_n reaches only the asynchronous clear of its reset synchronizer. Bound its wire to one
-# core period and drop the hold check of an asynchronous edge.
+# In scan_mode the reset synchronizers pass rst_n and cfg_rst_n straight to the synchronous
+# resets of every register. The tester changes them only between shift and capture, so their
+# wires keep the functional bound of one core period and have no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n reaches only its own reset synchronizer on cfg_clk, bounded like rst_n.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -60,20 +60,25 @@ reason = "held in the core from before the answer rises until the request falls;
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func"]
 reason = "core reset port, asserted at once and released through its own synchronizers on clk and on cfg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
+modes = ["func"]
 reason = "register-port reset port, asserted at once and released through its synchronizer on cfg_clk"
+
+# In scan_mode each synchronizer passes its reset port straight to the registers it resets, so
+# the tester drives every synchronous reset directly and holds it steady through shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test-mode reset bypass, in which the tester drives both reset ports, holds them steady through shift and changes them only between shift and capture"
 
 # Inputs without a load
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register field of the map uses these bits of the write data; they are ignored as the interface specification states"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "test-mode pin of the integration; held by case analysis in both modes and without a load in this block, whose reset synchronizers use asynchronous clears and stay off the chains"
