@@ -175,5 +175,9 @@ balanced, and chain 15 is on ``cfg_clk``. ``scan_mode`` is held at 1 in test
 and ``scan_en`` selects shift, in which all clock gates are open. The scan
 ports are timed at 40% of the 10 ns shift period. Each scan flop passes its
 complement on, and the chain list gives each chain's inversion with its
-length. The reset synchronizers are not on the chains, and ``rst_n`` and
-``cfg_rst_n`` must be held high while shifting.
+length. The reset-synchronizer flops are not on the chains, because the kit
+has no scan flop with an asynchronous clear. While ``scan_mode`` is 1 the
+synchronizers are bypassed and ``rst_n`` and ``cfg_rst_n`` act directly as
+synchronous resets of their domains, so the test program controls them.
+They must be held high while shifting and may be pulled low for a capture
+cycle that tests the reset logic.

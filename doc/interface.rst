@@ -102,7 +102,8 @@ Clocks, resets and test
      - in
      - west
      - both
-     - held at 1 throughout test and at 0 in functional operation
+     - held at 1 throughout test and at 0 in functional operation (at 1 the
+       resets bypass their synchronizers)
    * - ``scan_in``
      - 16
      - in
@@ -1080,9 +1081,17 @@ Chains 0 to 14 run on ``clk`` and chain 15 on ``cfg_clk``, from
 ``scan_in[c]`` to ``scan_out[c]``. Each flop inverts the bit it passes on,
 so a chain inverts its data when it holds an odd number of flops. The chain
 lengths and their order are listed by the stitch run and handed over with
-the netlist. The reset-synchronizer flops are not on any chain. Outside
-test, ``scan_out`` follows the last flop of each chain and must be ignored.
-The scan ports are timed at 40% of the shift period on either side.
+the netlist. Outside test, ``scan_out`` follows the last flop of each chain
+and must be ignored. The scan ports are timed at 40% of the shift period on
+either side.
+
+The six reset-synchronizer flops are not on any chain, because the kit has
+no scan flop with an asynchronous clear. While ``scan_mode`` is 1 each
+synchronizer is bypassed, so ``rst_n`` resets the core domain and
+``cfg_rst_n`` the register-port domain at the next clock edge, with no
+release delay. Both must be held high while shifting. A capture cycle with
+either low loads the reset values of its domain, which is how the reset
+logic is tested.
 
 
 Where requests meet

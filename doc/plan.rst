@@ -728,9 +728,22 @@ inverted at each flop along a chain. There are sixteen chains. Chains 0 to
 about 8,300 flops on ``clk`` that is about 555 flops per chain, or 5.6 us
 per load at 100 MHz. Flops are swapped to scan flops after the floorplan and
 stitched by location after a first global placement, by database scripts. No
-chain ends on the first stage of a synchronizer. The reset synchronizers
-keep their asynchronous clear and are left off the chains. Chain lengths
-come from the stitch run.
+chain ends on the first stage of a synchronizer. Chain lengths come from the
+stitch run.
+
+The six reset-synchronizer flops keep their asynchronous clear and are left
+off the chains, because the kit has no scan flop with an asynchronous clear.
+Every other register resets synchronously from a synchronizer output, so
+without a bypass capture could not exercise the reset logic of some 8,500
+flops. Each ``kdu_reset_sync`` therefore passes its reset port straight to
+its output while ``scan_mode`` is 1. In test the tester then drives
+``rst_n`` and ``cfg_rst_n`` directly, holds them high through shift and may
+pull them low for a capture. In functional mode ``scan_mode`` is 0 and the
+synchronizers release the resets as described under Flush and reset. The
+reset port gated by ``scan_mode`` is a kept net, so that synthesis cannot
+fold the raw reset into the reset logic of the registers. The sign-off
+crossing check then sees ``rst_n`` reach only the synchronizers in the
+``func`` mode, and takes the ``shift`` mode entry on its reason.
 
 Clock gating is written in the RTL through ``kdu_clock_gate`` (the kit's ICG
 cell, with its test enable on ``scan_en``) on every register group that has
