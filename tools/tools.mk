@@ -1,7 +1,9 @@
 # Command lines of the synthesis and layout tools
 
 # Synthesis: tools/synth.tcl reads its files and settings from the environment
-SYNTH_EFFORT ?= medium
+# High effort builds at medium as well and keeps the better netlist. Here it gave 6% fewer cells
+# for about a minute more, and max effort gained nothing over it.
+SYNTH_EFFORT ?= high
 SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl -stages $(SYNTH_DIR)/stages
 
 # Layout: one stage script a run, which loads the last stage's database
