@@ -4,8 +4,9 @@ Khella-DU integration notes
 
 Khella-DU is the thread-steering and dispatch unit of the core. It is
 hardened as one flat block, ``khella_du``, in ASAP7 for 800 MHz at SS (0.63
-V, 100 C) with a 10-year aging grade. It holds about 50,000 cells and eight
-``fakeregfile_64x64`` macros in a core of about 148 by 114 um. The final
+V, 100 C) with a 10-year aging grade. It holds about 56,000 cells after
+synthesis (56,346 in run r09, about 72,000 once placed and routed) and eight
+``fakeregfile_64x64`` macros, in a core of about 156 by 120 um. The final
 outline, cell count and figures are in the run table. What the block does at
 its ports is in the Khella-DU interface specification, and its structure,
 floorplan and clocking in the Khella-DU specification.

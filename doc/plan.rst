@@ -13,7 +13,7 @@ micro-ops per cycle.
 The block is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100
 C) with a 10-year aging grade. The processor runs around the clock for ten
 years, and that qualification drives the design more than performance does.
-The block is one flat level, ``khella_du``, of about 50,000 cells and eight
+The block is one flat level, ``khella_du``, of about 56,000 cells and eight
 two-port register-file macros. It has no inner partition and needs no timing
 step across levels.
 
@@ -512,10 +512,91 @@ under Throughput.
 
 The first synthesis of the full RTL (run r01 at commit 6bf76a1 in the run
 table) gave 60,614 cells at ``PREGS`` = 192, 61,788 at 256 and 64,677 at
-320. The estimate above was low, mostly in the ROB's completion decode and
-code capture and in the inverters behind the QN-only flops. ``PREGS`` = 192
-comes nearest 50,000 and is the value used, which sets the largest
-completion latency for four per cycle at *L* = 6.
+320. ``PREGS`` = 192 comes nearest 50,000 and is the value used, which sets
+the largest completion latency for four per cycle at *L* = 6.
+
+Run r09 synthesizes the RTL with the test-mode reset bypass at the higher
+effort setting of synthesis and measures 56,346 cells at ``PREGS`` = 192,
+the eight macros included. That is still above 50,000, so ``PREGS`` stays
+at 192. The split below comes from a second synthesis of the same RTL and
+settings that keeps the unit boundaries but optimizes across them. It gives
+the same total, and cells at a boundary are counted in the unit where
+synthesis grouped them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Unit
+     - Cells
+     - Flops
+     - Inverters
+     - Estimate above (``PREGS`` = 256)
+   * - ROB (with four banks)
+     - 26,175
+     - 3,592
+     - 3,953
+     - 17,390
+   * - Resource accounting
+     - 8,357
+     - 754
+     - 1,506
+     - 1,180
+   * - Micro-op queue (with four banks)
+     - 4,995
+     - 641
+     - 870
+     - 3,420
+   * - Dispatch
+     - 2,728
+     - 1,112
+     - 275
+     - 4,410
+   * - Free lists (two)
+     - 3,619
+     - 1,160
+     - 207
+     - 11,090
+   * - Retire
+     - 1,078
+     - 270
+     - 24
+     - 840
+   * - Thread selector
+     - 1,031
+     - 77
+     - 170
+     - 1,330
+   * - Register port and configuration
+     - 964
+     - 441
+     - 66
+     - 1,300
+   * - Reset synchronizers
+     - 11
+     - 6
+     - 3
+     -
+   * - Top level (input registers and shared logic)
+     - 7,388
+     - 468
+     - 2,182
+     -
+   * - Total
+     - 56,346
+     - 8,521
+     - 9,256
+     - 40,960 and 4,850 of clock gates and buffers
+
+The estimate was low mostly in the ROB's completion decode and code
+capture, in the share accounting and in inverters, and high in the free
+lists. About 4,500 of the flops drive an inverter on their output. Every
+flop that has a scan twin in the kit has only QN, and synthesis chooses the
+flop cell after it has built the logic, so each register that some reader
+wants in true polarity gets an inverter. Most of those registers are read
+in both polarities (an address decoder, say), and the inverter would be
+needed with any flop. Layout adds the clock tree, hold buffers on the scan
+paths and repair, and run r09 ends with 72,175 placed cells.
 
 Area follows from the cell sizes. A scan flop (``SDFHx1``) is 0.365 um2, the
 logic cells average about 0.085 um2 and a clock gate is 0.277 um2. That
@@ -529,7 +610,10 @@ um2. A 1.3 to 1 rectangle of that area is 147.5 um wide and 113.5 um high,
 so we plan for a core of about 148 by 114 um. The macros, their channels and
 halos block about 3,900 um2 of it, and the cells fill the remaining 12,800
 um2 of rows to about 55%. The synthesized cell count and the final outline
-are set from the first synthesis and recorded in the run table.
+are set from the first synthesis and recorded in the run table. The
+floorplan stage derives the outline from each netlist. For the netlist of
+run r09 it gives a core of 156.49 by 120.42 um and a die of 160.81 by
+124.74 um (20,060 um2).
 
 
 Floorplan
