@@ -4,8 +4,9 @@ Khella-DU design review
 
 Each row is a fault found in the plan by working a concrete case through it
 or by recomputing a budget, with the failing case, the fix and what covers
-it. R1 to R15 were found before design work began, and C1 to C5 in a second
-pass over the interface decisions. No requirement was eased.
+it. R1 to R15 were found before design work began, C1 to C5 in a second
+pass over the interface decisions, and T1 in a review of the test structure
+after RTL freeze. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -183,3 +184,15 @@ been run and what they gave.
      - Only a flush of all ends a fault hold, and the core answers each
        fault with one.
      - ``+test=branch``
+   * - T1
+     - In capture every register takes its synchronous reset from a reset
+       synchronizer that is off the chains and sits released, since
+       ``scan_mode`` has no load. The reset logic of about 8,500 flops
+       cannot be tested.
+     - medium
+     - Each ``kdu_reset_sync`` passes its reset port to its output while
+       ``scan_mode`` is 1. The synchronizer flops stay off the chains,
+       because no scan flop of the kit has an asynchronous clear.
+     - sign-off crossings in the ``func`` mode (run r09). The ``shift``
+       entry is taken on its reason, and no capture with a reset low has
+       been simulated.
