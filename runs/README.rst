@@ -67,3 +67,14 @@ for the stage's own constraints.
      - 75,517
      - 9,809 (cells, sign-off)
      - ``r04_full_signoff.rst``
+   * - r09
+     - f3aa84a
+     - routed, ECO, GDS, views
+     - +74.7
+     - 0
+     - +9.8
+     - not read
+     - 0 (router)
+     - 72,175
+     - 11,508 (design area, final)
+     - ``r09_synthesis_and_test_reset.rst``
