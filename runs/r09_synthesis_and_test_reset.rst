@@ -146,6 +146,9 @@ Checks on ``build/synth``
      - insertion delay 281 ps, clock layers clean
    * - ``signoff run --only slack`` (``build/signoff/synth_slack``)
      - 42 of 42, in the table below
+   * - ``make check-floorplan``
+     - 0 failed, aspect 1.300, 53.0% at the floorplan, 16 chains of 8,515
+       flops
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +191,7 @@ Sign-off's slack check was not run on ``build/synth_med``, so its timing in
 the table is the flow's own report, which covers the functional mode only.
 On ``build/synth`` sign-off ran only the checks listed above. Placement,
 routing, electrical, clocks, DRC, LVS, IR drop, power, coverage, mutants and
-the gate-level runs were not run, and neither was the project's floorplan
-check. The power feed points in the sign-off configuration still follow the
-outline of r04, since the new outline was not carried into them. No
+the gate-level runs were not run. The power feed points in the sign-off
+configuration were copied from this build's power grid stage for the new
+outline (0451b26), and the IR check has not been run on them. No
 simulation exercises a capture with a reset low.
