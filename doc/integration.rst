@@ -4,8 +4,9 @@ Khella-DU integration notes
 
 Khella-DU is the thread-steering and dispatch unit of the core. It is
 hardened as one flat block, ``khella_du``, in ASAP7 for 800 MHz at SS (0.63
-V, 100 C) with a 10-year aging grade. It holds about 50,000 cells and eight
-``fakeregfile_64x64`` macros in a core of about 148 by 114 um. The final
+V, 100 C) with a 10-year aging grade. It holds about 56,000 cells after
+synthesis (56,346 in run r09, about 72,000 once placed and routed) and eight
+``fakeregfile_64x64`` macros, in a core of about 156 by 120 um. The final
 outline, cell count and figures are in the run table. What the block does at
 its ports is in the Khella-DU interface specification, and its structure,
 floorplan and clocking in the Khella-DU specification.
@@ -175,5 +176,9 @@ balanced, and chain 15 is on ``cfg_clk``. ``scan_mode`` is held at 1 in test
 and ``scan_en`` selects shift, in which all clock gates are open. The scan
 ports are timed at 40% of the 10 ns shift period. Each scan flop passes its
 complement on, and the chain list gives each chain's inversion with its
-length. The reset synchronizers are not on the chains, and ``rst_n`` and
-``cfg_rst_n`` must be held high while shifting.
+length. The reset-synchronizer flops are not on the chains, because the kit
+has no scan flop with an asynchronous clear. While ``scan_mode`` is 1 the
+synchronizers are bypassed and ``rst_n`` and ``cfg_rst_n`` act directly as
+synchronous resets of their domains, so the test program controls them.
+They must be held high while shifting and may be pulled low for a capture
+cycle that tests the reset logic.
