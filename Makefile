@@ -35,7 +35,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan checks
+all: views check-floorplan check-scan-order checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -89,8 +89,9 @@ $(eval $(call stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_global.def))
 $(eval $(call stage,3_3_detail,detail_place,$(BUILD)/3_2_stitch.def))
 
 $(eval $(call stage,4_1_cts,cts,$(BUILD)/3_3_detail.def))
-$(eval $(call stage,4_2_post_cts,post_cts,$(BUILD)/4_1_cts.def))
-$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_2_post_cts.def $(PNR_HOOKS)))
+$(eval $(call stage,4_2_scan_order,scan_order,$(BUILD)/4_1_cts.def))
+$(eval $(call stage,4_3_post_cts,post_cts,$(BUILD)/4_2_scan_order.def))
+$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_3_post_cts.def $(PNR_HOOKS)))
 $(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.def))
 $(eval $(call stage,5_3_eco,eco,$(BUILD)/5_2_detail_route.def))
 $(eval $(call stage,5_4_fill,fill,$(BUILD)/5_3_eco.def))
@@ -99,7 +100,7 @@ $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.def
 
 floorplan: $(BUILD)/2_6_grid.def
 place: $(BUILD)/3_3_detail.def
-cts: $(BUILD)/4_2_post_cts.def
+cts: $(BUILD)/4_3_post_cts.def
 global_route: $(BUILD)/5_1_global_route.def
 route: $(BUILD)/5_3_eco.def
 final: $(BUILD)/6_final.def
@@ -145,9 +146,13 @@ clean:
 	rm -rf $(BUILD)
 
 # Floorplan and scan targets on the placed design
-.PHONY: check-floorplan check-floorplan-case picture
+.PHONY: check-floorplan check-scan-order check-floorplan-case picture
 check-floorplan: $(BUILD)/3_3_detail.def $(BUILD)/2_4_scan.def
 	scripts/check_floorplan $(BUILD)/3_3_detail.def --floorplan $(BUILD)/2_4_scan.def
+
+# The same check on the chains as ordered on the clock tree
+check-scan-order: $(BUILD)/4_2_scan_order.def $(BUILD)/2_4_scan.def
+	scripts/check_floorplan $(BUILD)/4_2_scan_order.def --floorplan $(BUILD)/2_4_scan.def
 
 # The checker must refuse a layout with a bank that faces away from its pair and a pin on the wrong edge
 check-floorplan-case:
@@ -159,5 +164,5 @@ picture: $(BUILD)/3_3_detail.def
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command
 .PHONY: signoff
 signoff: views
-	$(MAKE) check-floorplan checks checks-bad-inputs
+	$(MAKE) check-floorplan check-scan-order checks checks-bad-inputs
 	signoff run signoff/khella_du.toml -j $(THREADS) --out build/signoff/khella_du

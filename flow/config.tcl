@@ -57,6 +57,10 @@ set bump_pad 16.0
 set scan_chains_core 15
 set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+# Chains are ordered again on the built tree. A hop longer than the limit (um) is driven through
+# its own buffer, because its wire would otherwise load a functional output.
+set scan_hop_limit 15
+set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # Placement
 # SLVT stays barred while placement repairs slew and load; timing repair may take it later.

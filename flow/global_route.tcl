@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
-load_stage 4_2_post_cts
+load_stage 4_3_post_cts
 set_dont_use $repair_dont_use
 
 set reports $build/reports/5_1_global_route

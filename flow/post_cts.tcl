@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
-load_stage 4_1_cts
+load_stage 4_2_scan_order
 set_dont_use $repair_dont_use
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again on its parasitics.
@@ -28,7 +28,7 @@ check_placement -verbose
 estimate_parasitics -placement
 read_constraints $place_sdc
 set_propagated_clock [all_clocks]
-timing_reports 4_2_post_cts
-clock_reports 4_2_post_cts
+timing_reports 4_3_post_cts
+clock_reports 4_3_post_cts
 
-save_stage 4_2_post_cts
+save_stage 4_3_post_cts

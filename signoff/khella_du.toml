@@ -31,7 +31,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, stitched by location after global placement and ordered again by clock leaf after the tree"
 
 # Power feed
 # Bumps of the core's grid at a 50 um pitch for each rail, VDD and VSS staggered by half a pitch;
