@@ -727,10 +727,41 @@ inverted at each flop along a chain. There are sixteen chains. Chains 0 to
 14 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``. With
 about 8,300 flops on ``clk`` that is about 555 flops per chain, or 5.6 us
 per load at 100 MHz. Flops are swapped to scan flops after the floorplan and
-stitched by location after a first global placement, by database scripts. No
-chain ends on the first stage of a synchronizer. The reset synchronizers
-keep their asynchronous clear and are left off the chains. Chain lengths
-come from the stitch run.
+stitched by location after a first global placement, so that placement sees
+the chain wires. The floorplan check in CI reads the chains of that
+placement.
+
+Once the clock tree is built, the chains are ordered again by leaf cluster.
+A leaf cluster is the set of flops whose clock pins share one driver, which
+is a leaf buffer or a clock gate. Hold at a hop from one QN to the next SI
+depends on the part of the clock path that the two flops do not share,
+because the timer derates that part early on one side and late on the other.
+Within a cluster that part is only the leaf net, so the hop meets hold at FF
+without a buffer. Between two clusters it reaches up to the buffer where
+their branches meet, and hold repair pads the hop. The ordering therefore
+works as follows:
+
+- Each clock tree is walked depth first from its root. At every buffer or
+  clock gate the walk takes next the flop or branch nearest to where it
+  stands, so a chain finishes a cluster before it leaves, and moves on to a
+  sibling leaf before a cousin.
+- The walk over the ``clk`` flops is cut into 15 chains of equal length,
+  and the walk over the ``cfg_clk`` flops is chain 15.
+- Where a chain would end on the first stage of a synchronizer, its last two
+  flops are swapped.
+- A hop longer than 15 um is driven through a ``BUFx2`` beside its first
+  flop, and each ``scan_out`` port buffer is moved beside its chain's last
+  flop. Without them the chain wire would load a functional output that
+  placement has already timed.
+
+The ``scan_in`` and ``scan_out`` port buffers are kept. Repeaters that
+placement had put on the old hops drive nothing after the ordering and are
+removed, so the hold repair after the tree sees only the new hops. A chain
+now covers a region of the tree rather than a band, and its ends can lie far
+from the scan pins on the west edge. Those wires carry only shift paths,
+which have a 10 ns period. The reset synchronizers keep their asynchronous
+clear and are left off the chains. Chain lengths come from the ordering run,
+and run r10 gives its figures.
 
 Clock gating is written in the RTL through ``kdu_clock_gate`` (the kit's ICG
 cell, with its test enable on ``scan_en``) on every register group that has
