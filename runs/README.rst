@@ -67,3 +67,14 @@ for the stage's own constraints.
      - 75,517
      - 9,809 (cells, sign-off)
      - ``r04_full_signoff.rst``
+   * - r10
+     - e0b2daa
+     - GDS and views, sign-off slack, electrical and crossings
+     - +53.1
+     - 0
+     - +10.7
+     - 0 (1,083 tracks over the adjusted capacity)
+     - 0 (router)
+     - 72,981
+     - 9,556 (cells, own report)
+     - ``r10_scan_order.rst``

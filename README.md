@@ -34,7 +34,7 @@ otherwise; the run table and records are in `runs/`.
 | Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1), 53.0% at the floorplan, 60.5% final | r04, check_floorplan | met |
 | Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r04 | met |
 | Static IR drop | 2% per rail | 4.29% VDD, 3.13% VSS | r04 | **missed** |
-| Cells | about 50,000 | 60,606 at synthesis (PREGS = 192), 75,517 placed | r04 | over, see below |
+| Cells | about 50,000 | 60,606 at synthesis (PREGS = 192), 72,981 placed | r10 | over, see below |
 | Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r04 | met |
 | Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r04 | met |
 | DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r04 | met |
@@ -65,9 +65,9 @@ Open, each with its row in `signoff/pending`:
 - Mutants: 25 of 30 caught over all modules, one short. The five survivors change no output at the
   ports by the reasoning in `signoff/pending`, and the check's own proof did not finish on them.
 - Size: 60,606 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
-  planned. About 6,400 hold buffers on the scan inputs, where each QN drives the next SI across the
-  tree's skew, bring the layout to 75,517 cells. Ordering the chains by clock leaf would remove
-  most of them.
+  planned. The chains are now ordered by clock leaf after the tree, which took the hold buffers
+  from 5,747 to 3,046 (2,764 to 144 on scan hops alone) and the layout from 75,517 to 72,981 cells
+  (record r10). Most of the hold buffers left are on functional paths.
 - Global route leaves about 1,100 tracks over the adjusted capacity beside the rail stacks, with
   free raw tracks on every edge, and detailed routing closes with no violation.
 - The six reset-synchronizer flops use asynchronous clears and are not scanned.
