@@ -6,7 +6,9 @@ r10: scan chains ordered by clock leaf after the tree
 commit e0b2daa, then the floorplan and scan checks, the scan shift
 simulation, the clock and cell reports, and ``signoff run --only
 slack,electrical,crossings`` on the result. The comparison build
-(``build/scan_before``) is commit 1636e7f built the same way. Its layout
+(``build/scan_before``) is commit 1636e7f at four threads. Its stages up to
+the tree were taken from a first build of this branch, whose scripts for
+those stages are unchanged, and the rest ran from 1636e7f. Its layout
 matches r04 cell for cell (75,517 cells, the same wire length and slacks),
 so the sign-off figures of r04 stand for it.
 
@@ -29,8 +31,8 @@ Fix
 
 The chains are still stitched by location for placement and for the CI
 checks, and a new stage (``4_2_scan_order``) orders them again once the tree
-exists. The order follows a depth-first walk of each clock tree, as the plan
-describes under clocking and scan. The stage log::
+exists. The order follows a depth-first walk of each clock tree, as the
+Khella-DU specification describes under Clocking. The stage log::
 
     Stitch by location: 4653 of 8499 hops inside one leaf cluster, 15763 um of hops
     Chain repeaters removed: 62
@@ -59,9 +61,10 @@ own buffer beside the driving flop, which brought the stage to +13.6 ps.
 Results
 =======
 
-Flow figures are the stage reports of each build (functional mode, both
-corners in one session). Sign-off figures come from
-``build/signoff/scan_slack`` for r10 and from r04 for the comparison build.
+Flow figures come from one timing session per build on its final database
+and SPEF, with the functional SDC and then the shift SDC read over it.
+Sign-off figures come from ``build/signoff/scan_slack`` for r10 and from r04
+for the comparison build.
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +93,18 @@ corners in one session). Sign-off figures come from
    * - Wire length, detailed route
      - 564,341 um
      - 572,891 um
-   * - Flow setup, SS and FF (ps)
+   * - Flow func setup, SS and FF (ps)
      - +32.3, +395.5
-     - +41.0, +400.5
-   * - Flow hold, SS and FF (ps)
+     - +41.0, +400.4
+   * - Flow func hold, SS and FF (ps)
      - +24.1, +9.5
-     - +30.4, +10.1
+     - +30.3, +10.1
+   * - Flow shift setup, SS and FF (ps)
+     - +1,114.6, +1,183.4
+     - +1,109.7, +1,181.1
+   * - Flow shift hold, SS and FF (ps)
+     - +24.1, +9.5
+     - +30.3, +10.1
    * - Sign-off func setup, SS and FF (ps)
      - +43.3, +414.9
      - +53.1, +414.0
@@ -159,4 +168,4 @@ target. The stages up to detailed placement and the chains that CI checks
 are those of 1636e7f, so the placed netlist that CI proves is unchanged. The
 final netlist has 181 new buffers on scan paths, which the full sign-off
 run's equivalence check has not yet seen. The unknowns-after-reset check was
-not run again, since no stage before synthesis changed.
+not run again, since no input of synthesis changed.
