@@ -163,9 +163,12 @@ failed on its bad input (``make checks-bad-inputs``). The floorplan check
 passed on the placed design (``check-floorplan``) and on the ordered chains
 (``check-scan-order``), with 0 failures each.
 
-Not run on this build: the full sign-off, the equivalence proof and the CI
-target. The stages up to detailed placement and the chains that CI checks
-are those of 1636e7f, so the placed netlist that CI proves is unchanged. The
-final netlist has 181 new buffers on scan paths, which the full sign-off
-run's equivalence check has not yet seen. The unknowns-after-reset check was
-not run again, since no input of synthesis changed.
+The equivalence job of the tool layer, pointed at the final database
+(``make equiv EQUIV_DB=build/scan/6_final.odb``), proved the final netlist
+with its 181 hop buffers equal to the RTL, with ``scan_en`` held at 0 and
+the scan outputs taken off.
+
+Not run on this build: the full sign-off and the CI target. The stages up to
+detailed placement and the chains that CI checks are those of 1636e7f, so
+the placed netlist that CI proves is unchanged. The unknowns-after-reset
+check was not run again, since no input of synthesis changed.
