@@ -78,3 +78,14 @@ for the stage's own constraints.
      - 72,175
      - 11,508 (design area, final)
      - ``r09_synthesis_and_test_reset.rst``
+   * - r10
+     - e0b2daa
+     - GDS and views, sign-off slack, electrical and crossings
+     - +53.1
+     - 0
+     - +10.7
+     - 0 (1,083 tracks over the adjusted capacity)
+     - 0 (router)
+     - 72,981
+     - 9,556 (cells, own report)
+     - ``r10_scan_order.rst``
