@@ -67,3 +67,14 @@ for the stage's own constraints.
      - 75,517
      - 9,809 (cells, sign-off)
      - ``r04_full_signoff.rst``
+   * - r08
+     - 1636e7f
+     - design, bench and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r08_mutants.rst``
