@@ -124,9 +124,16 @@ Before and after
      - 10
      - 25 of 30
      - 19 of 20
+   * - r08 (6d0fe3f)
+     - 3
+     - 25 of 30
+     - 19 of 20
 
 The count stays one short. The row in ``signoff/pending`` now gives the
-cause above and is marked as a limit of the check. A larger patience will
+cause above and is marked as a limit of the check. The second r08 run used
+the configuration's own patience with that row in place (``--out
+build/signoff/mutants_try``, design 72 s, bench 278 s, mutants 890 s) and
+read ``OPEN mutants`` with the same six survivors. A larger patience will
 not help, since it does not reach the proof's CPU limit. Mutant 29 would be
 replaced with about 250 s of CPU, and the redrawn mutant would then decide
 the count.
