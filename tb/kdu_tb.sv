@@ -1438,7 +1438,8 @@ module kdu_tb;
     $display("covers: R3 (misprediction flush 0, 1, 2 and 10 cycles after the branch completes, younger micro-ops done),");
     $display("covers: R2 (faults with integer and FP destinations, tag count), case 1 (late flush naming the held branch while rows");
     $display("covers: are reused by other threads), case 5 (a younger branch's flush does not end a fault hold), a flush of all");
-    $display("covers: naming a marked branch before it retires");
+    $display("covers: naming a marked branch before it retires, a flush of all for one thread whose tag names another thread's");
+    $display("covers: marked branch at ROB tags 222, 223 and 224");
     directed_quiet();
     delays[0] = 0;
     delays[1] = 1;
@@ -1521,6 +1522,70 @@ module kdu_tb;
       steps(60);
     end
     check_all_back("branches and faults");
+
+    // Flush of all for one thread naming a marked branch of another
+    foreign_flush_all(1, 0, 222, 0);
+    foreign_flush_all(2, 3, 223, 0);
+    foreign_flush_all(0, 1, 224, 0);
+    foreign_flush_all(3, 2, 222, 1);
+    check_all_back("flush of all naming another thread's branch");
+  endtask
+
+  // Thread y alone fills the ROB from row 0 after a reset, so its micro-op n sits at ROB tag n. Micro-op
+  // position is a mispredicted branch and its oldest micro-op completes last. Thread x then gets a flush of
+  // all whose evt_flush_rob names the branch, which must leave y alone: y commits up to the branch and is
+  // held until its own flush by tag. With own_flush_all, y also gets a flush of all naming the branch
+  // before its oldest micro-op completes, and nothing of y may commit.
+  task automatic foreign_flush_all(int y, int x, int position, bit own_flush_all);
+    int count;
+    int first;
+    int branch;
+    int gone_before;
+    int c0;
+
+    directed_quiet();
+    core_reset(urange(4, 6));
+    steps(4);
+    mp_delay_lo = 600;
+    mp_delay_hi = 600;
+
+    // Dispatch in bundles of four, no destinations
+    count = position + 2;
+    first = model.next_id;
+    branch = first + position;
+    gone_before = model.gone_cum[y];
+    for (int n = 0; n < count; n += 4) begin
+      sched_bundle_cycle.push_back(cycle);
+      sched_bundle_tid.push_back(y);
+      sched_bundle_lanes.push_back((count - n < 4) ? count - n : 4);
+      sched_bundle_class.push_back(0);
+    end
+    override(first, 400, 0);
+    for (int k = 1; k < count; k++) override(first + k, 4 + k % 3, (k == position) ? 1 : 0);
+    c0 = cycle;
+    while (sched_bundle_cycle.size() > 0 && cycle - c0 < 300) step();
+    steps(40);
+    if (sched_bundle_cycle.size() > 0 || model.rob_tag(branch % POOL) != position || model.u_cmp[first % POOL] >= 0) begin
+      model.fail($sformatf("foreign flush setup: %0d bundles left, branch at ROB tag %0d, oldest completed at %0d",
+                           sched_bundle_cycle.size(), model.rob_tag(branch % POOL), model.u_cmp[first % POOL]));
+    end
+
+    queue_flush_all_naming(cycle, x, branch);
+    steps(10);
+    if (own_flush_all) queue_flush_all_naming(cycle, y, branch);
+
+    // The oldest completes about 400 cycles after dispatch and y's own flush comes about 600 after the branch
+    while (cycle - c0 < 560) step();
+    if (own_flush_all) begin
+      if (model.gone_cum[y] != gone_before) begin
+        model.fail($sformatf("thread %0d committed %0d micro-ops after its flush of all", y, model.gone_cum[y] - gone_before));
+      end
+    end else if (model.gone_cum[y] - gone_before != position + 1 || model.hold[y] != HOLD_MISPREDICT
+                 || model.hold_id[y] != branch % POOL) begin
+      model.fail($sformatf("thread %0d committed %0d micro-ops (%0d expected) and is in hold %0d after a flush of all for thread %0d",
+                           y, model.gone_cum[y] - gone_before, position + 1, model.hold[y], x));
+    end
+    wait_quiet(4000);
   endtask
 
   // ROB rows, drain gating, one-row threads
