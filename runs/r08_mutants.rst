@@ -128,6 +128,10 @@ Before and after
      - 3
      - 25 of 30
      - 19 of 20
+   * - r08 (ee61ade, branch run with the test below)
+     - 3
+     - 25 of 30
+     - 19 of 20
 
 The count stays one short. The row in ``signoff/pending`` now gives the
 cause above and is marked as a limit of the check. The second r08 run used
@@ -138,11 +142,113 @@ not help, since it does not reach the proof's CPU limit. Mutant 29 would be
 replaced with about 250 s of CPU, and the redrawn mutant would then decide
 the count.
 
+A test for mutant 24
+====================
+
+Mutant 24 looked as if a flush of all for one thread could clear the hold
+mark of another thread's branch at tag 222, because ``named`` has no thread
+term of its own. The interface lets the core put any value on
+``evt_flush_rob`` with ``evt_flush_all``, so we added a test of that rule to
+the branch run (commit ee61ade). After a core reset, thread y dispatches
+micro-ops with no destination on its own, so its micro-op n takes ROB tag n.
+Its oldest micro-op completes about 400 cycles after dispatch, and
+micro-op p completes early as a mispredicted branch. A flush of all for
+thread x then puts p on ``evt_flush_rob``. Thread y must commit micro-ops 0
+to p, hold, and retire nothing more until its own flush by tag, which comes
+600 cycles after the branch completed. The bench checks the commit count and
+the hold directly, and the reference model checks ``ret_`` in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - y
+     - x
+     - p
+     - Flush of y
+   * - 1
+     - 1
+     - 0
+     - 222
+     - by tag, during the hold
+   * - 2
+     - 2
+     - 3
+     - 223
+     - by tag, during the hold
+   * - 3
+     - 0
+     - 1
+     - 224
+     - by tag, during the hold
+   * - 4
+     - 3
+     - 2
+     - 222
+     - flush of all naming 222, before the oldest completes
+
+The reference model already applies a flush to its own thread's slots and
+hold only, so it is unchanged.
+
+The test does not catch mutant 24. ``named`` also needs ``flush_live``,
+which is true only when the row belongs to the flushing thread, and a flush
+enables a row's clock only in that case. A flush of all for x therefore
+never reaches the hold mark of a slot of y, in the original or in the
+mutant. The mutant differs only under a flush of all for the slot's own
+thread, which squashes the slot as well, as the survivors table says. A
+probe in a scratch copy of the RTL with the mutation shows both cases, round
+1 first and round 4 second::
+
+    probe 5627000: flush tid 0 all 1 live 0 named 0 valid 1 hold 1 thread 1
+    probe 8361000: flush tid 3 all 1 live 1 named 1 valid 1 hold 1 thread 3
+
+In round 4 the mutant clears the mark of a slot that is being squashed, and
+the run still passes.
+
+The test does catch a hold mark that any thread's flush of all can clear.
+In a second scratch copy, slot 222 drops both the ``flush_all`` and the
+thread terms from ``named``, and every flush enables every row's clock. The
+branch run fails there in round 1, while the bench before ee61ade passes::
+
+    ERROR at 6087.500 ns, cycle 4870: ret_valid 0001 for thread 1 while it is held after a misprediction
+    BENCH FAIL (5 errors)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch run (seed 1)
+     - Result
+   * - RTL, Verilator and the simulator
+     - pass
+   * - RTL with mutant 24 (scratch copy), Verilator
+     - pass
+   * - the check's own mutant bench, ``+signoff_mutant=24``
+     - pass
+   * - the check's own mutant bench, ``+signoff_mutant=0``
+     - fail (``ren_tid`` at cycle 227)
+   * - second scratch copy, Verilator
+     - fail at cycle 4870
+
+All twelve runs also passed in the simulator, in 2.2 s to 6.0 s each. The
+sign-off check ran at ee61ade with the same trial configuration as the
+second r08 run::
+
+    signoff run TRIAL.toml -j 3 --only design,bench,coverage,mutants --out build/signoff/bench24
+
+Design passed 14 of 14 items (63 s), bench 16 of 16 (280 s) and coverage 3
+of 3 (290 s). The twelve runs took 18.0 s of Verilator wall time together,
+the branch run 0.98 s against 0.90 s before. The mutants check drew the
+same mutants, gave every one the same verdict as ``mutants_try`` and read
+``OPEN`` in 841 s::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are still 4, 8, 16, 24 and 29, and 95 in control logic.
+
 Not checked
 ===========
 
-No new test was written, so nothing was run in the simulator or on
-netlists. The proofs of 16, 24 and 95 did not finish, so for those three
-the reasoning above and the matching traces are all the evidence. The
-traces show the bench's own stimulus only, and we did not check whether it
-ever puts a marked branch at tag 222 under a flush of all.
+The first two r08 runs added no test. The proofs of 16, 24 and 95 did not
+finish, so for 16 and 95 the reasoning above and the matching traces are
+all the evidence, and for 24 also the test above. That test runs with one
+seed at four tag positions, and nothing was run on netlists.
