@@ -56,7 +56,8 @@ checks-bad-inputs: $(SCAN_DEF)
 	    "xcheck_unreset|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --variant $(BAD_CASES)/xcheck/kdu_reset_sync.sv --work $(CHECKS)/bad/xcheck" \
 	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
-	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)"; do \
+	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
+	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef"; do \
 	    name=$${case%%|*}; \
 	    if sh -c "$${case#*|}" > $(CHECKS)/bad/$$name.log 2>&1; then \
 	        echo "$$name: passed on a bad input"; failed=1; \
