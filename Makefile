@@ -119,13 +119,30 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
 
 view_file = $(word $(2),$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc)
 define view
-$(call view_file,$(1),$(2)): $(BUILD)/6_final.def flow/views.tcl $(FLOW_COMMON)
+$(call view_file,$(1),$(2)): $(BUILD)/6_final.def flow/views.tcl flow/abstract_check.tcl $(FLOW_COMMON)
 	VIEW=$(1) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
 endef
 $(eval $(call view,abstract,1))
 $(eval $(call view,liberty,2))
 $(eval $(call view,func,3))
 $(eval $(call view,shift,4))
+
+# Model arcs against the block's own timing, printed for the release record
+MODEL_COMPARE := $(VIEWS)/$(TOP)_ss_aged.compare.txt
+$(MODEL_COMPARE): $(VIEWS)/$(TOP)_ss_aged.lib flow/model_compare.tcl
+	$(PNR_RUN) flow/model_compare.tcl > $(BUILD)/logs/views_compare.log 2>&1 || { tail -20 $(BUILD)/logs/views_compare.log; exit 1; }
+	@cat $@
+
+# The abstract and the model are committed under views/ and compared with each build at sign-off
+COMMITTED_VIEWS := views
+.PHONY: views-update check-abstract-case
+views-update: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
+
+# The abstract's read-back must refuse pins off their planned edge or layer and a wrong obstruction
+check-abstract-case:
+	! tclsh flow/abstract_check.tcl tests/cases/abstract_check/wrong_edges.lef
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1
@@ -138,7 +155,7 @@ readme-picture: $(BUILD)/6_final.gds flow/layout_picture.py
 
 gds: $(BUILD)/6_final.gds
 picture-final: $(BUILD)/6_final.png
-views: gds $(foreach index,1 2 3 4,$(call view_file,,$(index))) $(BUILD)/6_final.v $(BUILD)/6_final.spef
+views: gds $(foreach index,1 2 3 4,$(call view_file,,$(index))) $(MODEL_COMPARE) $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@ls -l $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/$(TOP)*
 
 clean:
