@@ -4,176 +4,450 @@ Khella-DU integration notes
 
 Khella-DU is the thread-steering and dispatch unit of the core. It is
 hardened as one flat block, ``khella_du``, in ASAP7 for 800 MHz at SS (0.63
-V, 100 C) with a 10-year aging grade. It holds about 50,000 cells and eight
-``fakeregfile_64x64`` macros in a core of about 148 by 114 um. The final
-outline, cell count and figures are in the run table. What the block does at
-its ports is in the Khella-DU interface specification, and its structure,
-floorplan and clocking in the Khella-DU specification.
+V, 100 C) with a 10-year aging grade, and holds eight ``fakeregfile_64x64``
+register-file banks. Its behaviour at the ports is given in the Khella-DU
+interface specification, and its structure, floorplan and clocking in the
+Khella-DU specification. These notes cover what the top needs to place,
+time, feed and test it.
+
+Figures below name the run that made them. Run r04 is the full sign-off of
+commit ebcbaf8 recorded in the run table. Figures of the hand-off views come
+from a clean ``make views`` of commit 28b274b in the build folder
+``views_clean`` (the views build). The release run will replace both.
+
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Item
+     - Figure
+     - Run
+   * - Die (width by height)
+     - 163.35 by 126.90 um, 20,729 um2
+     - r04
+   * - Core
+     - 159.03 by 122.58 um, 19,494 um2
+     - r04
+   * - Cells at synthesis (``PREGS`` = 192)
+     - 60,606
+     - r04
+   * - Cells after layout
+     - 75,517
+     - r04
+   * - Cell area
+     - 9,809 um2
+     - r04
+   * - Utilization, at the floorplan and final
+     - 53.0% and 60.5%
+     - r04
+   * - Banks
+     - eight, 8.36 by 28 um each
+     - kit LEF
+
+About 6,400 of the cells added in layout are hold buffers between scan
+flops. Signals use M1 to M7, and M8 and M9 carry the block's grid.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views from a clean checkout and the installed tools.
-None of them is committed. The project overview names the make target.
+``make views`` builds every view from a clean checkout and the installed
+tools, under ``build/flow/`` (the netlist, SPEF and GDS) and
+``build/flow/views/``. The abstract and the timing model are also committed
+under ``views/``, where ``make views-update`` copies a fresh build of both.
+Sign-off can compare a committed view with the one it has just built, so
+each begins with a line naming its generator, and neither holds a date or a
+path. The views build and a clean build of 1636e7f (build ``views``, whose
+layout scripts are the same) gave byte-identical DEF, SPEF, abstract and
+model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 34 50
 
    * - View
+     - File
      - Content
    * - GDS
-     - the routed block, merged with the cell and macro layouts of the kit
-   * - LEF
-     - the abstract: outline, signal pins on their edges and layers,
-       M9 supply straps as pins, routing obstructions on M1 to M7
-   * - Liberty
-     - a timing model of the routed block at SS, with the aged late derates
-       of the grade in place
+     - ``6_final.gds``
+     - the routed block with the kit's cell layouts merged in
+   * - Abstract
+     - ``views/khella_du.lef``
+     - outline, signal pins, supply pins on M8 and M9, obstruction on M1
+       to M7
+   * - Timing model
+     - ``views/khella_du_ss_aged.lib``
+     - the block at SS with the aged grade in its arcs
    * - Netlist
-     - the final netlist, with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, with clocks, port budgets
-       by interface, the crossing bounds and the transition limits
-   * - Scan chains
-     - order and length of each of the sixteen chains, from the stitch run
+     - ``6_final.v``
+     - the final netlist with the scan chains stitched, without taps and
+       fillers
+   * - Parasitics
+     - ``6_final.spef``
+     - one extraction of the routed block, which serves every corner
+   * - Constraints
+     - ``views/khella_du.func.sdc``, ``views/khella_du.shift.sdc``
+     - each mode as applied to the routed block (clocks, port budgets,
+       crossing bounds, case analysis, the grade and the port drivers and
+       loads)
 
-Figures that rest on the macros' timing rest on a typical-only view, scaled
-by derates. They are estimates in that sense, and the run table marks them.
+GDS, netlist, SPEF and SDC are never committed.
+
+GDS
+---
+
+The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
+the GDS as empty cells of that name, at their placed positions and
+orientations. The integrator must merge the memory's own layout into those
+cells before DRC and LVS of the chip. The block's sign-off (r04) took the
+banks as black boxes by their LEF pins.
+
+Abstract
+--------
+
+The abstract carries the pins where the pin stage placed them. Each signal
+pin lies on the edge that the pin plan gives its interface, on M4 or M6 for
+east and west and on M5 or M7 for north and south. VDD and VSS have as pin
+shapes every M8 and M9 shape of the grid, which are the M9 straps and the
+M8 straps and stack pads, so that a top routing over the block on M8 sees
+all the metal there. M1 to M7 are obstructed over the whole block, and M8
+and M9 are left open for the top's grid.
+
+The view script reads the abstract back and compares it with the pin plan
+of the layout settings. It fails on a signal pin off its edge or layers, on
+a supply shape below M8, on an open layer among M1 to M7, on an
+obstruction on M8 or M9 and on a pin count that differs from the netlist.
+Its bad input (``make check-abstract-case``) has five such faults and is
+refused.
+
+Timing model
+------------
+
+The model is the routed block at SS, 0.63 V and 100 C with the grade of the
+next section in its arcs. It is written with the slow corner alone loaded,
+from the functional SDC without its ``set_driving_cell`` lines, so no
+driver delay at the clock ports is counted into the arcs. It carries no
+clock uncertainty, which the top adds. At the top, derate the top's own
+cells and nets and not the block's arcs, which are already aged.
+
+The model writer puts the grade into the setup and hold arcs but not into
+the clock-to-output and clock tree arcs. The view script measures each
+output and each clock with and without the grade and scales those tables by
+that ratio. ``make views`` then prints a comparison of model arcs with
+``report_checks`` on the routed block, with the same SDC and derates. The
+column before scaling holds the tables as the writer gave them, from build
+``views`` of 1636e7f.
+
+.. list-table:: Model against block, views build, zero input transition, 10 fF load (ps)
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Arc
+     - Model
+     - Block
+     - Before scaling
+     - Bank path
+   * - ``dec_valid`` setup, hold
+     - -23.7, 120.1
+     - -23.7, 120.1
+     - same
+     - no
+   * - ``cmp_valid[0]`` setup, hold
+     - -4.2, 102.3
+     - -4.2, 102.3
+     - same
+     - no
+   * - ``cfg_req`` setup, hold (``cfg_clk``)
+     - -1.0, 76.1
+     - -1.0, 76.1
+     - same
+     - no
+   * - ``ren_valid[0]`` clock to output, late and early
+     - 504.1, 407.9
+     - 504.3, 408.5
+     - 451.1, 429.3
+     - no
+   * - ``ret_valid[0]`` clock to output, late and early
+     - 386.6, 307.2
+     - 387.5, 308.0
+     - 345.4, 323.4
+     - no
+   * - ``clk`` insertion, late and early
+     - 255.7, 168.2
+     - 255.7, 168.2
+     - 228.9, 177.1
+     - no
+
+Every port is captured in a flop or leaves from one, so no port arc passes
+through a bank, and the script marks a row as an estimate where one does.
+The model writer leaves out exceptions with ``-to``, which here are only the
+bounds between ``clk`` and ``cfg_clk`` inside the block.
+
+Constraints
+-----------
+
+The SDC of each mode is written from the routed block after its tree is
+built. The port budgets are then counted from the register nearest the
+clock's mean arrival, which the SDC names as ``-reference_pin``, so the
+file applies to this netlist and its SPEF. The derates in the written files
+are those of the slow corner. ``constraints/`` holds the mode files and
+``grade.tcl``, which set the right derates for any corner.
 
 
-Placement in the core
+Pins and port budgets
 =====================
 
-Pins are grouped by interface on the edges that face their partners. The pin
-counts for each edge are in the specification, section Floorplan.
+Pins are grouped by interface on the edges that face their partners. Every
+port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
+budgets are the specification's input and output delays at the core clock,
+counted from the mean clock arrival at the registers. The pin counts are
+those of the views build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 60 26
+   :widths: 26 10 9 9 10 14 22
 
-   * - Edge
-     - Interfaces
-     - Pin layers
-   * - North
-     - decode, fetch steering
+   * - Interface
+     - Prefix
+     - Edge
+     - Pins
+     - Layers
+     - Budget
+     - Clock
+   * - decode
+     - ``dec_``
+     - north
+     - 291
      - M5, M7
-   * - East
-     - rename/map, issue-queue credits
-     - M4, M6
-   * - South
-     - completion, retire, miss and branch events, flush
+     - 500 ps
+     - ``clk``
+   * - fetch steering
+     - ``fetch_``
+     - north
+     - 18
      - M5, M7
-   * - West
-     - register port, clocks, resets, scan
+     - 560 ps
+     - ``clk``
+   * - rename/map
+     - ``ren_``
+     - east
+     - 358
      - M4, M6
+     - 625 ps
+     - ``clk``
+   * - issue-queue credits
+     - ``iq_``
+     - east
+     - 16
+     - M4, M6
+     - 560 ps
+     - ``clk``
+   * - completion
+     - ``cmp_``
+     - south
+     - 104
+     - M5, M7
+     - 680 ps
+     - ``clk``
+   * - retire
+     - ``ret_``
+     - south
+     - 178
+     - M5, M7
+     - 500 ps
+     - ``clk``
+   * - miss and branch events, flush
+     - ``evt_``
+     - south
+     - 44
+     - M5, M7
+     - 625 ps
+     - ``clk``
+   * - register port
+     - ``cfg_``
+     - west
+     - 75
+     - M4, M6
+     - 4,000 ps
+     - ``cfg_clk``
+   * - scan chains 0 to 14, ``scan_en``, ``scan_mode``
+     - ``scan_``
+     - west
+     - 32
+     - M4, M6
+     - 500 ps
+     - ``clk``
+   * - scan chain 15
+     - ``scan_``
+     - west
+     - 2
+     - M4, M6
+     - 4,000 ps
+     - ``cfg_clk``
+   * - clocks and resets
+     - none
+     - west
+     - 4
+     - M4, M6
+     - see below
+     -
 
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid.
-Each input drives a flop close to its pin and each output leaves from a
-flop. A port therefore sees one buffer and a short wire on the block's side.
-Each port is timed for a ``BUFx4`` driver and a 10 fF load.
+The register-port budget is 40% of the 10 ns ``cfg_clk`` period. In scan
+shift every port is budgeted at 4,000 ps, 40% of the 10 ns shift period.
+``rst_n`` and ``cfg_rst_n`` reach only their synchronizers. Each is bounded
+to 1,250 ps from its port with no hold check, and the same bound holds the
+crossing wires between ``clk`` and ``cfg_clk``.
 
 
 Clocks and resets
 =================
 
-``clk`` is the core clock at 800 MHz. Its insertion delay inside the block
-is held at or below 350 ps, measured at SS with the late derate, to balance
-with the fetch, rename and scheduler partitions. The measured figure is in
-the run table. The clock enters at the centre of the west edge. ``cfg_clk``
-runs the register port at 100 MHz and is asynchronous to ``clk``. In scan
-shift both clocks come from the tester at 10 ns.
+``clk`` is the core clock at 800 MHz. It enters at the centre of the west
+edge on M4 (y = 63.45 um), and ``cfg_clk`` enters 6 um below it. Trunks run
+on M5 to M7 down to the leaf buffers. Insertion delay must stay at or below
+350 ps, measured at SS with the late derate, to balance with the fetch,
+rename and scheduler partitions. The project's clock report on ebcbaf8, the
+commit of r04, gave 272 ps at most and 248 ps on average. The model's clock
+tree arcs give 168.2 ps early and 255.7 ps late at the registers of the
+views build. ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
+``clk``. In scan shift both clocks come from the tester at 10 ns.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block. Both clocks must run while their resets are
 low, and each reset must stay low for at least four cycles of its clock. The
 core's decode, rename/map, scheduler and recovery logic must be reset with
 ``rst_n``, and the register-port requester with ``cfg_rst_n``. A reset of
-either domain alone is allowed. Its effects are in the interface
+either domain alone is allowed, with the effects given in the interface
 specification, section Reset.
 
 
 How the grade was applied
 =========================
 
-A script reads the installed kit at build time and applies the 10-year grade
-on top of it. It only tightens what the kit gives.
+``constraints/grade.tcl`` reads the installed kit when a session loads the
+SDC and applies the grade on top of it. It only tightens what the kit gives.
+It takes the session's corner from the sign-off role, or from the layout
+flow, which times both of its corners with the slow set.
 
-* Derates are set per corner, as tabled in the specification, section
-  Clocking. The late derate on cells is 5% OCV times 7% for aging, which
-  ages setup at all corners. Hold at SS is aged on the capture clock with no
-  aging credit on the data path, and hold at FF is fresh. The macros, which
-  have a typical view only, get the 10% that sign-off asks of such views,
-  with aging on the late side.
-* Maximum transition is 150 ps on data nets and 80 ps on clock nets.
-* Clock nets above the leaf buffers are routed on M5 to M7, apart from pin
-  access, and a per-layer clock routing report shows it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 14 20 26
 
-The Liberty view is written with these derates in place, and its arcs
-already carry aging. At the top level, apply the top's derates to the top's
-cells and nets and not again to the block's arcs.
+   * - Corner
+     - Cells, late
+     - Cells, early
+     - Nets, late and early
+     - Banks, late and early
+   * - SS, TT
+     - 1.1235 on data and clock
+     - 0.95
+     - 1.05 and 0.95
+     - 1.177 and 0.90
+   * - FF
+     - 1.1235 on data, 1.05 on clock
+     - 0.95
+     - 1.05 and 0.95
+     - 1.177 and 0.90
+
+The late cell derate of 1.1235 is 5% OCV times 7% for end-of-life aging, so
+setup is aged at every corner. Hold at SS is aged on the capture clock with
+no aging credit on the data path, and hold at FF is fresh. The bank factors
+go to every kit macro whose Liberty names no corner, which is
+``fakeregfile_64x64`` alone. They are the 10% that sign-off asks of a
+typical-only view, with aging on the late side. Maximum transition is 150
+ps on data nets and 80 ps on clock nets, or the kit's default where that is
+lower (it is 320 ps in the SS register library). The written SDC of the views build carries
+exactly these slow-corner values (``set_timing_derate -cell_delay -late
+1.1235``, ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the
+banks, ``set_max_transition 150`` and ``-clock_path 80``).
 
 
-Power and IR drop
-=================
+Power and the grid feed
+=======================
 
-The block is estimated at about 27 mW, of which 12 mW are the eight macros
-at 1.5 mW each. The figure from the workload's activity is in the run table.
-Static IR drop inside the block is held within 2% of the supply on each
-rail, 12.6 mV at 0.63 V.
+Run r04 gave 26.5 mW on the sustained workload at SS, of which 12.3 mW are
+the eight banks at their fixed figure of about 1.5 mW each.
 
-That figure rests on an assumption about the feed that the integrator must
-meet. The block is fed from the core's bumps at a 50 um pitch for each rail,
-with VDD and VSS staggered, and each bump feeds the M9 strap segments that
-lie under its 16 um pad. The block has an M9 strap of each rail at an 8 um
-pitch, and any pad covers two straps of its rail. Sign-off places the ideal
-sources at those pads.
+The grid is fed from the core's bumps, taken at a 50 um pitch for each rail
+with VDD and VSS staggered by half a pitch. Each bump feeds the M9 strap
+segments that lie under its 16 um pad. The grid stage writes these feed
+points for the outline in use, and the sign-off configuration lists them
+(section Power feed). Sign-off places its ideal sources there.
 
-Drops add up through the levels. The block's 2% is counted from the bump
-pads down to its cells. Whatever the package, the bumps and any grid above
-the block lose comes on top of it. The chip's drop budget must leave 2% for
-this block and hold its own share to the rest.
+The block's static drop is limited to 2% of the supply on each rail (12.6 mV
+at 0.63 V), counted from the bump pads down to its cells. Whatever the
+package, the bumps and any grid above the block lose comes on top, so the
+chip's drop budget must leave 2% for this block. The measured drops belong
+to the grid work and stand in the run table.
+
+
+Scan and test-mode reset
+========================
+
+The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
+run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
+``scan_in[c]`` to ``scan_out[c]``. The project's scan shift check on
+ebcbaf8 traced 8,515 flops, 561 or 562 on each ``clk`` chain and 96 on chain
+15, and shifted every chain without a fault. ``SDFH`` has only a QN output,
+so a chain inverts its data when it holds an odd number of flops.
+``make scan-sim`` writes the length and inversion of each chain of a build
+to ``build/checks/scan_shift_sim/chains.txt``.
+
+In test ``scan_mode`` is held at 1, and ``scan_en`` selects shift, in which
+every clock gate is open. Outside test ``scan_out`` follows the last flop of
+each chain and must be ignored.
+
+The six reset-synchronizer flops have asynchronous clears, and the kit has
+no scan flop with one, so they stay off the chains. In scan mode each
+synchronizer's output follows its reset port directly, so the tester
+applies and releases the resets of both domains from ``rst_n`` and
+``cfg_rst_n`` in capture cycles. Both must be held high while shifting.
 
 
 What the core must guarantee
 ============================
 
 The block relies on these rules. Each is stated with its cycles in the
-interface specification.
+interface specification, and the failing cases behind them are in the
+Khella-DU design review (cases C1 to C5).
 
 * Decode clears its credits with ``rst_n``, offers no more micro-ops of a
   thread than it holds credits for, and sends lanes as a prefix.
-* Rename/map starts from the mapping 32\ *t* + *r* after reset, returns
-  ``ren_old_tag`` exactly one cycle after ``ren_valid``, and discards the
-  group of a flushed thread that is on ``ren_`` in the cycle after the
-  flush. The scheduler does not return credits for that group.
-* The scheduler returns only issue-queue entries that a thread holds.
-* Each fault (a retired slot with code 2 to 15) is answered with a flush
-  of that thread with ``evt_flush_all``. A flush by tag does not end a fault
-  hold.
+* Rename/map starts from the mapping 32\ *t* + *r* after reset and returns
+  ``ren_old_tag`` exactly one cycle after ``ren_valid``.
+* Rename/map discards the group of a flushed thread that is on ``ren_`` in
+  the cycle after the flush, and the scheduler returns no credits for it
+  (C4). The scheduler returns only issue-queue entries that a thread holds.
+* Each fault (a retired slot with code 2 to 15) is answered with a flush of
+  that thread with ``evt_flush_all``. A flush by tag does not end a fault
+  hold (C5).
 * A misprediction is answered with a flush that names the branch, or with a
-  flush of all, in the cycle of the branch's completion or later.
+  flush of all, in the cycle of the branch's completion or later. The
+  held branch keeps its row until then (C1).
 * ``evt_flush_drained`` of a thread stays low from the flush cycle while any
   micro-op squashed by the flush can still complete or write a register.
+  The block reclaims squashed slots, tags and rows only after it has seen
+  it high (C2).
 * At most one flush is sent per cycle, and a flush by tag names a slot that
   has not yet retired, or the held branch.
 
-Four micro-ops per cycle are sustained only while completions and
-issue-queue credits come back within the latencies derived in the
-specification, section Throughput. The largest completion latency depends on
-the final ``PREGS``.
+Case C3 (ROB use counted in rows) is inside the block and asks nothing of
+the core. Four micro-ops per cycle are sustained only while completions and
+issue-queue credits come back within the latencies of the specification,
+section Throughput. At ``PREGS`` = 192 the completion latency must stay at 6
+cycles or less.
 
 
-Scan
-====
+What is estimated
+=================
 
-The block has full scan in sixteen chains. Chains 0 to 14 are on ``clk`` and
-balanced, and chain 15 is on ``cfg_clk``. ``scan_mode`` is held at 1 in test
-and ``scan_en`` selects shift, in which all clock gates are open. The scan
-ports are timed at 40% of the 10 ns shift period. Each scan flop passes its
-complement on, and the chain list gives each chain's inversion with its
-length. The reset synchronizers are not on the chains, and ``rst_n`` and
-``cfg_rst_n`` must be held high while shifting.
+The banks have only a typical timing view, so every path through a bank in
+the block's own timing rests on that view scaled by 1.177 and 0.90. No port
+arc of the model passes through a bank. The banks' power is their fixed
+1.5 mW each, taken from a view without the kit's power tables, so the power
+figure and the IR drop are estimates in that sense. Sign-off judged the
+banks in DRC and LVS by their LEF pins alone.
