@@ -137,10 +137,15 @@ cells and nets and not the block's arcs, which are already aged.
 The model writer puts the grade into the setup and hold arcs but not into
 the clock-to-output and clock tree arcs. The view script measures each
 output and each clock with and without the grade and scales those tables by
-that ratio. ``make views`` then prints a comparison of model arcs with
-``report_checks`` on the routed block, with the same SDC and derates. The
-column before scaling holds the tables as the writer gave them, from build
-``views`` of 1636e7f.
+that ratio. The ratio comes from zero input transition and the 10 fF load,
+but it holds across the table. With the load at the port set to 0.2, 2.9,
+46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
+of the block's own arrival (views build).
+
+``make views`` prints a comparison of model arcs with ``report_checks`` on
+the routed block, with the same SDC and derates, for the release record.
+The column before scaling holds the tables as the writer gave them, from
+build ``views`` of 1636e7f.
 
 .. list-table:: Model against block, views build, zero input transition, 10 fF load (ps)
    :header-rows: 1
