@@ -56,9 +56,10 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout and the installed
-tools, under ``build/flow/`` (the netlist, SPEF and GDS) and
-``build/flow/views/``. The abstract and the timing model are also committed
-under ``views/``, where ``make views-update`` copies a fresh build of both.
+tools, in about 14 minutes at two threads (views build). The files lie under
+the build folder ``build/flow/`` as the table gives them. The abstract and
+the timing model are also committed under ``views/`` at the top of the
+repository, where ``make views-update`` copies a fresh build of both.
 Sign-off can compare a committed view with the one it has just built, so
 each begins with a line naming its generator, and neither holds a date or a
 path. The views build and a clean build of 1636e7f (build ``views``, whose
@@ -70,7 +71,7 @@ model.
    :widths: 16 34 50
 
    * - View
-     - File
+     - File under ``build/flow/``
      - Content
    * - GDS
      - ``6_final.gds``
