@@ -42,12 +42,12 @@ set pins_west {cfg_* clk rst_n scan_*}
 set tap_distance 25
 
 # Power grid
-# M8 straps stay narrower than 80 nm. A strap's centre lies 115 nm from the M8 pads of the rail
-# stacks, and the deck wants 80 nm of space beside an edge of 80 to 120 nm, so an 80 nm strap
-# (75 nm of space) failed where its cut end met a stack squeezed beside a bank's halo.
+# M8 straps lie midway between two rails, one in every gap, so that each net has a strap every
+# two rows. At 128 nm a strap keeps 51 nm from the M8 pads of the rail stacks on either side,
+# which the deck allows for edges under 80 nm. Straps of 80 to 120 nm need 80 nm there (M8.S.5).
 set grid_rail_width 0.018
-set grid_m8_width 0.064
-set grid_m8_pitch 5.94
+set grid_m8_width 0.128
+set grid_m8_pitch 0.54
 set grid_m9_width 1.6
 set grid_m9_pitch 5.4
 set bump_pitch 50.0

@@ -5,8 +5,6 @@ load_stage 2_5_taps
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_lly [expr {[$core yMin] / double($dbu)}]
 
 # Bump array over the block
 # VDD and VSS bumps sit on their own square grids, offset by half a pitch in both directions.
@@ -42,20 +40,6 @@ add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch 
 set m8_spacing [expr {$grid_m8_pitch / 2 - $grid_m8_width}]
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
     -spacing $m8_spacing -offset [expr {$row_height / 2}]
-
-# Denser M8 over the two macro bands
-# A second set, shifted by five rows, doubles the straps within each band.
-set bands {}
-foreach bank [$block getInsts] {
-    if {![[$bank getMaster] isBlock]} continue
-    dict set bands [expr {[[$bank getBBox] yMin] / double($dbu)}] [expr {[[$bank getBBox] yMax] / double($dbu)}]
-}
-dict for {band_bottom band_top} $bands {
-    set first [expr {floor(($band_bottom - $core_lly) / $grid_m8_pitch) * $grid_m8_pitch + $row_height / 2 + 5 * $row_height}]
-    add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
-        -spacing $m8_spacing -offset $first \
-        -number_of_straps [expr {int(ceil(($band_top - $band_bottom) / $grid_m8_pitch)) + 1}]
-}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
