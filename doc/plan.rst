@@ -547,7 +547,7 @@ port, clocks, resets and scan pins are at the west.
    * - Region
      - Content
    * - North band
-     - the four queue banks in a row, 10 um below the north edge, with the
+     - the four queue banks in a row along the north edge, with the
        decode input flops in the strip above them and the queue control
        and D1 flops below them
    * - North-east
@@ -556,7 +556,7 @@ port, clocks, resets and scan pins are at the west.
      - dispatch, share accounting and both free lists, with the ``ren_``
        output registers along the east edge
    * - South band
-     - the four ROB banks in a row, 10 um above the south edge, with the
+     - the four ROB banks in a row along the south edge, with the
        completion flops and slot status above them and retire toward the
        ``ret_`` pins
    * - West
@@ -565,13 +565,28 @@ port, clocks, resets and scan pins are at the west.
 
 The macros stand upright (28 um tall) in mirrored pairs. In each pair the
 left macro is flipped about its vertical axis (``MY``) and the right one is
-unflipped (``R0``). Both pin edges then face a shared channel 10 um wide.
-The channel is kept free of rows, because rows that short get no tap cells,
-and its pins escape upward on M5 and M7, which cross the macros. Between the
-two pairs of a band there is a 20 um gap. Its rows are 16 um long after the
-2 um halos and get their taps. The same rule keeps each band at least 20 um
-from the east and west core edges. At the estimated outline the bands sit as
-follows (x from the west core edge).
+unflipped (``R0``). Both pin edges then face a shared channel, and its pins
+escape upward on M5 and M7, which cross the macros.
+
+The x positions of the pairs follow the bumps of the core above the block.
+Each rail has a bump every 50 um in both directions, VDD pads centred at
+x = 25, 75 and 125 um and VSS pads at x = 0, 50, 100 and 150 um (die
+coordinates), so a 16 um VDD pad column and the next VSS pad column leave a
+gap of 9 um between them. A bank is 8.36 um wide and fits in such a gap with
+0.32 um to spare on each side. There an M9 strap of each rail can lie over
+one end of the bank's supply pins and partly under the pad column of its
+rail beside it, so both rails reach every bank straight from a bump. In the
+old placement, at fixed fractions of the core width, the straps over the
+banks missed the pads, and the worst bank drew its VDD sideways through the
+thin M8 over the logic (run r04).
+
+Each pair is therefore centred on a VSS bump column, and its channel is half
+a bump pitch less one bank, 25 - 8.36 = 16.64 um, which leaves more than the
+10 um that the pins need. The two pairs of a band stand on neighbouring VSS
+columns, and the floorplan script takes the two columns whose middle is
+nearest the middle of the core. At the outline in use these are the columns
+at x = 50 and 100 um, and the eight banks fill the four gaps from x = 33 to
+117 um in both bands.
 
 .. list-table::
    :header-rows: 1
@@ -583,22 +598,28 @@ follows (x from the west core edge).
      - Second pair
      - Channels
    * - Queue (north)
-     - 76 to 104
-     - 20.00 to 46.72
-     - 66.72 to 93.44
-     - 28.36 to 38.36, 75.08 to 85.08
+     - 95.04 to 123.04
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
    * - ROB (south)
-     - 10 to 38
-     - 37.28 to 64.00
-     - 84.00 to 110.72
-     - 45.64 to 55.64, 92.36 to 102.36
+     - 2.16 to 30.16
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
+
+Both bands are centred at x = 75 um, 6.7 um west of the middle of the core,
+which is as near as the bump columns allow. The space between the two pairs
+of a band is also 16.64 um. With the 1 um halos, the rows in it and in the
+channels are 14.64 um long, enough for their tap cells. The west band edge
+lies 31.2 um and the east edge 44.5 um from the core edges.
 
 The floorplan script finds the macros by instance name and computes these
-positions from the outline, and they move with it. Macro origins lie on the
-placement grid (x on the 0.054 um site, y on the 0.27 um row), and each
-macro carries a 2 um halo in which no cells are placed. The ROB band is
-centred because it exchanges data with both the dispatch logic in the centre
-and the south pins.
+positions from the outline and the bump pitch, and they move with them. The
+bands sit against the north and south core edges on a 2.16 um grid that
+holds both the rows and the M4 tracks of the bank pins, and x lies on the
+manufacturing grid. Each macro carries a 1 um halo in which no cells are
+placed.
 
 Pins are placed by interface on their edges. Horizontal layers serve the
 east and west edges and vertical layers the north and south edges, and the
@@ -651,11 +672,13 @@ north-east, the ``iq_`` pins at the north end of the east edge, and the
 
 Signals are routed on M1 to M7. The power grid has follow-pin rails on M1
 and M2, horizontal straps on M8 and vertical straps on M9, and stacked vias
-from M9 down to the rails and to the macros' M4 supply pins. We start with
-straps 1.0 um wide. Each rail has an M9 strap at an 8 um pitch, and any 16
-um bump pad lies over two straps of its rail. M8 straps are 8 um apart per
-rail over the logic and 4 um apart over the two macro bands, where the
-current is densest.
+from M9 down to the rails and to the macros' M4 supply pins. The M9 straps
+are 1.6 um wide and follow the bump map: each rail has one every 5.6 um,
+VSS and VDD alternate, and a VSS strap lies on the middle of the bank rows
+(x = 75 um). That puts a strap of each rail over the two ends of every
+bank's pins, partly under its pad. The M8 straps are 128 nm wide, one in
+every gap between two rails, so each rail has one every 0.54 um. The sizes
+are derived under Power and IR drop.
 
 
 Power and IR drop
