@@ -25,9 +25,8 @@ set core_margin 2.16
 set macro_grid 2.16
 
 # Macros
-# Each band holds two mirrored pairs whose pins face a shared channel.
-set macro_channel 14.0
-set macro_pair_centres {0.30 0.70}
+# Each band holds two mirrored pairs whose pins face a shared channel. The pairs stand on the
+# bump columns, so flow/macros.tcl takes their places and the channel from the bump pitch.
 set macro_halo 1.0
 
 # Pins
@@ -49,7 +48,9 @@ set grid_rail_width 0.018
 set grid_m8_width 0.128
 set grid_m8_pitch 0.54
 set grid_m9_width 1.6
-set grid_m9_pitch 5.4
+set grid_m9_pitch 5.6
+
+# Bumps of the core above the block, the same grid for each rail, VDD and VSS offset by half a pitch
 set bump_pitch 50.0
 set bump_pad 16.0
 

@@ -35,12 +35,20 @@ set band_y [dict create \
     u_uop_queue [expr {floor(($core_ury - $macro_height) / $macro_grid) * $macro_grid}] \
     u_rob [expr {ceil($core_lly / $macro_grid) * $macro_grid}]]
 
+# Pairs on the bump columns
+# Each pair is centred on a VSS bump column and its channel is half a bump pitch less one bank, so
+# every bank lies in the gap between a VDD and a VSS pad column. We take the two neighbouring
+# VSS columns whose pairs are centred nearest the middle of the core.
+set channel [expr {$bump_pitch / 2 - $macro_width}]
+set core_middle [expr {($core_llx + $core_urx) / 2}]
+set first_column [expr {round(($core_middle - $bump_pitch / 2) / $bump_pitch)}]
+set pair_middles [list [expr {$first_column * $bump_pitch}] [expr {($first_column + 1) * $bump_pitch}]]
+
 foreach unit {u_uop_queue u_rob} {
     set y [dict get $band_y $unit]
-    foreach centre $macro_pair_centres left {0 2} {
-        set middle [expr {$core_llx + $centre * ($core_urx - $core_llx)}]
-        set left_x [expr {$middle - $macro_channel / 2 - $macro_width}]
-        set right_x [expr {$middle + $macro_channel / 2}]
+    foreach middle $pair_middles left {0 2} {
+        set left_x [expr {round(($middle - $channel / 2 - $macro_width) * 1000) / 1000.0}]
+        set right_x [expr {round(($middle + $channel / 2) * 1000) / 1000.0}]
         place_macro -macro_name [[dict get $banks $unit $left] getName] \
             -location [list $left_x $y] -orientation MY
         place_macro -macro_name [[dict get $banks $unit [expr {$left + 1}]] getName] \

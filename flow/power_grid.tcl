@@ -35,8 +35,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
+
+# M9 on the bump map
+# A VSS strap lies on the middle of the bank rows, which is a VDD bump column, and the pattern
+# repeats every 70 M9 tracks (5.6 um), the nearest to a ninth of the bump pitch. Each bank then
+# has a strap of either net over the ends of its supply pins that also lies partly under a pad.
+set bank_middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend bank_middles [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+    }
+}
+set middle [expr {([tcl::mathfunc::min {*}$bank_middles] + [tcl::mathfunc::max {*}$bank_middles]) / 2}]
+set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset [expr {fmod($middle - $core_llx, $grid_m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch \
-    -spacing [expr {$grid_m9_pitch / 2 - $grid_m9_width}] -offset 1.0 -snap_to_grid
+    -spacing [expr {$grid_m9_pitch / 2 - $grid_m9_width}] -offset $m9_offset
 set m8_spacing [expr {$grid_m8_pitch / 2 - $grid_m8_width}]
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
     -spacing $m8_spacing -offset [expr {$row_height / 2}]
@@ -53,7 +67,8 @@ add_pdn_connect -grid banks -layers {M4 M9} -max_rows 1 -max_columns 1
 pdngen
 
 # Bump feed points for the drop analysis
-# Each bump feeds the M9 straps of its net under its pad, at the pad's middle and both ends.
+# Each bump feeds the M9 straps of its net that lie wholly or partly under its pad, at the pad's
+# middle and both ends. The feed point sits on the strap's centre line.
 set sources {}
 foreach net_name {VDD VSS} {
     set points {}
@@ -61,10 +76,11 @@ foreach net_name {VDD VSS} {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set half_width [expr {[$box dx] / 2.0 / $dbu}]
             set bottom [expr {[$box yMin] / double($dbu)}]
             set top [expr {[$box yMax] / double($dbu)}]
             foreach {bump_x bump_y} [bump_sites $net_name] {
-                if {abs($strap_x - $bump_x) > $bump_pad / 2} continue
+                if {abs($strap_x - $bump_x) >= $bump_pad / 2 + $half_width} continue
                 foreach y [list [expr {$bump_y - $bump_pad / 2}] $bump_y [expr {$bump_y + $bump_pad / 2}]] {
                     set y [expr {min(max($y, $bottom + 0.1), $top - 0.1)}]
                     lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
