@@ -126,11 +126,21 @@ Static IR drop inside the block is held within 2% of the supply on each
 rail, 12.6 mV at 0.63 V.
 
 That figure rests on an assumption about the feed that the integrator must
-meet. The block is fed from the core's bumps at a 50 um pitch for each rail,
-with VDD and VSS staggered, and each bump feeds the M9 strap segments that
-lie under its 16 um pad. The block has an M9 strap of each rail at an 8 um
-pitch, and any pad covers two straps of its rail. Sign-off places the ideal
-sources at those pads.
+meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
+for each rail, with VDD and VSS offset by half a pitch in both directions.
+In the block's coordinates (origin at the lower left corner of the die) the
+VDD pads are centred at x and y = 25, 75 and 125 um and the VSS pads at 0,
+50, 100 and 150 um. Each bump feeds every M9 strap of its rail that lies
+wholly or partly under its pad. The block has a 1.6 um M9 strap of each rail
+every 5.6 um, with a VSS strap at x = 75 um, so each pad lies over two whole
+straps of its rail and parts of two more. The banks stand in the gaps
+between the pad columns, and the straps at the pad edges feed their supply
+pins. Sign-off places an ideal source on the centre line of each fed strap
+at the middle and both ends of the pad.
+
+If the core's bumps lie elsewhere, the bank pairs and the M9 pattern must be
+moved with them (the macro and grid stages derive both from the bump pitch), and
+the drop checked again.
 
 Drops add up through the levels. The block's 2% is counted from the bump
 pads down to its cells. Whatever the package, the bumps and any grid above

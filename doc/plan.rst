@@ -705,6 +705,93 @@ so the path from each pad to the cells it feeds must stay below about 1.8
 ohm. The drop adds to whatever the chip loses above the bumps, which the
 integration notes state.
 
+Drop budget
+-----------
+
+Sign-off solves the drop at the typical corner, where 2% of 0.7 V is 14 mV,
+with the workload's power and the kit's resistances: 0.401 ohm per square on
+M8 and M9, 0.487 on M4, and per cut 6.3 ohm on V8, 8.2 on V6 and V7, 11.8 on
+V4 and V5 and 17.2 on V2 and V3. The currents come from the sign-off run of
+r04 (commit ebcbaf8). Of its 26.5 mW, the cells take 14.2 mW, which is 20.3
+mA per rail or 1.15 uA per um2 over the 17,600 um2 of core outside the
+banks, and each bank takes 1.54 mW, which is 2.2 mA. A bank therefore draws
+as much as 1,900 um2 of logic from an area of 234 um2, and its path sets the
+grid.
+
+We split the 14 mV by segment along the two paths, the one to a bank and the
+one to a cell midway between the pad columns of its rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 10 10
+
+   * - Segment
+     - Current
+     - Sizing
+     - Estimate (mV)
+     - Budget (mV)
+   * - Pad to M9
+     - about 4 mA a bump
+     - two to four straps of the rail under each pad, fed at its middle
+       and both ends
+     - 0
+     - 0
+   * - M9 from the pad to a bank
+     - 2.2 mA, over at most 21 um
+     - 1.6 um straps (0.25 ohm per um), one of each rail over the pin ends
+       of every bank and partly under its pad
+     - 3.4
+     - 4
+   * - Stacks into a bank
+     - 2.2 mA in 36 stacks
+     - 18 stripes under two straps of the rail, one cut a level (46 ohm)
+     - 3.5
+     - 4
+   * - M9 to the cells
+     - about 0.6 mA a strap
+     - 1.6 um every 5.6 um for each rail
+     - 0.6
+     - 1
+   * - M9 to M8
+     - tens of uA a crossing
+     - 13 cuts at every crossing of straps of one rail
+     - 0.1
+     - 0.2
+   * - M8 to the straps no bump covers
+     - 1.15 uA per um2 over 17 um
+     - 128 nm in every gap between rails, 1.7 ohm per square for each rail
+     - 1
+     - 1.5
+   * - Stacks to the rails, rails
+     - 1.7 uA a stack
+     - one cut (81 ohm) every 5.6 um of rail, M1 and M2 rails
+     - 0.2
+     - 0.5
+
+The pad itself and all above it lie outside the block's 2%. A bank's path
+adds up to about 7 mV against a budget of 8 mV, and a cell's to about 2 mV
+against 3.2 mV, so the worst point should be a bank, at about half of the
+limit.
+
+The sizes follow from these figures. The M9 drop to a bank is the current
+times 0.25 ohm per um times half the path, so a bank must lie within about
+20 um of a fed strap of each rail along M9, which the placement in the pad
+gaps gives: in the north band the VSS pads cover the lower half of the
+banks and the VDD pads the top 6 um, and in the south band the other way
+round. M9 can't be wider, since the deck wants 1 um between long M9 edges
+and VSS and VDD straps alternate every 2.8 um. For a bank, the solver draws
+the current at the middle of each M4 stripe, and 3.9 um of a 96 nm stripe
+adds 20 ohm to a stack at the bank's end, so the two straps over a bank
+give about 29 ohm a stripe, 1.6 ohm for the bank. The stacks keep one cut a
+level because wider arrays of the kit's vias break the deck's cut spacing on
+V6 and take the vertical signal tracks. On M8 the uniform load gives J R L^2
+/ 2 over the 17 um from a pad column to the middle between two columns of
+its rail, about 0.3 mV, and we allow three times that for the crowding near
+the pads. With the 64 nm straps every 5.94 um of r04 (37 ohm per square)
+the same path took about 12 mV. The 128 nm width is the widest that keeps
+the deck's spacing (46 nm for edges under 80 nm) to the M8 pads of the rail
+stacks on either side of the strap.
+
 
 Clocking
 ========
