@@ -67,3 +67,25 @@ for the stage's own constraints.
      - 75,517
      - 9,809 (cells, sign-off)
      - ``r04_full_signoff.rst``
+   * - r05
+     - db8a332
+     - routed, sign-off power, ir, grid, routing, drc
+     - +31.7
+     - 0
+     - +9.5
+     - 0 (1,088 tracks over the adjusted capacity)
+     - 0
+     - 75,512
+     - 11,791 (placed cells)
+     - ``r05_ir_m8.rst``
+   * - r06
+     - 1e8f4b9
+     - routed, sign-off power, ir, grid, routing, drc, slack
+     - +42.1
+     - 0
+     - +9.7
+     - 0 (690 tracks over the adjusted capacity)
+     - 0
+     - 74,438
+     - 11,635 (placed cells)
+     - ``r06_ir_bump_map.rst``

@@ -35,11 +35,12 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 
 # Power feed
 # Bumps of the core's grid at a 50 um pitch for each rail, VDD and VSS staggered by half a pitch;
-# each bump feeds the M9 strap segments under its 16 um pad. Written by flow/power_grid.tcl for
-# the outline in use (build/flow/power_sources.toml) and copied here.
+# each bump feeds the M9 straps of its rail that lie wholly or partly under its 16 um pad, at the
+# pad's middle and both ends. Written by flow/power_grid.tcl for the outline in use
+# (build/flow/power_sources.toml) and copied here.
 [power]
-sources.VDD = [["M9", 120.116, 117.000], ["M9", 120.116, 124.649], ["M9", 120.116, 17.000], ["M9", 120.116, 25.000], ["M9", 120.116, 33.000], ["M9", 120.116, 67.000], ["M9", 120.116, 75.000], ["M9", 120.116, 83.000], ["M9", 125.556, 117.000], ["M9", 125.556, 124.649], ["M9", 125.556, 17.000], ["M9", 125.556, 25.000], ["M9", 125.556, 33.000], ["M9", 125.556, 67.000], ["M9", 125.556, 75.000], ["M9", 125.556, 83.000], ["M9", 130.996, 117.000], ["M9", 130.996, 124.649], ["M9", 130.996, 17.000], ["M9", 130.996, 25.000], ["M9", 130.996, 33.000], ["M9", 130.996, 67.000], ["M9", 130.996, 75.000], ["M9", 130.996, 83.000], ["M9", 22.196, 117.000], ["M9", 22.196, 124.649], ["M9", 22.196, 17.000], ["M9", 22.196, 25.000], ["M9", 22.196, 33.000], ["M9", 22.196, 67.000], ["M9", 22.196, 75.000], ["M9", 22.196, 83.000], ["M9", 27.636, 117.000], ["M9", 27.636, 124.649], ["M9", 27.636, 17.000], ["M9", 27.636, 25.000], ["M9", 27.636, 33.000], ["M9", 27.636, 67.000], ["M9", 27.636, 75.000], ["M9", 27.636, 83.000], ["M9", 71.156, 117.000], ["M9", 71.156, 124.649], ["M9", 71.156, 17.000], ["M9", 71.156, 25.000], ["M9", 71.156, 33.000], ["M9", 71.156, 67.000], ["M9", 71.156, 75.000], ["M9", 71.156, 83.000], ["M9", 76.596, 117.000], ["M9", 76.596, 124.649], ["M9", 76.596, 17.000], ["M9", 76.596, 25.000], ["M9", 76.596, 33.000], ["M9", 76.596, 67.000], ["M9", 76.596, 75.000], ["M9", 76.596, 83.000], ["M9", 82.036, 117.000], ["M9", 82.036, 124.649], ["M9", 82.036, 17.000], ["M9", 82.036, 25.000], ["M9", 82.036, 33.000], ["M9", 82.036, 67.000], ["M9", 82.036, 75.000], ["M9", 82.036, 83.000]]
-sources.VSS = [["M9", 101.076, 100.000], ["M9", 101.076, 108.000], ["M9", 101.076, 2.251], ["M9", 101.076, 42.000], ["M9", 101.076, 50.000], ["M9", 101.076, 58.000], ["M9", 101.076, 8.000], ["M9", 101.076, 92.000], ["M9", 106.516, 100.000], ["M9", 106.516, 108.000], ["M9", 106.516, 2.251], ["M9", 106.516, 42.000], ["M9", 106.516, 50.000], ["M9", 106.516, 58.000], ["M9", 106.516, 8.000], ["M9", 106.516, 92.000], ["M9", 144.596, 100.000], ["M9", 144.596, 108.000], ["M9", 144.596, 2.220], ["M9", 144.596, 42.000], ["M9", 144.596, 50.000], ["M9", 144.596, 58.000], ["M9", 144.596, 8.000], ["M9", 144.596, 92.000], ["M9", 150.036, 100.000], ["M9", 150.036, 108.000], ["M9", 150.036, 2.220], ["M9", 150.036, 42.000], ["M9", 150.036, 50.000], ["M9", 150.036, 58.000], ["M9", 150.036, 8.000], ["M9", 150.036, 92.000], ["M9", 155.476, 100.000], ["M9", 155.476, 108.000], ["M9", 155.476, 2.220], ["M9", 155.476, 42.000], ["M9", 155.476, 50.000], ["M9", 155.476, 58.000], ["M9", 155.476, 8.000], ["M9", 155.476, 92.000], ["M9", 3.156, 100.000], ["M9", 3.156, 108.000], ["M9", 3.156, 2.220], ["M9", 3.156, 42.000], ["M9", 3.156, 50.000], ["M9", 3.156, 58.000], ["M9", 3.156, 8.000], ["M9", 3.156, 92.000], ["M9", 46.676, 100.000], ["M9", 46.676, 108.000], ["M9", 46.676, 2.220], ["M9", 46.676, 42.000], ["M9", 46.676, 50.000], ["M9", 46.676, 58.000], ["M9", 46.676, 8.000], ["M9", 46.676, 92.000], ["M9", 52.116, 100.000], ["M9", 52.116, 108.000], ["M9", 52.116, 2.220], ["M9", 52.116, 42.000], ["M9", 52.116, 50.000], ["M9", 52.116, 58.000], ["M9", 52.116, 8.000], ["M9", 52.116, 92.000], ["M9", 57.556, 100.000], ["M9", 57.556, 108.000], ["M9", 57.556, 2.251], ["M9", 57.556, 42.000], ["M9", 57.556, 50.000], ["M9", 57.556, 58.000], ["M9", 57.556, 8.000], ["M9", 57.556, 92.000], ["M9", 95.636, 100.000], ["M9", 95.636, 108.000], ["M9", 95.636, 2.220], ["M9", 95.636, 42.000], ["M9", 95.636, 50.000], ["M9", 95.636, 58.000], ["M9", 95.636, 8.000], ["M9", 95.636, 92.000]]
+sources.VDD = [["M9", 117.000, 117.000], ["M9", 117.000, 124.649], ["M9", 117.000, 17.000], ["M9", 117.000, 25.000], ["M9", 117.000, 33.000], ["M9", 117.000, 67.000], ["M9", 117.000, 75.000], ["M9", 117.000, 83.000], ["M9", 122.600, 117.000], ["M9", 122.600, 124.649], ["M9", 122.600, 17.000], ["M9", 122.600, 25.000], ["M9", 122.600, 33.000], ["M9", 122.600, 67.000], ["M9", 122.600, 75.000], ["M9", 122.600, 83.000], ["M9", 128.200, 117.000], ["M9", 128.200, 124.649], ["M9", 128.200, 17.000], ["M9", 128.200, 25.000], ["M9", 128.200, 33.000], ["M9", 128.200, 67.000], ["M9", 128.200, 75.000], ["M9", 128.200, 83.000], ["M9", 21.800, 117.000], ["M9", 21.800, 124.649], ["M9", 21.800, 17.000], ["M9", 21.800, 25.000], ["M9", 21.800, 33.000], ["M9", 21.800, 67.000], ["M9", 21.800, 75.000], ["M9", 21.800, 83.000], ["M9", 27.400, 117.000], ["M9", 27.400, 124.649], ["M9", 27.400, 17.000], ["M9", 27.400, 25.000], ["M9", 27.400, 33.000], ["M9", 27.400, 67.000], ["M9", 27.400, 75.000], ["M9", 27.400, 83.000], ["M9", 33.000, 117.000], ["M9", 33.000, 124.649], ["M9", 33.000, 17.000], ["M9", 33.000, 25.000], ["M9", 33.000, 33.000], ["M9", 33.000, 67.000], ["M9", 33.000, 75.000], ["M9", 33.000, 83.000], ["M9", 66.600, 117.000], ["M9", 66.600, 124.649], ["M9", 66.600, 17.000], ["M9", 66.600, 25.000], ["M9", 66.600, 33.000], ["M9", 66.600, 67.000], ["M9", 66.600, 75.000], ["M9", 66.600, 83.000], ["M9", 72.200, 117.000], ["M9", 72.200, 124.649], ["M9", 72.200, 17.000], ["M9", 72.200, 25.000], ["M9", 72.200, 33.000], ["M9", 72.200, 67.000], ["M9", 72.200, 75.000], ["M9", 72.200, 83.000], ["M9", 77.800, 117.000], ["M9", 77.800, 124.649], ["M9", 77.800, 17.000], ["M9", 77.800, 25.000], ["M9", 77.800, 33.000], ["M9", 77.800, 67.000], ["M9", 77.800, 75.000], ["M9", 77.800, 83.000], ["M9", 83.400, 117.000], ["M9", 83.400, 124.649], ["M9", 83.400, 17.000], ["M9", 83.400, 25.000], ["M9", 83.400, 33.000], ["M9", 83.400, 67.000], ["M9", 83.400, 75.000], ["M9", 83.400, 83.000]]
+sources.VSS = [["M9", 103.000, 100.000], ["M9", 103.000, 108.000], ["M9", 103.000, 2.220], ["M9", 103.000, 42.000], ["M9", 103.000, 50.000], ["M9", 103.000, 58.000], ["M9", 103.000, 8.000], ["M9", 103.000, 92.000], ["M9", 108.600, 100.000], ["M9", 108.600, 108.000], ["M9", 108.600, 2.251], ["M9", 108.600, 42.000], ["M9", 108.600, 50.000], ["M9", 108.600, 58.000], ["M9", 108.600, 8.000], ["M9", 108.600, 92.000], ["M9", 142.200, 100.000], ["M9", 142.200, 108.000], ["M9", 142.200, 2.220], ["M9", 142.200, 42.000], ["M9", 142.200, 50.000], ["M9", 142.200, 58.000], ["M9", 142.200, 8.000], ["M9", 142.200, 92.000], ["M9", 147.800, 100.000], ["M9", 147.800, 108.000], ["M9", 147.800, 2.220], ["M9", 147.800, 42.000], ["M9", 147.800, 50.000], ["M9", 147.800, 58.000], ["M9", 147.800, 8.000], ["M9", 147.800, 92.000], ["M9", 153.400, 100.000], ["M9", 153.400, 108.000], ["M9", 153.400, 2.220], ["M9", 153.400, 42.000], ["M9", 153.400, 50.000], ["M9", 153.400, 58.000], ["M9", 153.400, 8.000], ["M9", 153.400, 92.000], ["M9", 2.200, 100.000], ["M9", 2.200, 108.000], ["M9", 2.200, 2.220], ["M9", 2.200, 42.000], ["M9", 2.200, 50.000], ["M9", 2.200, 58.000], ["M9", 2.200, 8.000], ["M9", 2.200, 92.000], ["M9", 41.400, 100.000], ["M9", 41.400, 108.000], ["M9", 41.400, 2.251], ["M9", 41.400, 42.000], ["M9", 41.400, 50.000], ["M9", 41.400, 58.000], ["M9", 41.400, 8.000], ["M9", 41.400, 92.000], ["M9", 47.000, 100.000], ["M9", 47.000, 108.000], ["M9", 47.000, 2.220], ["M9", 47.000, 42.000], ["M9", 47.000, 50.000], ["M9", 47.000, 58.000], ["M9", 47.000, 8.000], ["M9", 47.000, 92.000], ["M9", 52.600, 100.000], ["M9", 52.600, 108.000], ["M9", 52.600, 2.220], ["M9", 52.600, 42.000], ["M9", 52.600, 50.000], ["M9", 52.600, 58.000], ["M9", 52.600, 8.000], ["M9", 52.600, 92.000], ["M9", 58.200, 100.000], ["M9", 58.200, 108.000], ["M9", 58.200, 2.251], ["M9", 58.200, 42.000], ["M9", 58.200, 50.000], ["M9", 58.200, 58.000], ["M9", 58.200, 8.000], ["M9", 58.200, 92.000], ["M9", 7.800, 100.000], ["M9", 7.800, 108.000], ["M9", 7.800, 2.220], ["M9", 7.800, 42.000], ["M9", 7.800, 50.000], ["M9", 7.800, 58.000], ["M9", 7.800, 8.000], ["M9", 7.800, 92.000], ["M9", 91.800, 100.000], ["M9", 91.800, 108.000], ["M9", 91.800, 2.251], ["M9", 91.800, 42.000], ["M9", 91.800, 50.000], ["M9", 91.800, 58.000], ["M9", 91.800, 8.000], ["M9", 91.800, 92.000], ["M9", 97.400, 100.000], ["M9", 97.400, 108.000], ["M9", 97.400, 2.220], ["M9", 97.400, 42.000], ["M9", 97.400, 50.000], ["M9", 97.400, 58.000], ["M9", 97.400, 8.000], ["M9", 97.400, 92.000]]
 
 # Clock-domain crossings
 [[crossing]]

@@ -33,7 +33,7 @@ otherwise; the run table and records are in `runs/`.
 | Control outputs known after reset | no unknown | 0 unknown samples on the RTL and the synthesized netlist | own xcheck, ebcbaf8 | met |
 | Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1), 53.0% at the floorplan, 60.5% final | r04, check_floorplan | met |
 | Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r04 | met |
-| Static IR drop | 2% per rail | 4.29% VDD, 3.13% VSS | r04 | **missed** |
+| Static IR drop | 2% per rail | 1.02% VDD, 0.96% VSS | r06 | met |
 | Cells | about 50,000 | 60,606 at synthesis (PREGS = 192), 75,517 placed | r04 | over, see below |
 | Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r04 | met |
 | Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r04 | met |
@@ -55,21 +55,23 @@ Closed:
   its twelve bench runs, coverage and gate-level runs, and is proved equal to the placed and the
   final netlists.
 - Timing in both modes at SS, TT and FF with the aged grade, clock tree, routing, DRC and LVS pass.
+- Static IR drop: 1.02% on VDD and 0.96% on VSS in run r06 (power, IR, grid, routing, DRC and
+  slack on a build of 1e8f4b9), after the bank pairs moved onto the bump columns and M9 onto the
+  bump map. Records r05 to r07 give the attempts.
 - CI (`make ci`) ran in 18 minutes 22 seconds from a clean clone of commit 728b0be, with every
   step passing and mutants open as listed.
 
 Open, each with its row in `signoff/pending`:
 
-- Static IR drop: 4.29% on VDD and 3.13% on VSS against 2%. The worst points are the north banks,
-  which hang on M9 straps that no bump pad covers. Record r04 gives the analysis and the next change.
 - Mutants: 25 of 30 caught over all modules, one short. The five survivors change no output at the
   ports by the reasoning in `signoff/pending`, and the check's own proof did not finish on them.
 - Size: 60,606 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
   planned. About 6,400 hold buffers on the scan inputs, where each QN drives the next SI across the
   tree's skew, bring the layout to 75,517 cells. Ordering the chains by clock leaf would remove
   most of them.
-- Global route leaves about 1,100 tracks over the adjusted capacity beside the rail stacks, with
-  free raw tracks on every edge, and detailed routing closes with no violation.
+- Global route leaves about 700 tracks over the adjusted capacity beside the rail stacks (r06,
+  1,100 before the banks moved), with free raw tracks on every edge, and detailed routing closes
+  with no violation.
 - The six reset-synchronizer flops use asynchronous clears and are not scanned.
 
 The design is therefore not signed off. `make signoff` rebuilds everything from a clean checkout
