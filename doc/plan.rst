@@ -776,10 +776,11 @@ limit.
 The sizes follow from these figures. The M9 drop to a bank is the current
 times 0.25 ohm per um times half the path, so a bank must lie within about
 20 um of a fed strap of each rail along M9, which the placement in the pad
-gaps gives: in the north band the VSS pads cover the lower half of the
-banks and the VDD pads the top 6 um, and in the south band the other way
-round. M9 can't be wider, since the deck wants 1 um between long M9 edges
-and VSS and VDD straps alternate every 2.8 um. For a bank, the solver draws
+gaps gives. In the north band the VSS pads cover the lower 13 um of the
+banks and the VDD pads the top 6 um, and in the south band the VDD pads
+cover the top 13 um and the VSS pads the bottom 6 um. M9 can be at most 1.8
+um wide, since the deck wants 1 um between long M9 edges and VSS and VDD
+straps alternate every 2.8 um, and we keep 1.6 um. For a bank, the solver draws
 the current at the middle of each M4 stripe, and 3.9 um of a 96 nm stripe
 adds 20 ohm to a stack at the bank's end, so the two straps over a bank
 give about 29 ohm a stripe, 1.6 ohm for the bank. The stacks keep one cut a
