@@ -38,8 +38,8 @@ add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
 
 # M9 on the bump map
 # A VSS strap lies on the middle of the bank rows, which is a VDD bump column, and the pattern
-# repeats every 70 M9 tracks (5.6 um), the nearest to a ninth of the bump pitch. Each bank then
-# has a strap of either net over the ends of its supply pins that also lies partly under a pad.
+# repeats every 70 M9 tracks (5.6 um). Each bank then has a VDD strap over one end of its supply
+# pins and a VSS strap over the other, each lying 0.2 um or more under the pad column of its net.
 set bank_middles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
