@@ -631,7 +631,7 @@ port, clocks, resets and scan pins are at the west.
    * - Region
      - Content
    * - North band
-     - the four queue banks in a row, 10 um below the north edge, with the
+     - the four queue banks in a row along the north edge, with the
        decode input flops in the strip above them and the queue control
        and D1 flops below them
    * - North-east
@@ -640,7 +640,7 @@ port, clocks, resets and scan pins are at the west.
      - dispatch, share accounting and both free lists, with the ``ren_``
        output registers along the east edge
    * - South band
-     - the four ROB banks in a row, 10 um above the south edge, with the
+     - the four ROB banks in a row along the south edge, with the
        completion flops and slot status above them and retire toward the
        ``ret_`` pins
    * - West
@@ -649,13 +649,28 @@ port, clocks, resets and scan pins are at the west.
 
 The macros stand upright (28 um tall) in mirrored pairs. In each pair the
 left macro is flipped about its vertical axis (``MY``) and the right one is
-unflipped (``R0``). Both pin edges then face a shared channel 10 um wide.
-The channel is kept free of rows, because rows that short get no tap cells,
-and its pins escape upward on M5 and M7, which cross the macros. Between the
-two pairs of a band there is a 20 um gap. Its rows are 16 um long after the
-2 um halos and get their taps. The same rule keeps each band at least 20 um
-from the east and west core edges. At the estimated outline the bands sit as
-follows (x from the west core edge).
+unflipped (``R0``). Both pin edges then face a shared channel, and its pins
+escape upward on M5 and M7, which cross the macros.
+
+The x positions of the pairs follow the bumps of the core above the block.
+Each rail has a bump every 50 um in both directions, VDD pads centred at
+x = 25, 75 and 125 um and VSS pads at x = 0, 50, 100 and 150 um (die
+coordinates), so a 16 um VDD pad column and the next VSS pad column leave a
+gap of 9 um between them. A bank is 8.36 um wide and fits in such a gap with
+0.32 um to spare on each side. There an M9 strap of each rail can lie over
+one end of the bank's supply pins and partly under the pad column of its
+rail beside it, so both rails reach every bank straight from a bump. In the
+old placement, at fixed fractions of the core width, the straps over the
+banks missed the pads, and the worst bank drew its VDD sideways through the
+thin M8 over the logic (run r04).
+
+Each pair is therefore centred on a VSS bump column, and its channel is half
+a bump pitch less one bank, 25 - 8.36 = 16.64 um, which leaves more than the
+10 um that the pins need. The two pairs of a band stand on neighbouring VSS
+columns, and the floorplan script takes the two columns whose middle is
+nearest the middle of the core. At the outline in use these are the columns
+at x = 50 and 100 um, and the eight banks fill the four gaps from x = 33 to
+117 um in both bands.
 
 .. list-table::
    :header-rows: 1
@@ -667,22 +682,28 @@ follows (x from the west core edge).
      - Second pair
      - Channels
    * - Queue (north)
-     - 76 to 104
-     - 20.00 to 46.72
-     - 66.72 to 93.44
-     - 28.36 to 38.36, 75.08 to 85.08
+     - 95.04 to 123.04
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
    * - ROB (south)
-     - 10 to 38
-     - 37.28 to 64.00
-     - 84.00 to 110.72
-     - 45.64 to 55.64, 92.36 to 102.36
+     - 2.16 to 30.16
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
+
+Both bands are centred at x = 75 um, 6.7 um west of the middle of the core,
+which is as near as the bump columns allow. The space between the two pairs
+of a band is also 16.64 um. With the 1 um halos, the rows in it and in the
+channels are 14.64 um long, enough for their tap cells. The west band edge
+lies 31.2 um and the east edge 44.5 um from the core edges.
 
 The floorplan script finds the macros by instance name and computes these
-positions from the outline, and they move with it. Macro origins lie on the
-placement grid (x on the 0.054 um site, y on the 0.27 um row), and each
-macro carries a 2 um halo in which no cells are placed. The ROB band is
-centred because it exchanges data with both the dispatch logic in the centre
-and the south pins.
+positions from the outline and the bump pitch, and they move with them. The
+bands sit against the north and south core edges on a 2.16 um grid that
+holds both the rows and the M4 tracks of the bank pins, and x lies on the
+manufacturing grid. Each macro carries a 1 um halo in which no cells are
+placed.
 
 Pins are placed by interface on their edges. Horizontal layers serve the
 east and west edges and vertical layers the north and south edges, and the
@@ -735,11 +756,13 @@ north-east, the ``iq_`` pins at the north end of the east edge, and the
 
 Signals are routed on M1 to M7. The power grid has follow-pin rails on M1
 and M2, horizontal straps on M8 and vertical straps on M9, and stacked vias
-from M9 down to the rails and to the macros' M4 supply pins. We start with
-straps 1.0 um wide. Each rail has an M9 strap at an 8 um pitch, and any 16
-um bump pad lies over two straps of its rail. M8 straps are 8 um apart per
-rail over the logic and 4 um apart over the two macro bands, where the
-current is densest.
+from M9 down to the rails and to the macros' M4 supply pins. The M9 straps
+are 1.6 um wide and follow the bump map: each rail has one every 5.6 um,
+VSS and VDD alternate, and a VSS strap lies on the middle of the bank rows
+(x = 75 um). That puts a strap of each rail over the two ends of every
+bank's pins, partly under its pad. The M8 straps are 128 nm wide, one in
+every gap between two rails, so each rail has one every 0.54 um. The sizes
+are derived under Power and IR drop.
 
 
 Power and IR drop
@@ -765,6 +788,94 @@ pad. Over 16,900 um2 that is six or seven bumps per rail, about 7 mA each,
 so the path from each pad to the cells it feeds must stay below about 1.8
 ohm. The drop adds to whatever the chip loses above the bumps, which the
 integration notes state.
+
+Drop budget
+-----------
+
+Sign-off solves the drop at the typical corner, where 2% of 0.7 V is 14 mV,
+with the workload's power and the kit's resistances: 0.401 ohm per square on
+M8 and M9, 0.487 on M4, and per cut 6.3 ohm on V8, 8.2 on V6 and V7, 11.8 on
+V4 and V5 and 17.2 on V2 and V3. The currents come from the sign-off run of
+r04 (commit ebcbaf8). Of its 26.5 mW, the cells take 14.2 mW, which is 20.3
+mA per rail or 1.15 uA per um2 over the 17,600 um2 of core outside the
+banks, and each bank takes 1.54 mW, which is 2.2 mA. A bank therefore draws
+as much as 1,900 um2 of logic from an area of 234 um2, and its path sets the
+grid.
+
+We split the 14 mV by segment along the two paths, the one to a bank and the
+one to a cell midway between the pad columns of its rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 10 10
+
+   * - Segment
+     - Current
+     - Sizing
+     - Estimate (mV)
+     - Budget (mV)
+   * - Pad to M9
+     - about 4 mA a bump
+     - two to four straps of the rail under each pad, fed at its middle
+       and both ends
+     - 0
+     - 0
+   * - M9 from the pad to a bank
+     - 2.2 mA, over at most 21 um
+     - 1.6 um straps (0.25 ohm per um), one of each rail over the pin ends
+       of every bank and partly under its pad
+     - 3.4
+     - 4
+   * - Stacks into a bank
+     - 2.2 mA in 36 stacks
+     - 18 stripes under two straps of the rail, one cut a level (46 ohm)
+     - 3.5
+     - 4
+   * - M9 to the cells
+     - about 0.6 mA a strap
+     - 1.6 um every 5.6 um for each rail
+     - 0.6
+     - 1
+   * - M9 to M8
+     - tens of uA a crossing
+     - 13 cuts at every crossing of straps of one rail
+     - 0.1
+     - 0.2
+   * - M8 to the straps no bump covers
+     - 1.15 uA per um2 over 17 um
+     - 128 nm in every gap between rails, 1.7 ohm per square for each rail
+     - 1
+     - 1.5
+   * - Stacks to the rails, rails
+     - 1.7 uA a stack
+     - one cut (81 ohm) every 5.6 um of rail, M1 and M2 rails
+     - 0.2
+     - 0.5
+
+The pad itself and all above it lie outside the block's 2%. A bank's path
+adds up to about 7 mV against a budget of 8 mV, and a cell's to about 2 mV
+against 3.2 mV, so the worst point should be a bank, at about half of the
+limit.
+
+The sizes follow from these figures. The M9 drop to a bank is the current
+times 0.25 ohm per um times half the path, so a bank must lie within about
+20 um of a fed strap of each rail along M9, which the placement in the pad
+gaps gives. In the north band the VSS pads cover the lower 13 um of the
+banks and the VDD pads the top 6 um, and in the south band the VDD pads
+cover the top 13 um and the VSS pads the bottom 6 um. M9 can be at most 1.8
+um wide, since the deck wants 1 um between long M9 edges and VSS and VDD
+straps alternate every 2.8 um, and we keep 1.6 um. For a bank, the solver draws
+the current at the middle of each M4 stripe, and 3.9 um of a 96 nm stripe
+adds 20 ohm to a stack at the bank's end, so the two straps over a bank
+give about 29 ohm a stripe, 1.6 ohm for the bank. The stacks keep one cut a
+level because wider arrays of the kit's vias break the deck's cut spacing on
+V6 and take the vertical signal tracks. On M8 the uniform load gives J R L^2
+/ 2 over the 17 um from a pad column to the middle between two columns of
+its rail, about 0.3 mV, and we allow three times that for the crowding near
+the pads. With the 64 nm straps every 5.94 um of r04 (37 ohm per square)
+the same path took about 12 mV. The 128 nm width is the widest that keeps
+the deck's spacing (46 nm for edges under 80 nm) to the M8 pads of the rail
+stacks on either side of the strap.
 
 
 Clocking

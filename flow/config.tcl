@@ -28,9 +28,8 @@ set core_margin 2.16
 set macro_grid 2.16
 
 # Macros
-# Each band holds two mirrored pairs whose pins face a shared channel.
-set macro_channel 14.0
-set macro_pair_centres {0.30 0.70}
+# Each band holds two mirrored pairs whose pins face a shared channel. The pairs stand on the
+# bump columns, so flow/macros.tcl takes their places and the channel from the bump pitch.
 set macro_halo 1.0
 
 # Pins
@@ -45,14 +44,16 @@ set pins_west {cfg_* clk rst_n scan_*}
 set tap_distance 25
 
 # Power grid
-# M8 straps stay narrower than 80 nm. A strap's centre lies 115 nm from the M8 pads of the rail
-# stacks, and the deck wants 80 nm of space beside an edge of 80 to 120 nm, so an 80 nm strap
-# (75 nm of space) failed where its cut end met a stack squeezed beside a bank's halo.
+# M8 straps lie midway between two rails, one in every gap, so that each net has a strap every
+# two rows. At 128 nm a strap keeps 51 nm from the M8 pads of the rail stacks on either side,
+# which the deck allows for edges under 80 nm. Straps of 80 to 120 nm need 80 nm there (M8.S.5).
 set grid_rail_width 0.018
-set grid_m8_width 0.064
-set grid_m8_pitch 5.94
+set grid_m8_width 0.128
+set grid_m8_pitch 0.54
 set grid_m9_width 1.6
-set grid_m9_pitch 5.4
+set grid_m9_pitch 5.6
+
+# Bumps of the core above the block, the same grid for each rail, VDD and VSS offset by half a pitch
 set bump_pitch 50.0
 set bump_pad 16.0
 

@@ -5,8 +5,6 @@ load_stage 2_5_taps
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_lly [expr {[$core yMin] / double($dbu)}]
 
 # Bump array over the block
 # VDD and VSS bumps sit on their own square grids, offset by half a pitch in both directions.
@@ -37,25 +35,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
+
+# M9 on the bump map
+# A VSS strap lies on the middle of the bank rows, which is a VDD bump column, and the pattern
+# repeats every 70 M9 tracks (5.6 um). Each bank then has a VDD strap over one end of its supply
+# pins and a VSS strap over the other, each lying 0.2 um or more under the pad column of its net.
+set bank_middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend bank_middles [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+    }
+}
+set middle [expr {([tcl::mathfunc::min {*}$bank_middles] + [tcl::mathfunc::max {*}$bank_middles]) / 2}]
+set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset [expr {fmod($middle - $core_llx, $grid_m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -pitch $grid_m9_pitch \
-    -spacing [expr {$grid_m9_pitch / 2 - $grid_m9_width}] -offset 1.0 -snap_to_grid
+    -spacing [expr {$grid_m9_pitch / 2 - $grid_m9_width}] -offset $m9_offset
 set m8_spacing [expr {$grid_m8_pitch / 2 - $grid_m8_width}]
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
     -spacing $m8_spacing -offset [expr {$row_height / 2}]
-
-# Denser M8 over the two macro bands
-# A second set, shifted by five rows, doubles the straps within each band.
-set bands {}
-foreach bank [$block getInsts] {
-    if {![[$bank getMaster] isBlock]} continue
-    dict set bands [expr {[[$bank getBBox] yMin] / double($dbu)}] [expr {[[$bank getBBox] yMax] / double($dbu)}]
-}
-dict for {band_bottom band_top} $bands {
-    set first [expr {floor(($band_bottom - $core_lly) / $grid_m8_pitch) * $grid_m8_pitch + $row_height / 2 + 5 * $row_height}]
-    add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
-        -spacing $m8_spacing -offset $first \
-        -number_of_straps [expr {int(ceil(($band_top - $band_bottom) / $grid_m8_pitch)) + 1}]
-}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
@@ -69,7 +67,8 @@ add_pdn_connect -grid banks -layers {M4 M9} -max_rows 1 -max_columns 1
 pdngen
 
 # Bump feed points for the drop analysis
-# Each bump feeds the M9 straps of its net under its pad, at the pad's middle and both ends.
+# Each bump feeds the M9 straps of its net that lie wholly or partly under its pad, at the pad's
+# middle and both ends. The feed point sits on the strap's centre line.
 set sources {}
 foreach net_name {VDD VSS} {
     set points {}
@@ -77,10 +76,11 @@ foreach net_name {VDD VSS} {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set half_width [expr {[$box dx] / 2.0 / $dbu}]
             set bottom [expr {[$box yMin] / double($dbu)}]
             set top [expr {[$box yMax] / double($dbu)}]
             foreach {bump_x bump_y} [bump_sites $net_name] {
-                if {abs($strap_x - $bump_x) > $bump_pad / 2} continue
+                if {abs($strap_x - $bump_x) >= $bump_pad / 2 + $half_width} continue
                 foreach y [list [expr {$bump_y - $bump_pad / 2}] $bump_y [expr {$bump_y + $bump_pad / 2}]] {
                     set y [expr {min(max($y, $bottom + 0.1), $top - 0.1)}]
                     lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
