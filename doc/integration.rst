@@ -395,8 +395,8 @@ If the core's bumps lie elsewhere, the bank pairs and the M9 pattern must be
 moved with them (the macro and grid stages derive both from the bump pitch), and
 the drop checked again.
 
-The block's static drop is limited to 2% of the supply on each rail (12.6 mV
-at 0.63 V), counted from the bump pads down to its cells. Whatever the
+The block's static drop is limited to 2% of the supply on each rail (14 mV
+at the 0.7 V of the typical corner, where sign-off solves it), counted from the bump pads down to its cells. Whatever the
 package, the bumps and any grid above the block lose comes on top, so the
 chip's drop budget must leave 2% for this block. The measured drops belong
 to the grid work and stand in the run table.

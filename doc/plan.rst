@@ -611,9 +611,11 @@ so we plan for a core of about 148 by 114 um. The macros, their channels and
 halos block about 3,900 um2 of it, and the cells fill the remaining 12,800
 um2 of rows to about 55%. The synthesized cell count and the final outline
 are set from the first synthesis and recorded in the run table. The
-floorplan stage derives the outline from each netlist. For the netlist of
-run r09 it gives a core of 156.49 by 120.42 um and a die of 160.81 by
-124.74 um (20,060 um2).
+floorplan stage sized the outline from the netlist at RTL freeze: a core of
+159.03 by 122.58 um and a die of 163.35 by 126.90 um (20,729 um2). That
+outline is now fixed, because the banks and the grid are placed against the
+bump map. Later netlists keep it and move only the utilization, which the
+run table gives for each run.
 
 
 Floorplan
@@ -632,8 +634,9 @@ port, clocks, resets and scan pins are at the west.
      - Content
    * - North band
      - the four queue banks in a row along the north edge, with the
-       decode input flops in the strip above them and the queue control
-       and D1 flops below them
+       decode input flops in the channels between them and below them,
+       next to the queue control and D1 flops, since the band reaches the
+       core's top edge
    * - North-east
      - thread selector, near the fetch pins
    * - Centre and east
@@ -768,8 +771,8 @@ are derived under Power and IR drop.
 Power and IR drop
 =================
 
-Static IR drop must stay within 2% of the supply on each rail, which is 12.6
-mV at 0.63 V. Each SRAM is counted at 1.5 mW, the whole of its power. The
+Static IR drop must stay within 2% of the supply on each rail. Sign-off
+solves it at the typical corner, so the limit is 14 mV at 0.7 V. Each SRAM is counted at 1.5 mW, the whole of its power. The
 kit's view charges 1.345 pJ on each clock edge, about 4.3 mW per macro at
 800 MHz, which would be added on top of the 1.5 mW (finding R11). The build
 therefore derives a run-time copy of the SRAM's timing view with the power
@@ -784,9 +787,8 @@ replaces this estimate.
 
 The block is fed from the core's bumps at a 50 um pitch for each rail, with
 VDD and VSS staggered. Each bump feeds the M9 strap segments under its 16 um
-pad. Over 16,900 um2 that is six or seven bumps per rail, about 7 mA each,
-so the path from each pad to the cells it feeds must stay below about 1.8
-ohm. The drop adds to whatever the chip loses above the bumps, which the
+pad. Over the 19,494 um2 core that is about eight bumps per rail, about 5
+mA each. The drop adds to whatever the chip loses above the bumps, which the
 integration notes state.
 
 Drop budget
