@@ -5,8 +5,10 @@ Khella-DU design review
 Each row is a fault found in the plan by working a concrete case through it
 or by recomputing a budget, with the failing case, the fix and what covers
 it. R1 to R15 were found before design work began, C1 to C5 in a second
-pass over the interface decisions, and T1 in a review of the test structure
-after RTL freeze. No requirement was eased.
+pass over the interface decisions, T1 to T5 in the closure after the first
+full sign-off, and P1 to P5 in a review of the bump-aligned floorplan by a
+reviewer who saw only the requirements and the specification. No
+requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -196,3 +198,84 @@ been run and what they gave.
      - sign-off crossings in the ``func`` mode (run r09). The ``shift``
        entry is taken on its reason, and no capture with a reset low has
        been simulated.
+   * - T2
+     - The north banks hang on M9 straps that no bump pad covers and draw
+       their 2.2 mA sideways through 64 nm M8 straps and one-cut stacks.
+       Static drop reaches 4.29% on VDD and 3.13% on VSS against 2%.
+     - high
+     - M8 strap in every gap between rails (128 nm), bank pairs centred on
+       the VSS bump columns so that every bank stands in the gap between a
+       VDD and a VSS pad column, M9 at a 5.6 um pitch on the bump map, and a
+       strap partly under a pad fed by that bump.
+     - sign-off ir, runs r05 and r06
+   * - T3
+     - The bench catches 25 of the 30 drawn mutants, one short. The
+       survivors widen a clock-gate enable, change a reset value that the
+       first allocation overwrites, or clear a hold mark of a slot that the
+       same flush squashes.
+     - low
+     - None in the design. A test of a flush of all naming another thread's
+       held branch was added, and the check's proof was given more time.
+       The row stays open with each survivor's reasoning.
+     - ``+test=branch``, sign-off mutants, run r08
+   * - T4
+     - Chains stitched by location before the clock tree hop between leaf
+       clusters, so each hop sees the tree's skew and derated unshared clock
+       path, and hold repair pads 2,764 scan hops.
+     - low
+     - The chains are ordered again after the tree by leaf cluster, in a
+       depth-first walk of each tree, before hold repair.
+     - run r10, sign-off slack in both modes
+   * - T5
+     - Synthesis puts an inverter behind many of the QN-only flops (4,285
+       flops, 3,248 of which also drive logic from QN directly), which
+       raises the cell count above the planned size.
+     - low
+     - Not absorbable with the synthesis tool at hand, which picks the flop
+       cell after the logic is built. The higher effort setting cuts the
+       count by 5.6% to 56,346, and the specification now states that size.
+     - run r09
+   * - P1
+     - Rail stacks as wide as the 1.6 um M9 straps would cut every vertical
+       track under them on M3, M5 and M7 and leave 7.2 um of the 16.64 um
+       channel for the bank pins.
+     - high
+     - Already avoided. The stacks are one cut a level at the strap's
+       centre line, which costs about 3% of the vertical tracks. The
+       specification now says so.
+     - sign-off routing, run r06
+   * - P2
+     - The specification gave two outlines, the estimate of 148 by 114 um
+       in the pin and bump figures and the outline of RTL freeze in the
+       band table.
+     - medium
+     - The outline of RTL freeze (core 159.03 by 122.58 um) is fixed in the
+       floorplan settings and held by the floorplan check, and the bump
+       count is taken over it.
+     - ``check_floorplan``
+   * - P3
+     - The banks sit in the pad gaps with 0.2 to 0.8 um of pad overlap, so
+       a block origin off the bump grid by 0.3 um breaks the claim that
+       every bank is fed straight from a bump.
+     - low
+     - The integration notes state the bump positions in block
+       coordinates, and the reviewer's own mesh model showed the worst bank
+       rising only from 1.0 to 1.5 mV for shifts up to half a pitch.
+     - integration notes, run r06
+   * - P4
+     - The drop budget was asserted rather than derived, and the share of
+       the 2% between the block and the levels above was not stated.
+     - low
+     - The specification derives the budget segment by segment from the
+       sign-off currents of r04, and the integration notes leave the whole
+       2% to the block.
+     - run r06
+   * - P5
+     - The queue band reaches the core's top edge, so the strip above it
+       that the region table gave for the decode input flops does not
+       exist.
+     - low
+     - The decode input flops stand in the channels between the banks and
+       below them. The decode port budget keeps about 600 ps of library
+       delay, so the extra wire costs tens of picoseconds.
+     - sign-off slack, run r06

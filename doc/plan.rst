@@ -871,7 +871,10 @@ the current at the middle of each M4 stripe, and 3.9 um of a 96 nm stripe
 adds 20 ohm to a stack at the bank's end, so the two straps over a bank
 give about 29 ohm a stripe, 1.6 ohm for the bank. The stacks keep one cut a
 level because wider arrays of the kit's vias break the deck's cut spacing on
-V6 and take the vertical signal tracks. On M8 the uniform load gives J R L^2
+V6 and take the vertical signal tracks. A rail stack stands on the centre
+line of its M9 strap, so the stacks of both rails take two vertical tracks
+in every 5.6 um on M3, M5 and M7, about 2 to 3% of them with their
+enclosures. On M8 the uniform load gives J R L^2
 / 2 over the 17 um from a pad column to the middle between two columns of
 its rail, about 0.3 mV, and we allow three times that for the crowding near
 the pads. With the 64 nm straps every 5.94 um of r04 (37 ohm per square)
