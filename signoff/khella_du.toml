@@ -83,3 +83,12 @@ reason = "test-mode reset bypass, in which the tester drives both reset ports, h
 what = "unread_input"
 names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register field of the map uses these bits of the write data; they are ignored as the interface specification states"
+
+# Hand-off views, committed by make views-update and rebuilt by every run of the flow
+[[rebuilt]]
+committed = "views/khella_du.lef"
+built = "build/flow/views/khella_du.lef"
+
+[[rebuilt]]
+committed = "views/khella_du_ss_aged.lib"
+built = "build/flow/views/khella_du_ss_aged.lib"
