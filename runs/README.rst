@@ -89,3 +89,14 @@ for the stage's own constraints.
      - 74,438
      - 11,635 (placed cells)
      - ``r06_ir_bump_map.rst``
+   * - r07
+     - 1e8f4b9 with the M8 of ebcbaf8
+     - routed, sign-off power, ir, grid, routing, drc
+     - +43.6
+     - 0
+     - +9.6
+     - 0 (690 tracks over the adjusted capacity)
+     - 0
+     - 74,422
+     - 11,634 (placed cells)
+     - ``r07_ir_thin_m8.rst``

@@ -18,7 +18,7 @@ to the bumps instead of bringing more metal to the banks.
 
 * Floorplan. Each bank pair is centred on a VSS bump column (x = 50 and 100
   um) with a 16.64 um channel, so each bank stands in the 9 um gap between a
-  VDD and a VSS pad column (the floorplan section of the specification).
+  VDD and a VSS pad column (specification, Floorplan).
 * M9. The straps keep their 1.6 um width and move to a 5.6 um pitch for
   each rail, with a VSS strap at x = 75 um, the middle of the bank rows. Each
   bank then has a VDD and a VSS strap over the two ends of its pins, each
