@@ -754,7 +754,7 @@ one to a cell midway between the pad columns of its rail.
      - 1
    * - M9 to M8
      - tens of uA a crossing
-     - 13 cuts at every crossing of straps of one rail
+     - 14 cuts at every crossing of straps of one rail
      - 0.1
      - 0.2
    * - M8 to the straps no bump covers
