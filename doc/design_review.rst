@@ -109,10 +109,10 @@ been run and what they gave.
        density.
      - high
      - Each macro is taken at 1.5 mW in all, through a run-time view
-       without the kit's power tables. Each bump feeds the M9 straps under
-       its pad, and the straps are denser over the macros.
-     - sign-off IR drop check, run r04: 4.29% on VDD and 3.13% on VSS,
-       still above 2% and listed as open
+       without the kit's power tables. Each bump feeds the M9 straps wholly
+       or partly under its pad, and the banks stand in the gaps between the
+       pad columns of the two rails (row T2).
+     - sign-off IR drop check: 4.29% on VDD in run r04, 1.02% in run r06
    * - R12
      - The typical-only macros need 10% derates but got 5%, and the aged
        hold at SS made the early derate 1.017.
