@@ -67,8 +67,8 @@ image = white * (1 - density[..., None]) + cell_colour * density[..., None]
 for box in banks:
     image[pixels(box)] = (60, 60, 60)
 
-# Grid straps, blended
-strap_colours = {"M8": (numpy.array([40.0, 150.0, 60.0]), 0.35), "M9": (numpy.array([200.0, 40.0, 40.0]), 0.25)}
+# Grid straps, blended; stack pads left out
+strap_colours = {"M8": (numpy.array([40.0, 150.0, 60.0]), 0.5), "M9": (numpy.array([200.0, 40.0, 40.0]), 0.2)}
 for net in block.getNets():
     if not net.isSpecial():
         continue
@@ -76,7 +76,12 @@ for net in block.getNets():
         for box in wire.getWires():
             if box.isVia() or box.getTechLayer().getName() not in strap_colours:
                 continue
+            if max(box.xMax() - box.xMin(), box.yMax() - box.yMin()) < 2 * block.getDefUnits():
+                continue
             colour, alpha = strap_colours[box.getTechLayer().getName()]
+            # A strap narrower than a pixel is blended by the share of the pixel it covers
+            narrow = min(box.xMax() - box.xMin(), box.yMax() - box.yMin()) * scale
+            alpha = alpha * min(1.0, narrow)
             region = pixels(box)
             image[region] = image[region] * (1 - alpha) + colour * alpha
 
