@@ -112,7 +112,8 @@ been run and what they gave.
        without the kit's power tables. Each bump feeds the M9 straps wholly
        or partly under its pad, and the banks stand in the gaps between the
        pad columns of the two rails (row T2).
-     - sign-off IR drop check: 4.29% on VDD in run r04, 1.02% in run r06
+     - sign-off IR drop check: 4.29% on VDD in run r04, 1.02% in runs r06
+       and r11
    * - R12
      - The typical-only macros need 10% derates but got 5%, and the aged
        hold at SS made the early derate 1.017.
@@ -195,7 +196,7 @@ been run and what they gave.
      - Each ``kdu_reset_sync`` passes its reset port to its output while
        ``scan_mode`` is 1. The synchronizer flops stay off the chains,
        because no scan flop of the kit has an asynchronous clear.
-     - sign-off crossings in the ``func`` mode (run r09). The ``shift``
+     - sign-off crossings in the ``func`` mode (runs r09 and r11). The ``shift``
        entry is taken on its reason, and no capture with a reset low has
        been simulated.
    * - T2
@@ -207,7 +208,7 @@ been run and what they gave.
        the VSS bump columns so that every bank stands in the gap between a
        VDD and a VSS pad column, M9 at a 5.6 um pitch on the bump map, and a
        strap partly under a pad fed by that bump.
-     - sign-off ir, runs r05 and r06
+     - sign-off ir, runs r05, r06 and r11
    * - T3
      - The bench catches 25 of the 30 drawn mutants, one short. The
        survivors widen a clock-gate enable, change a reset value that the
@@ -217,7 +218,7 @@ been run and what they gave.
      - None in the design. A test of a flush of all naming another thread's
        held branch was added, and the check's proof was given more time.
        The row stays open with each survivor's reasoning.
-     - ``+test=branch``, sign-off mutants, run r08
+     - ``+test=branch``, sign-off mutants, runs r08 and r11 (still open)
    * - T4
      - Chains stitched by location before the clock tree hop between leaf
        clusters, so each hop sees the tree's skew and derated unshared clock
@@ -225,7 +226,7 @@ been run and what they gave.
      - low
      - The chains are ordered again after the tree by leaf cluster, in a
        depth-first walk of each tree, before hold repair.
-     - run r10, sign-off slack in both modes
+     - run r10, sign-off slack in both modes in run r11
    * - T5
      - Synthesis puts an inverter behind many of the QN-only flops (4,285
        flops, 3,248 of which also drive logic from QN directly), which
@@ -234,7 +235,7 @@ been run and what they gave.
      - Not absorbable with the synthesis tool at hand, which picks the flop
        cell after the logic is built. The higher effort setting cuts the
        count by 5.6% to 56,346, and the specification now states that size.
-     - run r09
+     - runs r09 and r11
    * - P1
      - Rail stacks as wide as the 1.6 um M9 straps would cut every vertical
        track under them on M3, M5 and M7 and leave 7.2 um of the 16.64 um
@@ -243,7 +244,7 @@ been run and what they gave.
      - Already avoided. The stacks are one cut a level at the strap's
        centre line, which costs about 3% of the vertical tracks. The
        specification now says so.
-     - sign-off routing, run r06
+     - sign-off routing, runs r06 and r11
    * - P2
      - The specification gave two outlines, the estimate of 148 by 114 um
        in the pin and bump figures and the outline of RTL freeze in the
@@ -278,4 +279,4 @@ been run and what they gave.
      - The decode input flops stand in the channels between the banks and
        below them. The decode port budget keeps about 600 ps of library
        delay, so the extra wire costs tens of picoseconds.
-     - sign-off slack, run r06
+     - sign-off slack, runs r06 and r11

@@ -10,10 +10,10 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r04 is the full sign-off of
-commit ebcbaf8 recorded in the run table. Figures of the hand-off views come
-from a clean ``make views`` of commit 28b274b in the build folder
-``views_clean`` (the views build). The release run will replace both.
+Figures below name the run that made them. Run r11 is the release sign-off
+of a clean build of commit f1ae577 (release 1.0), recorded in the run table,
+and its build is also the one whose hand-off views are described here.
+Where a figure comes from an earlier build, the text names it.
 
 
 Size
@@ -28,43 +28,45 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r04
+     - r11
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r04
+     - r11
    * - Cells at synthesis (``PREGS`` = 192)
-     - 60,606
-     - r04
+     - 56,338, of which 8,521 registers
+     - r11
    * - Cells after layout
-     - 75,517
-     - r04
+     - 68,863
+     - r11
    * - Cell area
-     - 9,809 um2
-     - r04
+     - 9,246 um2
+     - r11
    * - Utilization, at the floorplan and final
-     - 53.0% and 60.5%
-     - r04
+     - 51.2% and 57.6%
+     - r11
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
 
-About 6,400 of the cells added in layout are hold buffers between scan
-flops. Signals use M1 to M7, and M8 and M9 carry the block's grid.
+The outline was sized at RTL freeze and is fixed, so the banks and the grid
+stay on the bump map. The specification gives the count by unit. Signals use
+M1 to M7, and M8 and M9 carry the block's grid.
 
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout and the installed
-tools, in about 14 minutes at two threads (views build). The files lie under
+tools, in about 16 minutes at eight threads (run r11). The files lie under
 the build folder ``build/flow/`` as the table gives them. The abstract and
 the timing model are also committed under ``views/`` at the top of the
 repository, where ``make views-update`` copies a fresh build of both.
 Sign-off can compare a committed view with the one it has just built, so
 each begins with a line naming its generator, and neither holds a date or a
-path. The views build and a clean build of 1636e7f (build ``views``, whose
-layout scripts are the same) gave byte-identical DEF, SPEF, abstract and
-model.
+path. Two clean builds at the same thread count gave byte-identical DEF,
+SPEF, abstract and model (commits 28b274b and 1636e7f, whose layout scripts
+are the same), and in run r11 sign-off found the committed views equal to
+the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r04) took the
+cells before DRC and LVS of the chip. The block's sign-off (r11) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -141,51 +143,45 @@ output and each clock with and without the grade and scales those tables by
 that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
-of the block's own arrival (views build).
+of the block's own arrival (build of commit 28b274b).
 
 ``make views`` prints a comparison of model arcs with ``report_checks`` on
 the routed block, with the same SDC and derates, for the release record.
-The column before scaling holds the tables as the writer gave them, from
-build ``views`` of 1636e7f.
+Before scaling, the writer's tables read 451.1 and 429.3 ps for
+``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
+of commit 1636e7f), so the grade was missing from them.
 
-.. list-table:: Model against block, views build, zero input transition, 10 fF load (ps)
+.. list-table:: Model against block, run r11, zero input transition, 10 fF load (ps)
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 52 16 16 16
 
    * - Arc
      - Model
      - Block
-     - Before scaling
      - Bank path
    * - ``dec_valid`` setup, hold
-     - -23.7, 120.1
-     - -23.7, 120.1
-     - same
+     - -14.4, 108.5
+     - -14.4, 108.5
      - no
    * - ``cmp_valid[0]`` setup, hold
-     - -4.2, 102.3
-     - -4.2, 102.3
-     - same
+     - -10.0, 97.9
+     - -10.0, 97.9
      - no
    * - ``cfg_req`` setup, hold (``cfg_clk``)
-     - -1.0, 76.1
-     - -1.0, 76.1
-     - same
+     - 18.3, 44.6
+     - 18.3, 44.6
      - no
    * - ``ren_valid[0]`` clock to output, late and early
-     - 504.1, 407.9
-     - 504.3, 408.5
-     - 451.1, 429.3
+     - 476.2, 382.2
+     - 476.8, 382.9
      - no
    * - ``ret_valid[0]`` clock to output, late and early
-     - 386.6, 307.2
-     - 387.5, 308.0
-     - 345.4, 323.4
+     - 381.0, 301.5
+     - 381.9, 302.3
      - no
    * - ``clk`` insertion, late and early
-     - 255.7, 168.2
-     - 255.7, 168.2
-     - 228.9, 177.1
+     - 246.5, 154.0
+     - 246.5, 154.0
      - no
 
 Every port is captured in a flop or leaves from one, so no port arc passes
@@ -211,7 +207,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of the views build.
+those of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +300,10 @@ those of the views build.
 
 The register-port budget is 40% of the 10 ns ``cfg_clk`` period. In scan
 shift every port is budgeted at 4,000 ps, 40% of the 10 ns shift period.
-``rst_n`` and ``cfg_rst_n`` reach only their synchronizers. Each is bounded
-to 1,250 ps from its port with no hold check, and the same bound holds the
-crossing wires between ``clk`` and ``cfg_clk``.
+In functional mode ``rst_n`` and ``cfg_rst_n`` reach only their
+synchronizers, and in scan mode also every register through the test-mode
+bypass. Each is bounded to 1,250 ps from its port with no hold check, and
+the same bound holds the crossing wires between ``clk`` and ``cfg_clk``.
 
 
 Clocks and resets
@@ -316,10 +313,9 @@ Clocks and resets
 edge on M4 (y = 63.45 um), and ``cfg_clk`` enters 6 um below it. Trunks run
 on M5 to M7 down to the leaf buffers. Insertion delay must stay at or below
 350 ps, measured at SS with the late derate, to balance with the fetch,
-rename and scheduler partitions. The project's clock report on ebcbaf8, the
-commit of r04, gave 272 ps at most and 248 ps on average. The model's clock
-tree arcs give 168.2 ps early and 255.7 ps late at the registers of the
-views build. ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
+rename and scheduler partitions. The project's clock report gave 262 ps at
+most and 244 ps on average (r11). The model's clock tree arcs give 154.0 ps
+early and 246.5 ps late at the registers (r11). ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
 ``clk``. In scan shift both clocks come from the tester at 10 ns.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
@@ -366,7 +362,7 @@ go to every kit macro whose Liberty names no corner, which is
 ``fakeregfile_64x64`` alone. They are the 10% that sign-off asks of a
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
-lower (it is 320 ps in the SS register library). The written SDC of the views build carries
+lower (it is 320 ps in the SS register library). The written SDC of run r11 carries
 exactly these slow-corner values (``set_timing_derate -cell_delay -late
 1.1235``, ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the
 banks, ``set_max_transition 150`` and ``-clock_path 80``).
@@ -375,8 +371,10 @@ banks, ``set_max_transition 150`` and ``-clock_path 80``).
 Power and the grid feed
 =======================
 
-Run r04 gave 26.5 mW on the sustained workload at SS, of which 12.3 mW are
-the eight banks at their fixed figure of about 1.5 mW each.
+Run r11 gave 26.4 mW on the sustained workload, of which 12.2 mW are the
+eight banks at their fixed figure of about 1.5 mW each. Its static drop is
+1.02% on VDD (7.17 mV) and 0.91% on VSS (6.39 mV), both at bank 1 of the
+queue.
 
 That figure rests on an assumption about the feed that the integrator must
 meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
@@ -396,10 +394,11 @@ moved with them (the macro and grid stages derive both from the bump pitch), and
 the drop checked again.
 
 The block's static drop is limited to 2% of the supply on each rail (14 mV
-at the 0.7 V of the typical corner, where sign-off solves it), counted from the bump pads down to its cells. Whatever the
-package, the bumps and any grid above the block lose comes on top, so the
-chip's drop budget must leave 2% for this block. The measured drops belong
-to the grid work and stand in the run table.
+at the 0.7 V of the typical corner, where sign-off solves it), counted from
+the bump pads down to its cells. Whatever the package, the bumps and any
+grid above the block lose comes on top, so the chip's drop budget must leave
+2% for this block. The specification derives the block's own budget by
+segment, and the run table gives the measured drops.
 
 
 Scan and test-mode reset
@@ -407,9 +406,10 @@ Scan and test-mode reset
 
 The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
-``scan_in[c]`` to ``scan_out[c]``. The project's scan shift check on
-ebcbaf8 traced 8,515 flops, 561 or 562 on each ``clk`` chain and 96 on chain
-15, and shifted every chain without a fault. ``SDFH`` has only a QN output,
+``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
+after the tree, so a chain's ends can lie away from the west scan pins. The
+project's scan shift check traced 8,515 flops, 561 or 562 on each ``clk``
+chain and 96 on chain 15, and shifted every chain without a fault (r11). ``SDFH`` has only a QN output,
 so a chain inverts its data when it holds an odd number of flops.
 ``make scan-sim`` writes the length and inversion of each chain of a build
 to ``build/checks/scan_shift_sim/chains.txt``.

@@ -133,3 +133,14 @@ for the stage's own constraints.
      - 72,981
      - 9,556 (cells, own report)
      - ``r10_scan_order.rst``
+   * - r11
+     - f1ae577
+     - release sign-off, clean build (``make signoff``)
+     - +65.1
+     - 0
+     - +10.9
+     - 0 (537 tracks over the adjusted capacity)
+     - 0
+     - 68,863
+     - 9,246 (cells, sign-off)
+     - ``r11_release_signoff.rst``
