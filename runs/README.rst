@@ -144,3 +144,14 @@ for the stage's own constraints.
      - 68,863
      - 9,246 (cells, sign-off)
      - ``r11_release_signoff.rst``
+   * - r12
+     - f1ae577
+     - release bars on the build of r11
+     - +65.1
+     - 0
+     - +10.9
+     - 0 (537 tracks over the adjusted capacity)
+     - 0
+     - 68,863
+     - 9,246 (cells, sign-off)
+     - ``r12_release_bars.rst``
