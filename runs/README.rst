@@ -155,3 +155,14 @@ for the stage's own constraints.
      - 68,863
      - 9,246 (cells, sign-off)
      - ``r12_release_bars.rst``
+   * - r13
+     - 16049d2, build of f1ae577
+     - release bars with the record of r11
+     - +65.1
+     - 0
+     - +10.9
+     - 0 (537 tracks over the adjusted capacity)
+     - 0
+     - 68,863
+     - 9,246 (cells, sign-off)
+     - ``r13_release_bars.rst``

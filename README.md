@@ -8,75 +8,84 @@ shares, allocates ROB entries and destination tags, and retires four micro-ops p
 at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64x64 two-port
 register-file macros.
 
-![Final layout of run r04: cell density in blue, the eight banks in grey, M9 straps in red and M8
-straps in green, block pins marked by edge (north violet, east orange, south blue, west teal)](runs/khella_du_layout.png)
+![Final layout of run r11: cell density in blue, the eight banks in grey, M9 straps in red and M8
+straps in green, block pins marked by edge (north violet, east orange, south blue, west
+teal)](runs/khella_du_layout.png)
 
-**Status: not signed off.** The sign-off command does not yet give SIGNOFF PASS. Open items are
-listed below and in `signoff/pending`.
+**Release 1.0, commit f1ae577. Not signed off.** The clean `make signoff` of that commit (run r11)
+ends SIGNOFF OPEN: 27 checks pass, and the mutant check stays open at 25 of 30 caught against the
+26 it needs. `signoff run --release` on the same build (run r13, from commit 16049d2, which adds
+only documents and r11's record) passes 29 checks, lock and record among them, and fails on that
+same miss, since the release bars let nothing stay open. The miss, its best figure and its cause
+stand in `signoff/pending`. Commits after f1ae577 change documents, records and the picture script
+only.
 
 ## Targets and results
 
-Figures from run r04 (full sign-off of commit ebcbaf8, a clean build) unless the run column says
-otherwise; the run table and records are in `runs/`.
+Figures from run r11 (sign-off of a clean build of commit f1ae577, recorded in
+`runs/signoff.csv`) unless the run column says otherwise. The run table and records are in
+`runs/`.
 
 | Target (specification) | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +43.3 ps (func SS) | r04 | met |
-| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +10.8 ps (FF), +23.6 ps (SS) | r04 | met |
-| Register-port clock, asynchronous | 10 ns | crossings 7 of 7, slack 42 of 42 | r04 | met |
-| Scan shift | 10 ns | setup +1,117 ps, hold +10.8 ps | r04 | met |
-| Port budgets by interface | decode 500 ps ... completion 680 ps | sdc 23 of 23, constrained 19 of 19 | r04 | met |
-| Maximum transition | 150 ps data, 80 ps clock | electrical 13 of 13 | r04 | met |
-| Insertion delay | at most 350 ps | 272 ps (mean 248 ps) at SS, aged | own clock report, ebcbaf8 | met |
-| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7 | own clock report, ebcbaf8 | met |
-| SLVT share | at most 32% of cells | 0.1% after layout, 5.8% at synthesis | own cell report, ebcbaf8 | met |
-| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk; shift simulation 0 faults | own scan_shift_sim, ebcbaf8 | met |
-| Control outputs known after reset | no unknown | 0 unknown samples on the RTL and the synthesized netlist | own xcheck, ebcbaf8 | met |
-| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1), 53.0% at the floorplan, 60.5% final | r04, check_floorplan | met |
-| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r04 | met |
-| Static IR drop | 2% per rail | 1.02% VDD, 0.96% VSS | r06 | met |
-| Cells | about 50,000 | 60,606 at synthesis (PREGS = 192), 72,981 placed | r10 | over, see below |
-| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r04 | met |
-| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r04 | met |
-| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r04 | met |
-| Coverage | 90% of lines and branches | 99.68%, 99.15% | r04 | met |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | r04 | **missed** |
-| Power on the workload | (recorded) | 26.5 mW, 12.3 mW of it the banks | r04 | |
+| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +65.1 ps (func SS) | r11 | met |
+| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +10.9 ps (FF), +29.5 ps (SS) | r11 | met |
+| Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | r11 | met |
+| Scan shift | 10 ns | setup +424.9 ps, hold +10.9 ps | r11 | met |
+| Port budgets by interface | decode 500 ps ... completion 680 ps | sdc 23 of 23, constrained 19 of 19, port register skew 28.8 ps | r11 | met |
+| Maximum transition | 150 ps data, 80 ps clock | electrical 13 of 13, clock slew 37.3 ps | r11 | met |
+| Insertion delay | at most 350 ps | 262 ps (mean 244 ps) at SS, aged | own clock report, r11 | met |
+| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7 | own clock report, r11 | met |
+| SLVT share | at most 32% of cells | 0.1% after layout, 5.1% at synthesis | own cell report, r11 | met |
+| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk; shift simulation 0 faults | own scan_shift_sim, r11 | met |
+| Control outputs known after reset | no unknown | 0 unknown samples on the RTL and the synthesized netlist | own xcheck, r11 | met |
+| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1, 20,729 um2, goal at most 20,730), 51.2% at the floorplan, 57.6% final | r11, check_floorplan | met |
+| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r11 | met |
+| Static IR drop | 2% per rail | 1.02% VDD, 0.91% VSS (7.17 and 6.39 mV) | r11 | met |
+| Cells | about 50,000 | 56,338 at synthesis (PREGS = 192), 68,863 after layout | r11 | over, see below |
+| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r11 | met |
+| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r11 | met |
+| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r11 | met |
+| Coverage | 90% of lines and branches | 99.68%, 99.15% | r11 | met |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | r11 | **missed** |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; committed LEF and Liberty equal the rebuilt ones (rebuilt 2 of 2) | r11 | met |
+| Power on the workload | (recorded) | 26.4 mW, 12.2 mW of it the banks | r11 | |
 
 ## Status
 
-The RTL is frozen at commit 7642bfa (the last RTL change), with the outline in use: die 163.35 um
-by 126.90 um (20,729 um2), core 159.03 um by 122.58 um (19,494 um2), derived by the floorplan
-stage from the synthesized netlist at 53% starting utilization and 1.3:1. Later RTL changes need a
-reason from a report, a review or a failing test.
+Closed in this release:
 
-Closed:
+- The full RTL at size passes its twelve bench runs, coverage, gate-level runs on the synthesized
+  and final netlists, and is proved equal to both. Every compare point of the RTL check is proved.
+- Timing in both modes at SS, TT and FF with the aged grade, the clock tree, routing, DRC, LVS,
+  the grid and static IR drop pass. The drop came down from 4.29% (r04) to 1.02% once the bank
+  pairs were centred on the bump columns and M8 became a real strap layer (records r05 to r07).
+- In scan mode each reset synchronizer passes its reset port straight to the registers, so capture
+  reaches the reset logic of every scanned flop (record r09). The six synchronizer flops keep their
+  asynchronous clear and stay off the chains, because the kit has no scan flop with one.
+- The chains are ordered by clock leaf after the tree, which took the scan-path hold buffers from
+  2,764 to 144 (record r10).
+- The hand-off views build from a clean checkout, and the integration notes describe them
+  (`doc/integration.rst`).
+- CI (`make ci` through `.ci/run`) passed in 17 minutes 29 seconds on a clean clone of f1ae577
+  with an empty HOME.
 
-- The full RTL at size (four threads, 256 ROB slots, eight completion ports, eight banks) passes
-  its twelve bench runs, coverage and gate-level runs, and is proved equal to the placed and the
-  final netlists.
-- Timing in both modes at SS, TT and FF with the aged grade, clock tree, routing, DRC and LVS pass.
-- Static IR drop: 1.02% on VDD and 0.96% on VSS in run r06 (power, IR, grid, routing, DRC and
-  slack on a build of 1e8f4b9), after the bank pairs moved onto the bump columns and M9 onto the
-  bump map. Records r05 to r07 give the attempts.
-- CI (`make ci`) ran in 18 minutes 22 seconds from a clean clone of commit 728b0be, with every
-  step passing and mutants open as listed.
+Open:
 
-Open, each with its row in `signoff/pending`:
+- Mutants: 25 of 30 caught over all modules, one short of 26. The five survivors change no output
+  at the ports by the reasoning of record r08, and the check's proof cannot settle them on this
+  design: it cuts out the kit's clock-gate cell and stops each proof at 20 s of CPU whatever the
+  configuration's patience. The row in `signoff/pending` starts with `tool:`. No project check
+  stands in for it, since one would repeat the sign-off's own mutant proof. A test that a flush of
+  all for one thread leaves another thread's held branch alone was added for survivor 24.
+- Size: 56,338 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
+  planned. Synthesis keeps an inverter behind many of the QN-only scan flops, and most of those
+  registers are read in both polarities (record r09). The specification gives the count by unit.
+- The GDS holds the banks as empty cells, since the kit has no layout for them. The integrator
+  merges the memory's own layout.
 
-- Mutants: 25 of 30 caught over all modules, one short. The five survivors change no output at the
-  ports by the reasoning in `signoff/pending`, and the check's own proof did not finish on them.
-- Size: 60,606 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
-  planned. The chains are now ordered by clock leaf after the tree, which took the hold buffers
-  from 5,747 to 3,046 (2,764 to 144 on scan hops alone) and the layout from 75,517 to 72,981 cells
-  (record r10). Most of the hold buffers left are on functional paths.
-- Global route leaves about 700 tracks over the adjusted capacity beside the rail stacks (r06,
-  1,100 before the banks moved), with free raw tracks on every edge, and detailed routing closes
-  with no violation.
-- The six reset-synchronizer flops use asynchronous clears and are not scanned.
-
-The design is therefore not signed off. `make signoff` rebuilds everything from a clean checkout
-and runs the command and the project's own checks; its failures are the next work.
+The RTL changed once after its freeze at 7642bfa, for the test-mode reset bypass, and the outline
+of that freeze is now fixed in the floorplan settings.
 
 ## Layout of the repository
 
@@ -104,7 +113,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and the layout
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout
 through detailed placement, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed DEF and the floorplan check. Other targets:
 
@@ -115,6 +124,7 @@ sign-off run on the placed DEF and the floorplan check. Other targets:
 | `make views-update` | copies a fresh abstract and model to `views/` for commit |
 | `make checks` | scan shift, unknowns after reset, clock report and cell report |
 | `make checks-bad-inputs` | each own check on its bad input, where it must fail |
-| `make signoff` | the whole flow, the own checks and the full sign-off run |
+| `make signoff` | the whole flow, the own checks and the full sign-off run; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make readme-picture` | the picture above, from the final layout |
 
 `build/` is a working folder and is never committed.
