@@ -2,16 +2,12 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 load_stage 4_1_cts
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set reports $build/reports/4_2_scan_order
-
-proc centre {inst axis} {
-    set box [$inst getBBox]
-    expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}
-}
 
 proc distance {from to} {
     expr {abs([centre $from x] - [centre $to x]) + abs([centre $from y] - [centre $to y])}
@@ -37,25 +33,6 @@ proc driven_net {inst} {
 
 proc is_repeater {inst} {
     regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
-
-proc output_net {flop} {
-    set pin [$flop findITerm QN]
-    if {[$pin getNet] eq "NULL"} {
-        $pin connect [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
-    }
-    return [$pin getNet]
-}
-
-proc scan_flops {clock} {
-    set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
 }
 
 # A leaf is whatever drives the clock pin: a leaf buffer or a clock gate.
@@ -205,15 +182,6 @@ proc tree_order {flops start} {
     build_tree $flops
     set cursor $start
     visit ""
-}
-
-# A chain must not end on a synchronizer's first stage, which would then drive the scan output.
-proc safe_end {chain} {
-    set last [lindex $chain end]
-    if {[string match *stage_1* [$last getName]] && [llength $chain] > 1} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
-    return $chain
 }
 
 proc place_beside {inst flop} {

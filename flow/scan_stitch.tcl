@@ -1,33 +1,10 @@
 # Scan chains stitched by location: chains 0 to 14 on clk, chain 15 on cfg_clk
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 load_stage 3_1_global
 
 set block [ord::get_db_block]
-
-proc scan_flops {clock} {
-    set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
-}
-
-proc centre {inst axis} {
-    set box [$inst getBBox]
-    expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}
-}
-
-proc output_net {inst} {
-    set pin [$inst findITerm QN]
-    if {[$pin getNet] eq "NULL"} {
-        $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    }
-    return [$pin getNet]
-}
 
 # A chain runs east along the upper half of its band and back west along the lower half, so both
 # of its ends lie near the scan pins on the west edge.
@@ -39,15 +16,6 @@ proc band_order {flops} {
     set east [lsort -command {apply {{a b} {expr {[centre $a x] - [centre $b x]}}}} $upper]
     set west [lsort -command {apply {{a b} {expr {[centre $b x] - [centre $a x]}}}} $lower]
     return [concat $east $west]
-}
-
-# A chain must not end on a synchronizer's first stage, which would then drive the scan output.
-proc safe_end {chain} {
-    set last [lindex $chain end]
-    if {[string match *stage_1* [$last getName]] && [llength $chain] > 1} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
-    return $chain
 }
 
 proc stitch {chain index} {
