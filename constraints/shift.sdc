@@ -19,6 +19,12 @@ set_load 10 [all_outputs]
 # Grade
 source [file join [file dirname [info script]] grade.tcl]
 
+# Fanout
+# The kit's x1 cells are characterized up to 46 fF of load, and a load pin with its share of a
+# local wire comes to about 1.5 fF, so one x1 driver covers about 30 loads inside its tables.
+# Data nets are held to 32 loads. Clock leaves are clustered at 20 by the tree builder.
+set_max_fanout 32 [current_design]
+
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

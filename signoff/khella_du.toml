@@ -8,6 +8,10 @@ synth = "build/flow/synth/khella_du.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# Data nets are held to 32 loads by the mode SDCs; the reason stands there.
+[timing]
+max_fanout = 32
+
 # Modes
 [[mode]]
 name = "func"
