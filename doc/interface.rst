@@ -553,7 +553,17 @@ cycle *y* from these counts:
 * the rotating priority of cycle *y*.
 
 So a change on an event input or a fetch report shows in the picks two
-cycles later. A flush of thread *t* in cycle *T* clears its front count in
+cycles later. A write to ``THREAD_CFG`` takes effect at its access edge
+(section Register port), so it stands from the cycle that follows that edge,
+and the picks of the next cycle are the first to follow it. For example, if
+the access edge of a write that sets ``no_demote`` for thread 2 ends cycle
+*w*, the picks on ``fetch_`` in cycle *w* + 1 still rank a missing thread 2
+behind the others, and those in cycle *w* + 2 ignore its miss. An
+``evt_l1d_miss`` report in cycle *w* meets the new bit in the picks of cycle
+*w* + 2, like any other report of that cycle. Seen from the ports, every
+pick made in a ``clk`` cycle after ``cfg_ack`` rises follows the new value,
+because the access edge comes several ``clk`` cycles before the acknowledge
+starts back, and every pick before ``cfg_req`` rises follows the old one. A flush of thread *t* in cycle *T* clears its front count in
 the fold of cycle *T* + 1. The reports of cycle *T* for that thread are lost
 with it, and counting starts again with the reports of cycle *T* + 1.
 
@@ -699,6 +709,15 @@ given under Fetch steering, and ``evt_l2_miss`` also drives the flush
 request. A thread is held from fetch while its ``evt_l2_miss`` bit is set or
 its ``evt_lcb_count`` field is above the threshold in its ``THREAD_CFG``. A
 thread with ``evt_l1d_miss`` set ranks behind all threads without it.
+
+Firmware can turn off both heuristics for each thread (revision 1). While
+``no_demote`` is set in a thread's ``THREAD_CFG``, its ``evt_l1d_miss`` bit
+is ignored in the ranking, so the thread ranks as a thread without a miss.
+While ``no_l2_hold`` is set, its ``evt_l2_miss`` bit does not hold it from
+fetch. The flush request still follows ``evt_l2_miss`` whatever
+``no_l2_hold`` says, so a thread that exhausts its share under an L2 miss
+is still flushed. The low-confidence branch hold is turned off with a
+threshold of 15.
 
 
 Flush
@@ -898,6 +917,18 @@ not list are unmapped.
      - read, write
    * -
      -
+     - 1
+     - ``no_demote`` (revision 1)
+     - 0
+     - read, write
+   * -
+     -
+     - 2
+     - ``no_l2_hold`` (revision 1)
+     - 0
+     - read, write
+   * -
+     -
      - 7:4
      - low-confidence branch threshold
      - 4
@@ -994,10 +1025,24 @@ not list are unmapped.
      - read only
    * -
      -
+     - 15:12
+     - ``revision`` (revision 1)
+     - 1
+     - read only
+   * -
+     -
      - 31:16
      - block identifier
      - 0x4B44
      - read only
+
+Fields marked revision 1 were added in release 1.1. In revision 0 (releases
+1.0 and 1.0.1) those bits read as 0 and ignore writes, and ``ID.revision``
+reads 0. With ``no_demote`` and ``no_l2_hold`` at 0 a revision 1 block behaves
+exactly as revision 0 at every port, apart from ``ID.revision``. Unused bits
+must be written as 0, because a later revision may give them a meaning.
+Firmware that wrote ones there for revision 0 turns both heuristics off on
+revision 1.
 
 A thread's tag use counts the tags popped for its micro-ops that have not
 yet retired, faulted or drained. Its ROB rows are the rows it holds,
@@ -1050,7 +1095,9 @@ First accesses after a core reset. A bundle can be offered from cycle *F* +
 1, once decode has seen its credits, and it reaches ``ren_`` in cycle *F* +
 6 at the earliest. Fetch reports, events and a flush in cycle *F* are taken.
 A flush then finds nothing to squash and only clears the front count. The
-first fetch picks are on the port in cycle *F* + 1. A register access whose
+first fetch picks are on the port in cycle *F* + 1. They see no events and
+the reset ``THREAD_CFG``, and events of cycle *F* act first on the picks of
+cycle *F* + 2. A register access whose
 ``cfg_req`` rises in the first ``cfg_clk`` cycle after ``rst_n`` has risen
 is served exactly once, after the core leaves reset, and may take a few
 ``cfg_clk`` cycles longer than usual.

@@ -45,7 +45,7 @@ Each unit is one module in one file, and module names start with ``kdu_``.
    * - Thread selector
      - ``kdu_thread_select``
      - front and in-flight counters per thread, the hold and demote
-       decision, the two fetch picks, the flush request
+       decision, the two fetch picks
    * - Dispatch
      - ``kdu_dispatch``
      - thread choice, the share check, tag and ROB slot assignment, the
@@ -53,7 +53,7 @@ Each unit is one module in one file, and module names start with ``kdu_``.
    * - Resource accounting
      - ``kdu_share``
      - each thread's use of issue-queue entries, integer tags, FP tags and
-       ROB rows, and the shared pools
+       ROB rows, the shared pools, the flush request
    * - Free list
      - ``kdu_free_list``
      - one per register class, a circular list of free tags in flops with
@@ -1183,3 +1183,128 @@ per thread at four per cycle against the 64 that each thread owns.
 The workload prints ``FIGURE dispatch_per_cycle`` and ``FIGURE
 retire_per_cycle`` over a steady window, and the locked goals require 4.0 or
 more for each. Its results are in the run table.
+
+
+Revision 1: fetch-policy overrides
+==================================
+
+Revision 1 (release 1.1) lets the core's firmware turn off, thread by
+thread, the two miss heuristics of the selector. Demotion on an L1 data miss
+and the hold on a pending L2 miss are the DWarn and DWarn+ policies of the
+survey "Easing the Competition for Key Resource among Threads in SMT",
+section 2.1.2, and what they gain depends on the workload. The
+low-confidence branch hold can already be turned off with a threshold of 15.
+
+Function
+--------
+
+Each thread's ``THREAD_CFG`` gets two bits, both reset to 0, read and write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Field
+     - While set
+   * - 1
+     - ``no_demote``
+     - the thread's ``evt_l1d_miss`` is ignored in the ranking
+   * - 2
+     - ``no_l2_hold``
+     - the thread's ``evt_l2_miss`` does not make it ineligible for fetch
+
+``ID`` bits 15:12 read the revision, 1 from this release and 0 in releases
+1.0 and 1.0.1. The flush request, which ``kdu_share`` raises, is unchanged
+and still follows ``evt_l2_miss`` alone. With both bits at 0 the block
+behaves as release 1.0.1 at every port, apart from ``ID.revision``, and no
+port, pin, clock or memory changes. Firmware written for revision 0 that
+sets bits 1 or 2 of ``THREAD_CFG`` now turns the heuristics off, so unused
+bits must be written as 0.
+
+In the RTL the bits are two more flops in each thread's ``THREAD_CFG`` group
+of ``kdu_cfg_regs``, on the same gated clock as the enable bit, so a write
+takes effect at its access edge and acts on the picks exactly as the enable
+bit does (Khella-DU interface specification, section Fetch steering). The
+selector masks its two event inputs::
+
+    demoted[t]  = l1d_miss[t] & ~no_demote[t]
+    eligible[t] = enable[t] & ~(l2_miss[t] & ~no_l2_hold[t]) & lcb[t] <= threshold[t]
+
+``kdu_share`` keeps the unmasked ``l2_miss`` for the flush request, so the
+mask applies inside the eligibility term only. The read mux returns the two
+bits at 0x00 + *t* and the revision at 0x7F.
+
+Both bits sit in front of the ranking, whose inputs are already registered,
+so they lengthen no path that closes the selector's cycle by more than one
+gate. The register-port side sees only the read mux.
+
+Implementation as an ECO
+------------------------
+
+Release 1.0.1 is the base. Its RTL and layout scripts stay as they are, so
+that ``make`` still rebuilds its routed database. The RTL and testbench
+changes are one patch under ``eco/`` that ``make`` applies to a copy of the
+project in the build folder, and the layout change is a scripted stage on
+the base routed database, with its own sign-off configuration.
+
+The stage finds every object by name in the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Change
+     - Cells
+     - Estimate
+   * - new registers
+     - eight scan flops, ``no_demote_q`` and ``no_l2_hold_q`` in each
+       thread's ``gen_thread`` block, clocked from the leaf net of that
+       thread's ``enable_q``
+     - 8
+   * - register inputs
+     - the core reset and write data bits 1 and 2, as the enable bit takes
+       bit 0
+     - 2 to 4
+   * - demotion mask
+     - one gate between each ``l1d_miss_q`` flop and all its functional
+       loads, which are all in the selector
+     - 4 to 8
+   * - hold mask
+     - one gate between each ``l2_miss_q`` flop and those of its functional
+       loads whose fan-out reaches only the fetch picks; the loads that reach
+       the flush request stay on the flop
+     - 4 to 8
+   * - read-back
+     - a decode of ``THREAD_CFG`` and ``ID`` from the core's access address,
+       a four-way select of each new field, and an OR into the inputs of
+       ``core_read_data`` bits 1 and 2; bit 12, which held a constant 0, takes
+       the ``ID`` decode in place of its tie cell
+     - 12 to 20
+   * - repair
+     - hold and load buffers on the new nets, if timing asks for them
+     - 0 to 20
+
+That is 30 to 68 cells, and the stage's goal is at most 70 added cells with
+no base cell moved. The only base cell removed is the tie cell of
+``core_read_data`` bit 12. Functional loads are the loads of a flop's output
+other than the scan input of the next flop on its chain and the hold
+buffers of that hop, which stay where they are. In the base netlist each
+``l2_miss_q`` output feeds separate cells for the picks and for the flush
+request. The stage checks that split, and it stops rather than guess if
+one cell feeds both.
+
+New cells are placed in free sites nearest the cells that each joins. Fill
+is taken out only where they go and put back after. A thread's two new
+flops join the scan chain right after that thread's ``enable_q``, on the
+same clock leaf, and take its scan enable. Each touched chain then grows by
+two flops, so its inversion parity stays as handed over, and the hops need
+no hold buffer of their own. The ECO writes the new chain lengths with its
+netlist. The touched nets are routed again by incremental global and
+detailed routing, and every other wire stays.
+
+The ECO's sign-off configuration holds the same limits, a frozen table
+against the base database (ports, pins, pin order, outline and placement)
+and the goals above. Its equivalence and RTL checks compare the ECO netlist
+with the patched RTL and its synthesis. The scan-order, floorplan, scan
+shift and four-state checks run on the ECO netlist as they do on the base.
