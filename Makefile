@@ -55,13 +55,18 @@ $(BUILD)/views/fakeregfile_64x64.lib: $(call stamp,views)
 # Synthesis
 $(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth)
+# The recipe reads RTL and SYNTH_DIR when it runs, so an ECO's synthesis sets both for its target.
+define synth_recipe
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
+endef
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth)
+	$(synth_recipe)
 
 # Layout stages: name, script, previous stage
 export FLOW_BUILD := $(BUILD)
@@ -185,3 +190,4 @@ SIGNOFF_ARGS ?=
 signoff: views
 	$(MAKE) check-floorplan check-scan-order checks checks-bad-inputs
 	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du
+include eco/eco.mk

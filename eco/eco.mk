@@ -1,0 +1,51 @@
+# Revision 1 as an ECO on the base's routed database, under build/eco
+
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/r1_fetch_policy.patch
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
+
+.PHONY: eco-src eco-synth eco eco-views eco-checks
+
+# Patched copy of the RTL and the testbench, with a design file that points at it
+$(eval $(call inputs,eco_src,$(ECO_PATCH) design.json $(RTL) $(BENCH)))
+eco-src: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/design.json: $(call stamp,eco_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/design_json.py design.json $(ECO_SRC) > $@
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence checks
+ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+$(eval $(call inputs,eco_synth,tools/synth.tcl $(RTL) $(ECO_PATCH) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): RTL := $(ECO_RTL)
+$(ECO_SYNTH): SYNTH_DIR := $(ECO_BUILD)/synth
+$(ECO_SYNTH): $(call stamp,eco_synth) $(ECO_BUILD)/design.json
+	$(synth_recipe)
+
+# The ECO on the base's final database. It stands in for the base's last repair and fill,
+# so it writes 5_4_fill, and the base's own finish script makes 6_final from it.
+$(eval $(call inputs,eco_layout,eco/r1_fetch_policy.tcl $(FLOW_COMMON) $(BUILD)/6_final.def))
+$(ECO_BUILD)/5_4_fill.odb $(ECO_BUILD)/5_4_fill.def &: $(call stamp,eco_layout) $(BUILD)/6_final.def
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "stage eco 5_4_fill: eco/r1_fetch_policy.tcl"
+	FLOW_BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) $(PNR_RUN) eco/r1_fetch_policy.tcl > $(ECO_BUILD)/logs/5_4_fill.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/5_4_fill.log; exit 1; }
+
+$(eval $(call inputs,eco_final,flow/finish.tcl $(FLOW_COMMON) $(ECO_BUILD)/5_4_fill.def))
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: $(call stamp,eco_final)
+	@echo "stage eco 6_final: flow/finish.tcl"
+	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
+
+eco: $(ECO_BUILD)/6_final.gds $(ECO_SYNTH)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $@.tmp > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
