@@ -118,15 +118,30 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
 	    --out $@.tmp > $(BUILD)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 
-view_file = $(word $(2),$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc)
+# Abstract, timing model, and the SDC of each mode at each sign-off corner
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(mode).$(corner).sdc))
+
+# file, log name, settings
 define view
-$(call view_file,$(1),$(2)): $(BUILD)/6_final.def flow/views.tcl flow/abstract_check.tcl $(FLOW_COMMON)
-	VIEW=$(1) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+$(1): $(BUILD)/6_final.def flow/views.tcl flow/abstract_check.tcl $(FLOW_COMMON)
+	@echo "view $(2): flow/views.tcl"
+	@start=$$$$(date +%s); \
+	$(3) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(2).log; exit 1; }; \
+	echo "views_$(2) $$$$(( $$$$(date +%s) - start )) s, $(THREADS) threads" >> $(BUILD)/logs/times.txt
 endef
-$(eval $(call view,abstract,1))
-$(eval $(call view,liberty,2))
-$(eval $(call view,func,3))
-$(eval $(call view,shift,4))
+$(eval $(call view,$(VIEWS)/$(TOP).lef,abstract,VIEW=abstract))
+$(eval $(call view,$(VIEWS)/$(TOP)_ss_aged.lib,liberty,VIEW=liberty))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call view,$(VIEWS)/$(TOP).$(mode).$(corner).sdc,$(mode)_$(corner),VIEW=$(mode) VIEW_CORNER=$(corner)))))
+
+# Derates and transition limits of each written SDC against the grade at its corner
+SDC_GRADE := $(VIEWS)/$(TOP).sdc_grade.txt
+$(SDC_GRADE): $(VIEW_SDCS) flow/sdc_grade_check.tcl constraints/grade.tcl
+	tclsh flow/sdc_grade_check.tcl $(VIEW_SDCS) > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
 
 # Model arcs against the block's own timing, printed for the release record
 MODEL_COMPARE := $(VIEWS)/$(TOP)_ss_aged.compare.txt
@@ -136,7 +151,7 @@ $(MODEL_COMPARE): $(VIEWS)/$(TOP)_ss_aged.lib flow/model_compare.tcl
 
 # The abstract and the model are committed under views/ and compared with each build at sign-off
 COMMITTED_VIEWS := views
-.PHONY: views-update check-abstract-case
+.PHONY: views-update check-abstract-case check-sdc-grade-case
 views-update: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
@@ -144,6 +159,10 @@ views-update: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib
 # The abstract's read-back must refuse pins off their planned edge or layer and a wrong obstruction
 check-abstract-case:
 	! tclsh flow/abstract_check.tcl tests/cases/abstract_check/wrong_edges.lef
+
+# The grade check must refuse an SDC for FF that carries the slow corner's clock derate
+check-sdc-grade-case:
+	! tclsh flow/sdc_grade_check.tcl tests/cases/sdc_grade/khella_du.func.ff.sdc
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1
@@ -156,7 +175,8 @@ readme-picture: $(BUILD)/6_final.def flow/floorplan_picture.py
 
 gds: $(BUILD)/6_final.gds
 picture-final: $(BUILD)/6_final.png
-views: gds $(foreach index,1 2 3 4,$(call view_file,,$(index))) $(MODEL_COMPARE) $(BUILD)/6_final.v $(BUILD)/6_final.spef
+views: gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib $(VIEW_SDCS) $(SDC_GRADE) $(MODEL_COMPARE) \
+    $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@ls -l $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/$(TOP)*
 
 clean:

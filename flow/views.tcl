@@ -5,6 +5,11 @@ if {$view eq "liberty"} {
     # The timing model is written with the slow corner alone loaded, because with both loaded the
     # model takes slow clock-to-output times at the fast corner.
     set session_corners slow
+} elseif {$view in {func shift}} {
+    # Each mode's SDC is written once for each sign-off corner (VIEW_CORNER ss or ff), with that
+    # corner alone loaded, so that its derates, driver library and reference pins are that corner's.
+    set corner_tag $::env(VIEW_CORNER)
+    set session_corners [dict get {ss slow ff fast} $corner_tag]
 }
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -207,7 +212,9 @@ if {$view eq "liberty"} {
     exit
 }
 
-# Constraints of one mode, with the port budgets counted from this tree's mean arrival
+# Constraints of one mode at one corner, with the port budgets counted from this tree's mean arrival
+# The grade takes its corner from FLOW_CORNER, which the layout settings set to slow.
+set ::env(FLOW_CORNER) $session_corners
 read_constraints constraints/$view.sdc
 set_propagated_clock [all_clocks]
-write_sdc -map_hpins $views/khella_du.$view.sdc
+write_sdc -map_hpins $views/khella_du.$view.$corner_tag.sdc
