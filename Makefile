@@ -143,15 +143,17 @@ $(SDC_GRADE): $(VIEW_SDCS) flow/sdc_grade_check.tcl constraints/grade.tcl
 	@mv $@.tmp $@
 	@cat $@
 
-# Model arcs against the block's own timing, printed for the release record
+# Model arcs against the block's own timing, for the release record
 MODEL_COMPARE := $(VIEWS)/$(TOP)_ss_aged.compare.txt
 $(MODEL_COMPARE): $(VIEWS)/$(TOP)_ss_aged.lib flow/model_compare.tcl
-	$(PNR_RUN) flow/model_compare.tcl > $(BUILD)/logs/views_compare.log 2>&1 || { tail -20 $(BUILD)/logs/views_compare.log; exit 1; }
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/model_compare.tcl > $(BUILD)/logs/views_compare.log 2>&1 || { tail -20 $(BUILD)/logs/views_compare.log; rm -f $@; exit 1; }; \
+	echo "views_compare $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(BUILD)/logs/times.txt
 	@cat $@
 
 # The abstract and the model are committed under views/ and compared with each build at sign-off
 COMMITTED_VIEWS := views
-.PHONY: views-update check-abstract-case check-sdc-grade-case
+.PHONY: views-update check-abstract-case check-sdc-grade-case check-model-compare-case
 views-update: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss_aged.lib
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
@@ -163,6 +165,13 @@ check-abstract-case:
 # The grade check must refuse an SDC for FF that carries the slow corner's clock derate
 check-sdc-grade-case:
 	! tclsh flow/sdc_grade_check.tcl tests/cases/sdc_grade/khella_du.func.ff.sdc
+
+# The comparison must refuse a model whose ren_valid[0] late clock-to-output tables lack the aging
+check-model-compare-case: $(VIEWS)/$(TOP)_ss_aged.lib
+	tclsh tests/cases/model_compare/unaged_arc.tcl $< $(VIEWS)/unaged_arc.lib
+	! MODEL_LIB=$(VIEWS)/unaged_arc.lib MODEL_REPORT=$(VIEWS)/unaged_arc.compare.txt \
+	    $(PNR_RUN) flow/model_compare.tcl > $(BUILD)/logs/model_compare_case.log 2>&1
+	@grep -E ' FAIL |^CHECK model_arcs .* FAIL$$' $(BUILD)/logs/model_compare_case.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/logs/picture_final.log 2>&1

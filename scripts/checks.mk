@@ -58,7 +58,8 @@ checks-bad-inputs: $(SCAN_DEF)
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
 	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef" \
-	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc"; do \
+	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc" \
+	    "model_arcs|tclsh $(BAD_CASES)/model_compare/unaged_arc.tcl $(BUILD)/views/$(TOP)_ss_aged.lib $(CHECKS)/bad/unaged_arc.lib || exit 0; MODEL_LIB=$(CHECKS)/bad/unaged_arc.lib MODEL_REPORT=$(CHECKS)/bad/unaged_arc.compare.txt $(PNR_RUN) flow/model_compare.tcl"; do \
 	    name=$${case%%|*}; \
 	    if sh -c "$${case#*|}" > $(CHECKS)/bad/$$name.log 2>&1; then \
 	        echo "$$name: passed on a bad input"; failed=1; \
