@@ -12,8 +12,10 @@ time, feed and test it.
 
 Figures below name the run that made them. Run r11 is the release sign-off
 of a clean build of commit f1ae577 (release 1.0), recorded in the run table,
-and its build is also the one whose hand-off views are described here.
-Where a figure comes from an earlier build, the text names it.
+and its build is also the one whose hand-off views are described here. The
+SDC files for each corner and the model comparison come from run r15, the
+views of commit ca7ee48 on a build of commit 67f3e3d. Where a figure comes
+from an earlier build, the text names it.
 
 
 Size
@@ -92,11 +94,14 @@ the rebuilt ones.
    * - Parasitics
      - ``6_final.spef``
      - one extraction of the routed block, which serves every corner
-   * - Constraints
-     - ``views/khella_du.func.sdc``, ``views/khella_du.shift.sdc``
-     - each mode as applied to the routed block (clocks, port budgets,
-       crossing bounds, case analysis, the grade and the port drivers and
-       loads)
+   * - Constraints at SS
+     - ``views/khella_du.func.ss.sdc``, ``views/khella_du.shift.ss.sdc``
+     - each mode as applied to the routed block at SS (clocks, port
+       budgets, crossing bounds, case analysis, the grade of SS and the
+       port drivers and loads)
+   * - Constraints at FF
+     - ``views/khella_du.func.ff.sdc``, ``views/khella_du.shift.ff.sdc``
+     - the same at FF, with the grade of FF
 
 GDS, netlist, SPEF and SDC are never committed.
 
@@ -143,46 +148,47 @@ output and each clock with and without the grade and scales those tables by
 that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
-of the block's own arrival (build of commit 28b274b).
+of the block's own arrival (build of commit 28b274b), and the comparison
+below finds it holding from 10 to 80 ps of clock transition (run r15).
 
-``make views`` prints a comparison of model arcs with ``report_checks`` on
-the routed block, with the same SDC and derates, for the release record.
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
 ``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
 of commit 1636e7f), so the grade was missing from them.
 
-.. list-table:: Model against block, run r11, zero input transition, 10 fF load (ps)
-   :header-rows: 1
-   :widths: 52 16 16 16
+``make views`` compares the model with ``report_checks`` and
+``report_clock_latency`` on the routed block, with the same SDC and derates.
+The transition at both clock ports is set to 10, 40 and 80 ps in turn, the
+last being the clock limit. At each, the setup and hold of ``dec_valid``,
+``cmp_valid[0]`` and ``cfg_req`` are compared at data transitions of 10, 40
+and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
+10 fF and the insertion delay of both clocks. Every entry must agree within
+1 ps, or within the tolerance of a cause written in
+``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
+pin of the model has a capacitance of its own (on ``ren_valid[0]`` the
+0.32 fF of wire from its output buffer to the pin), which the top's timer
+adds to the load at which it reads the tables. The comparison reads them the
+same way.
 
-   * - Arc
-     - Model
-     - Block
-     - Bank path
-   * - ``dec_valid`` setup, hold
-     - -14.4, 108.5
-     - -14.4, 108.5
-     - no
-   * - ``cmp_valid[0]`` setup, hold
-     - -10.0, 97.9
-     - -10.0, 97.9
-     - no
-   * - ``cfg_req`` setup, hold (``cfg_clk``)
-     - 18.3, 44.6
-     - 18.3, 44.6
-     - no
-   * - ``ren_valid[0]`` clock to output, late and early
-     - 476.2, 382.2
-     - 476.8, 382.9
-     - no
-   * - ``ret_valid[0]`` clock to output, late and early
-     - 381.0, 301.5
-     - 381.9, 302.3
-     - no
-   * - ``clk`` insertion, late and early
-     - 246.5, 154.0
-     - 246.5, 154.0
-     - no
+.. list-table:: Model against block, run r15 (78 entries)
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Arcs
+     - Entries
+     - Largest difference
+   * - setup and hold of ``dec_valid``, ``cmp_valid[0]``, ``cfg_req``
+     - 54
+     - 0.04 ps
+   * - clock to output of ``ren_valid[0]``, ``ret_valid[0]``, 10 fF
+     - 12
+     - 0.29 ps
+   * - insertion delay of ``clk`` and ``cfg_clk``, early and late
+     - 12
+     - 0.17 ps
+
+No entry is off by more than 1 ps, so no cause is written. The run record
+r15 has every entry. At the 10 ps clock transition, for example, the model
+gives 480.3 ps late from ``clk`` to ``ren_valid[0]`` and the block 480.1 ps.
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -193,10 +199,18 @@ Constraints
 -----------
 
 The SDC of each mode is written from the routed block after its tree is
-built. The port budgets are then counted from the register nearest the
-clock's mean arrival, which the SDC names as ``-reference_pin``, so the
-file applies to this netlist and its SPEF. The derates in the written files
-are those of the slow corner. ``constraints/`` holds the mode files and
+built, once for SS and once for FF, each in a session with that corner alone
+loaded. Each file is meant for a timing session with its own corner alone,
+as sign-off times each corner, so FF hold is judged fresh from the FF file
+and aged at SS from the SS file. Each carries exactly the derates that the
+grade applies at its corner (next section), and ``make views`` checks its
+``set_timing_derate`` and ``set_max_transition`` lines against the grade
+script run at that corner. The port budgets are counted from the register
+nearest the clock's mean arrival at that corner, which the file names as
+``-reference_pin``, so it applies to this netlist and its SPEF. Read at its
+own corner, each file gave the same worst slacks as the mode file under
+``constraints/`` with the grade (FF hold +10.94 ps, SS setup +47.21 ps in
+the functional mode, run r15). ``constraints/`` holds the mode files and
 ``grade.tcl``, which set the right derates for any corner.
 
 
@@ -362,10 +376,11 @@ go to every kit macro whose Liberty names no corner, which is
 ``fakeregfile_64x64`` alone. They are the 10% that sign-off asks of a
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
-lower (it is 320 ps in the SS register library). The written SDC of run r11 carries
-exactly these slow-corner values (``set_timing_derate -cell_delay -late
-1.1235``, ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the
-banks, ``set_max_transition 150`` and ``-clock_path 80``).
+lower (it is 320 ps in the SS register library). The written SDC files of run r15
+carry exactly the values of their corner. At FF, for example, they hold
+``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
+``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the banks,
+``set_max_transition 150`` and ``-clock_path 80``.
 
 
 Power and the grid feed

@@ -120,7 +120,7 @@ sign-off run on the placed DEF and the floorplan check. Other targets:
 | Target | Result |
 |---|---|
 | `make` | every result from the committed files: layout to GDS, views, the own checks |
-| `make views` | GDS, LEF, Liberty at the aged slow corner, netlist, SPEF and SDC by mode under `build/flow/`, and the model's arcs beside the block's own timing |
+| `make views` | GDS, LEF, Liberty at the aged slow corner, netlist, SPEF and SDC by mode at SS and FF under `build/flow/`, each SDC checked against the grade at its corner, and the model's arcs checked against the block's own timing |
 | `make views-update` | copies a fresh abstract and model to `views/` for commit |
 | `make checks` | scan shift, unknowns after reset, clock report and cell report |
 | `make checks-bad-inputs` | each own check on its bad input, where it must fail |
