@@ -19,6 +19,14 @@ export PNR_HOOKS
 SIM_FOUR_STATE = poppy sim --threads 4 --top {top} -f {files} {options}
 # Gate-level netlists from X, with the cell models' specify paths and timing checks off
 SIM_FOUR_STATE_NETLIST = poppy sim --threads 4 -nospecify --top {top} -f {files} {options}
+# RTL runs behind the reset values of the scan capture check. Each dumps every register,
+# arrays included, into the VCD file that the testbench opens, from one start state of the
+# registers of {design}: unknown, all zero, all one, or random in two states from {seed}.
+SIM_START_UNKNOWN = poppy sim --threads 4 --top {top} -f {files} +vcd_arrays {options}
+SIM_TWO_STATE = poppy sim --threads 4 --two-state-module {design} --top {top} -f {files} +vcd_arrays {options}
+SIM_START_ZERO = $(SIM_TWO_STATE) --two-state=0
+SIM_START_ONE = $(SIM_TWO_STATE) --two-state=1
+SIM_START_RANDOM = $(SIM_TWO_STATE) --two-state=random:{seed}
 
 # Versions, for the README
 tool-versions:
