@@ -23,9 +23,13 @@ run_check = mkdir -p $(CHECKS); { $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?;
 .PHONY: checks scan-sim xcheck xcheck-netlist clock-report cell-report checks-bad-inputs
 checks: scan-sim xcheck xcheck-netlist clock-report cell-report
 
+# The scan check simulates the netlist, and the RTL for the reset values of its capture
+SCAN_SIM_ENV = SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' SIM_START_UNKNOWN='$(SIM_START_UNKNOWN)' \
+    SIM_START_ZERO='$(SIM_START_ZERO)' SIM_START_ONE='$(SIM_START_ONE)' SIM_START_RANDOM='$(SIM_START_RANDOM)'
+
 scan-sim: $(SCAN_DEF)
-	@$(call run_check,scan_shift_sim,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
-	    scripts/scan_shift_sim $(SCAN_DEF) --work $(CHECKS)/scan_shift_sim)
+	@$(call run_check,scan_shift_sim,$(SCAN_SIM_ENV) scripts/scan_shift_sim $(SCAN_DEF) \
+	    --work $(CHECKS)/scan_shift_sim)
 
 xcheck:
 	@$(call run_check,xcheck_rtl,SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --work $(CHECKS)/xcheck_rtl)
@@ -48,11 +52,16 @@ cell-report: $(SYNTH_DIR)/$(TOP).v $(CELL_DEF)
 
 # Each check on its own bad input from tests/cases, where it must fail
 BAD_CASES := tests/cases
-checks-bad-inputs: $(SCAN_DEF)
+# A netlist copy whose core reset no longer reaches the registers in scan mode. If the copy
+# cannot be made, the case exits 0, so that it shows as passed and the target fails.
+SCAN_BYPASS_CUT = { SCAN_INPUT=$(SCAN_DEF) SCAN_NETLIST=$(CHECKS)/bad/scan_reset.v openroad -exit -no_init \
+    -threads 4 $(BAD_CASES)/scan_shift_sim/cut_reset_bypass.tcl || exit 0; }
+checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	@mkdir -p $(CHECKS)/bad
 	@for case in \
-	    "scan_cut|SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/cut_chain.patch --work $(CHECKS)/bad/scan_cut" \
-	    "scan_swap|SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/swapped_flops.patch --work $(CHECKS)/bad/scan_swap" \
+	    "scan_cut|$(SCAN_SIM_ENV) scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/cut_chain.patch --work $(CHECKS)/bad/scan_cut" \
+	    "scan_swap|$(SCAN_SIM_ENV) scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/swapped_flops.patch --work $(CHECKS)/bad/scan_swap" \
+	    "scan_reset|$(SCAN_BYPASS_CUT) && $(SCAN_SIM_ENV) scripts/scan_shift_sim $(CHECKS)/bad/scan_reset.v --work $(CHECKS)/bad/scan_reset" \
 	    "xcheck_unreset|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --variant $(BAD_CASES)/xcheck/kdu_reset_sync.sv --work $(CHECKS)/bad/xcheck" \
 	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \

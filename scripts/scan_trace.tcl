@@ -92,41 +92,44 @@ proc clock_source {net} {
     return $source
 }
 
-# One chain from its scan input: {flops parity end fault}
+# One chain from its scan input: {flops parity end fault loads}, where loads holds the parity
+# from the scan input to each flop's stored value
 proc trace_chain {index} {
     set block [ord::get_db_block]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-        return [list {} 0 none "scan_in\[$index\] is not connected"]
+        return [list {} 0 none "scan_in\[$index\] is not connected" {}]
     }
     set net [$scan_in getNet]
     set flops {}
+    set loads {}
     set parity 0
     set seen {}
     while 1 {
         set hops [destinations $net 0]
         if {[llength $hops] == 0} {
             set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$index\]"}]
-            return [list $flops $parity none "cut after $last"]
+            return [list $flops $parity none "cut after $last" $loads]
         }
         if {[llength $hops] > 1} {
             set names [lmap hop $hops {[lindex $hop 1] getName}]
-            return [list $flops $parity none "branches into [join $names {, }]"]
+            return [list $flops $parity none "branches into [join $names {, }]" $loads]
         }
         lassign [lindex $hops 0] kind object hop_parity
         set parity [expr {$parity ^ $hop_parity}]
         if {$kind eq "port"} {
-            return [list $flops $parity [$object getName] ""]
+            return [list $flops $parity [$object getName] "" $loads]
         }
         if {[dict exists $seen $object]} {
-            return [list $flops $parity none "loops back to [$object getName]"]
+            return [list $flops $parity none "loops back to [$object getName]" $loads]
         }
         dict set seen $object 1
         lappend flops $object
+        lappend loads $parity
         set parity [expr {$parity ^ 1}]
         set net [output_net $object]
         if {$net eq "NULL"} {
-            return [list $flops $parity none "cut after [$object getName]"]
+            return [list $flops $parity none "cut after [$object getName]" $loads]
         }
     }
 }
@@ -205,6 +208,18 @@ foreach inst [$block getInsts] {
 }
 puts $report [join [list orphans [llength $orphans] [join [lrange $orphans 0 9] " "]] \t]
 close $report
+
+# Flop list, tab separated: chain, position from the scan input, load parity, instance
+set listing [open $out/flops.txt w]
+for {set index 0} {$index < 16} {incr index} {
+    lassign $chains($index) flops parity end fault loads
+    set position 0
+    foreach flop $flops load $loads {
+        incr position
+        puts $listing [join [list $index $position $load [$flop getName]] \t]
+    }
+}
+close $listing
 
 # Netlist without the cells that have no signal pins (taps, fill)
 set physical {}
