@@ -196,9 +196,11 @@ been run and what they gave.
      - Each ``kdu_reset_sync`` passes its reset port to its output while
        ``scan_mode`` is 1. The synchronizer flops stay off the chains,
        because no scan flop of the kit has an asynchronous clear.
-     - sign-off crossings in the ``func`` mode (runs r09 and r11). The ``shift``
-       entry is taken on its reason, and no capture with a reset low has
-       been simulated.
+     - sign-off crossings in the ``func`` mode (runs r09 and r11), the
+       ``shift`` entry taken on its reason. The scan check captures with
+       both resets low after loads of ones and of zeros, and each of the
+       6,656 flops that the RTL resets returned its reset value (build of
+       67f3e3d, check of 5b6b87c).
    * - T2
      - The north banks hang on M9 straps that no bump pad covers and draw
        their 2.2 mA sideways through 64 nm M8 straps and one-cut stacks.

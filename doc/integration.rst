@@ -424,6 +424,68 @@ synchronizer's output follows its reset port directly, so the tester
 applies and releases the resets of both domains from ``rst_n`` and
 ``cfg_rst_n`` in capture cycles. Both must be held high while shifting.
 
+The scan check applies such a capture to the final layout. It fills every
+chain with ones, gives one ``clk`` edge and then one ``cfg_clk`` edge with
+``scan_en`` at 0 and both resets low, and shifts every chain out. Then it
+does the same with zeros. Each flop is compared with the value that its RTL
+register holds after the same two edges. The inversion along the chain is
+taken from the trace, which gives the parity from ``scan_in`` to each flop
+as well as the parity of the whole chain. Synthesis keeps the polarity of
+every register, so a flop holds its register's value. A flop that held the
+complement would show as a mismatch after both loads.
+
+The expected values come from the RTL alone. It is simulated through the
+same capture from an unknown start, from all zeros, from all ones and from
+32 random starts, and a flop counts as reset when every run ends it at the
+same value. The random starts are needed because in simulation a clock
+gate with an unknown enable still passes an edge. From the unknown start
+alone, a register behind such a gate whose input happens to be known would
+look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
+towards counting a flop as reset, and such a flop can only make the check
+fail. The flops that the rule leaves out are printed by register. On this
+design they are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 10 24
+
+   * - Module
+     - Registers
+     - Flops
+     - Why one capture does not set them
+   * - ``u_dispatch``
+     - ``a_``, ``b_``, ``w1_`` and ``w2_`` stage fields, ``rob_wr_lane_valid``,
+       ``rob_wr_rob``
+     - 765
+     - data behind the stages' reset valid bits
+   * - ``u_share``
+     - ``over_1``, ``under_1``, ``under_2``, ``cap_room_1``, ``cap_room_2``,
+       ``pool_base_1``, ``pool_2``, ``iq_sum_1``, ``iq_room_2``, 8 bits of
+       ``amount_1``
+     - 546
+     - recomputed every cycle from the reset use counts and configuration
+   * - ``u_uop_queue``
+     - class sideband ``rows`` of every thread and bank
+     - 512
+     - written with each micro-op
+   * - ``u_cfg_port``
+     - ``core_read_data``, both stages of ``u_request_sync``,
+       ``u_answer_sync.sync_out``, ``armed``
+     - 36
+     - no reset by design. ``armed`` is cleared only in the first cycle of
+       a reset, as told by ``core_in_reset``, so it follows that flop's load
+
+On the final layout of the build of commit 67f3e3d, the check of commit
+5b6b87c compared 6,656 flops (653 of them reset to 1) after both loads
+and found no mismatch and no unknown value. The 1,859 flops in the table
+were left out. The shift part passed on all 16 chains as before. The whole
+check took 66 s, of which the RTL runs took about 16 s and the capture
+about 6 s of the netlist simulation. On a netlist copy in which the
+``rst_n`` input of the bypass gate is moved to ``scan_mode``
+(``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so that the core
+domain never sees its reset in scan mode, the shift still passed and the
+capture failed with 6,123 mismatches, 467 of them unknown.
+
 
 What the core must guarantee
 ============================

@@ -122,7 +122,7 @@ sign-off run on the placed DEF and the floorplan check. Other targets:
 | `make` | every result from the committed files: layout to GDS, views, the own checks |
 | `make views` | GDS, LEF, Liberty at the aged slow corner, netlist, SPEF and SDC by mode under `build/flow/`, and the model's arcs beside the block's own timing |
 | `make views-update` | copies a fresh abstract and model to `views/` for commit |
-| `make checks` | scan shift, unknowns after reset, clock report and cell report |
+| `make checks` | scan shift and capture with the resets asserted, unknowns after reset, clock report and cell report |
 | `make checks-bad-inputs` | each own check on its bad input, where it must fail |
 | `make signoff` | the whole flow, the own checks and the full sign-off run; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make readme-picture` | the picture above, from the final layout |
