@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 # Nets of a port, through the input buffers
 proc port_nets {block port} {
     set nets [list [[$block findBTerm $port] getNet]]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
             foreach pin [$inst getITerms] {
