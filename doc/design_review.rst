@@ -219,8 +219,10 @@ been run and what they gave.
      - low
      - None in the design. A test of a flush of all naming another thread's
        held branch was added, and the check's proof was given more time.
-       The row stays open with each survivor's reasoning.
-     - ``+test=branch``, sign-off mutants, runs r08 and r11 (still open)
+       Both of the check's analyses stop at fixed CPU limits with no
+       verdict on any survivor (r14). The row stays open with each
+       survivor's reasoning.
+     - ``+test=branch``, sign-off mutants, runs r08, r11 and r14 (still open)
    * - T4
      - Chains stitched by location before the clock tree hop between leaf
        clusters, so each hop sees the tree's skew and derated unshared clock

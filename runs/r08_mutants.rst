@@ -98,13 +98,18 @@ check allows 20.
 Why the proof cannot settle 4 and 8
 ===================================
 
+This section holds for the check's equivalence proof only. The check's
+second analysis, which follows a mutant's difference to the outputs, takes
+the clock gate as an enable, and record r14 found that it stops at its own
+fixed CPU limit of 29 s for 4 and 8 without a verdict.
+
 The proof cuts out the kit's clock-gate cell ``ICGx2_ASAP7_75t_L`` like the
 banks (``mutants/boxes.v`` declares both as empty boxes). Each gate's enable
 pin is then a compared point and each gated clock a free input. Mutant 4's
 changed net reaches one compared point and nothing else, and both mutants
 differ there in the first cycle after reset, when the original's enable
 drops. A mutant that only widens a clock-gate enable can thus never
-be replaced on this design, although it changes no port.
+be replaced by this proof on this design, although it changes no port.
 
 Before and after
 ================

@@ -73,11 +73,13 @@ Closed in this release:
 Open:
 
 - Mutants: 25 of 30 caught over all modules, one short of 26. The five survivors change no output
-  at the ports by the reasoning of record r08, and the check's proof cannot settle them on this
-  design: it cuts out the kit's clock-gate cell and stops each proof at 20 s of CPU whatever the
-  configuration's patience. The row in `signoff/pending` starts with `tool:`. No project check
-  stands in for it, since one would repeat the sign-off's own mutant proof. A test that a flush of
-  all for one thread leaves another thread's held branch alone was added for survivor 24.
+  at the ports by the reasoning of record r08. The check has two analyses for a survivor, an
+  equivalence proof and a spread analysis that takes the clock gate as an enable, and both stop at
+  a fixed CPU limit whatever the configuration's patience (20 s and 29 s, record r14), with no
+  verdict on any survivor. Given about 250 s the proof settles 29 (r08). The row in
+  `signoff/pending` starts with `tool:`. No project check stands in for it, since one would repeat
+  the sign-off's own mutant proof. A test that a flush of all for one thread leaves another
+  thread's held branch alone was added for survivor 24.
 - Size: 56,338 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
   planned. Synthesis keeps an inverter behind many of the QN-only scan flops, and most of those
   registers are read in both polarities (record r09). The specification gives the count by unit.
