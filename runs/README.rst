@@ -166,3 +166,25 @@ for the stage's own constraints.
      - 68,863
      - 9,246 (cells, sign-off)
      - ``r13_release_bars.rst``
+   * - r14
+     - d07c7f3, RTL of 67f3e3d
+     - mutant analyses at patience 3 and 10
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r14_mutant_analyses.rst``
+   * - r15
+     - 5da2eef, build of 67f3e3d
+     - views: SDC per mode and corner, model against the block
+     - +47.2 (flow's timer)
+     - 0
+     - +10.9 (flow's timer, FF)
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r15_views_compare.rst``
