@@ -1,6 +1,7 @@
 # Revision 1 as an ECO on the base's routed database, under build/eco
 
 ECO_BUILD := build/eco
+ECO_BASE := build/flow
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/r1_fetch_policy.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
@@ -29,11 +30,11 @@ $(ECO_SYNTH): $(call stamp,eco_synth) $(ECO_BUILD)/design.json
 
 # The ECO on the base's final database. It stands in for the base's last repair and fill,
 # so it writes 5_4_fill, and the base's own finish script makes 6_final from it.
-$(eval $(call inputs,eco_layout,eco/r1_fetch_policy.tcl $(FLOW_COMMON) $(BUILD)/6_final.def))
-$(ECO_BUILD)/5_4_fill.odb $(ECO_BUILD)/5_4_fill.def &: $(call stamp,eco_layout) $(BUILD)/6_final.def
+$(eval $(call inputs,eco_layout,eco/r1_fetch_policy.tcl $(FLOW_COMMON) $(ECO_BASE)/6_final.def))
+$(ECO_BUILD)/5_4_fill.odb $(ECO_BUILD)/5_4_fill.def &: $(call stamp,eco_layout) $(ECO_BASE)/6_final.def
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "stage eco 5_4_fill: eco/r1_fetch_policy.tcl"
-	FLOW_BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) $(PNR_RUN) eco/r1_fetch_policy.tcl > $(ECO_BUILD)/logs/5_4_fill.log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) BASE_BUILD=$(ECO_BASE) $(PNR_RUN) eco/r1_fetch_policy.tcl > $(ECO_BUILD)/logs/5_4_fill.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/logs/5_4_fill.log; exit 1; }
 
 $(eval $(call inputs,eco_final,flow/finish.tcl $(FLOW_COMMON) $(ECO_BUILD)/5_4_fill.def))
@@ -49,3 +50,13 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds_merge.py
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --out $@.tmp > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
+
+# Hand-off views of the ECO database: the base's own view rules, run on the ECO's build folder
+# with its final database taken as built
+eco-views: $(ECO_BUILD)/6_final.def
+	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb views
+
+# The ECO's abstract and model are committed under views/r1/
+eco-views-update: eco-views
+	@mkdir -p $(COMMITTED_VIEWS)/r1
+	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r1/

@@ -10,13 +10,13 @@ gds = "build/eco/6_final.gds"
 
 # Against the routed base
 # The ECO adds logic, so the netlist and the logic are compared with the patched RTL by equiv
-# and rtl, not here. The clock tree gains the eight new flops on their enable bits' leaves,
-# and fill is cleared around each new cell and placed again, so fill is left out.
+# and rtl, not here, and its wires are new, so the base layers are left out as well. Fill is
+# cleared around each new cell and placed again; the placement item does not count fill.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_cfg_regs.gen_thread*.no_demote_q*", "u_cfg_regs.gen_thread*.no_l2_hold_q*", "u_cfg_port.core_read_data?12?$_DFF_P__*"]
-reason = "fill is cleared around the new cells and placed again; the new flops join the clock leaves of their threads' enable bits; the tie cell of core_read_data bit 12 gives way to the ID decode"
+except = ["u_cfg_regs.gen_thread*.no_demote_q*", "u_cfg_regs.gen_thread*.no_l2_hold_q*", "u_cfg_port.core_read_data*12*_DFF_P__*"]
+reason = "the eight new flops join the clock leaves of their threads' enable bits; the tie cell that held core_read_data bit 12 at 0 gives way to the ID decode"
 
 # Targets of the ECO, from the specification's estimate
 [[goal]]
