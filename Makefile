@@ -212,11 +212,15 @@ check-floorplan-case:
 picture: $(BUILD)/3_3_detail.def flow/floorplan_picture.py
 	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_3_detail.png > $(BUILD)/logs/picture.log 2>&1
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks, then the command.
+# Sign-off from a clean checkout: the base and its ECO to GDS, the project's own checks on both,
+# then the command on each configuration.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views
+signoff: views eco-views
 	$(MAKE) check-floorplan check-scan-order checks checks-bad-inputs
+	$(MAKE) eco-checks
 	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du
+	signoff run signoff/khella_du_r1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du_r1
+
 include eco/eco.mk

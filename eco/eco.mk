@@ -7,7 +7,10 @@ ECO_PATCH := eco/r1_fetch_policy.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
 
-.PHONY: eco-src eco-synth eco eco-views eco-checks
+# A sub-make with BUILD set to the ECO's folder uses the Makefile's view rules alone.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+.PHONY: eco-src eco-synth eco eco-views eco-views-update eco-checks
 
 # Patched copy of the RTL and the testbench, with a design file that points at it
 $(eval $(call inputs,eco_src,$(ECO_PATCH) design.json $(RTL) $(BENCH)))
@@ -60,3 +63,17 @@ eco-views: $(ECO_BUILD)/6_final.def
 eco-views-update: eco-views
 	@mkdir -p $(COMMITTED_VIEWS)/r1
 	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r1/
+
+# The project's own checks on the ECO database: scan shift and capture, unknowns after reset on
+# its netlist, clock tree, cell mix, and the floorplan and chain targets against the base's plan
+ECO_CHECKS := $(ECO_BUILD)/checks
+eco-checks: CHECKS := $(ECO_CHECKS)
+eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
+	DESIGN_FILE=$(ECO_BUILD)/design.json $(MAKE) CHECKS=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/6_final.def \
+	    CLOCK_DEF=$(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def scan-sim clock-report
+	@$(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)
+	@$(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))
+	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def
+
+endif

@@ -74,7 +74,8 @@ def register_bit(values, name):
 def reset_values(work, instances, pregs, timeout):
     """({instance: '0', '1' or None for a flop that the capture does not reset}, fault)."""
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    # An ECO names the design file of its patched copy.
+    design = json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
     settings = work / "settings.svh"
     settings.write_text(f"`define SCAN_RESET_PREGS {pregs}\n")
     files = [ROOT / path for path in design["files"]] + sorted((ROOT / "tb/models").glob("*.sv"))
