@@ -7,8 +7,10 @@ or by recomputing a budget, with the failing case, the fix and what covers
 it. R1 to R15 were found before design work began, C1 to C5 in a second
 pass over the interface decisions, T1 to T5 in the closure after the first
 full sign-off, and P1 to P5 in a review of the bump-aligned floorplan by a
-reviewer who saw only the requirements and the specification. No
-requirement was eased.
+reviewer who saw only the requirements and the specification. E1 to E10
+come from a review of revision 1 (section Revision 1 of the specification)
+by a reviewer who saw only the requirements, the specification and the
+change, before any patch was written. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -284,3 +286,80 @@ been run and what they gave.
        below them. The decode port budget keeps about 600 ps of library
        delay, so the extra wire costs tens of picoseconds.
      - sign-off slack, runs r06 and r11
+   * - E1
+     - In the routed base each ``l2_miss_q`` output feeds one repair buffer
+       that drives both the eligibility logic and the flush request, so no
+       load reaches only the picks and a rule that moves only such loads
+       places no mask.
+     - high
+     - The stage opens a repeater that feeds both and sorts its own loads
+       the same way, and stops if a logic cell feeds both. The specification
+       says so.
+     - ECO stage, sign-off ``equiv`` and ``rtl`` of the ECO configuration
+   * - E2
+     - The ``l1d_miss_q`` outputs also drive the next flop's scan input. A
+       mask in front of every load would tie the chain to ``no_demote``.
+     - medium
+     - Only functional loads move. The scan input and the hold buffers of
+       its hop stay on the flop.
+     - scan shift simulation on the ECO netlist
+   * - E3
+     - ``core_read_data`` bit 12 held a constant 0, so it may have no input
+       logic to OR into.
+     - medium
+     - The register is kept with a tie cell at its input, which the stage
+       replaces with the ``ID`` decode. The frozen table excepts that one
+       removed cell.
+     - ``+test=regs``, sign-off ``frozen`` of the ECO configuration
+   * - E4
+     - The specification's unit table gave the flush request to the
+       selector, so a mask at the selector's inputs would also mask it.
+     - medium
+     - The table now gives it to ``kdu_share``, and the mask applies to the
+       eligibility term only.
+     - ``+test=regs`` (flush request with ``no_l2_hold`` set)
+   * - E5
+     - One new flop added to a chain flips that chain's inversion, and a
+       flop placed between neighbours of another clock leaf needs hold
+       padding and breaks the leaf order.
+     - medium
+     - A thread's two flops follow its ``enable_q`` on the chain and on its
+       clock leaf, so each touched chain grows by two and keeps its parity.
+     - scan shift simulation and chain-order check on the ECO netlist
+   * - E6
+     - The change named no tests, so a wrong mask or a masked flush request
+       would pass the bench.
+     - medium
+     - The configuration run tests each bit alone and both, set and
+       cleared in mid-traffic, a write in the cycle of an L1 miss report,
+       the flush request under ``no_l2_hold``, each reset alone with a bit
+       set and an access just after it, and the read-back.
+     - ``+test=regs`` of the patched bench
+   * - E7
+     - Revision 0 firmware that wrote ones to unused bits of ``THREAD_CFG``
+       turns both heuristics off on revision 1.
+     - low
+     - The interface now says that unused bits must be written as 0.
+     - none (a rule for firmware)
+   * - E8
+     - "Behaves exactly as release 1.0 at every port" is wrong for reads of
+       ``ID``, and the base release was not named.
+     - low
+     - Both texts now say "apart from ``ID.revision``" and name 1.0.1, which
+       reads revision 0.
+     - ``+test=regs``
+   * - E9
+     - The rule for when a write reaches the picks is given from an
+       internal edge that the ports do not show.
+     - low
+     - The interface adds the port view: every pick after ``cfg_ack``
+       rises follows the new value, and every pick before ``cfg_req``
+       rises the old one.
+     - ``+test=regs``
+   * - E10
+     - What the first picks after a core reset see of the events was not
+       stated.
+     - low
+     - The interface now says that the picks of cycle *F* + 1 see no events
+       and that events of cycle *F* act from cycle *F* + 2.
+     - ``+test=reset``
