@@ -74,6 +74,6 @@ eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
 	@$(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
 	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)
 	@$(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))
-	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def
+	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8
 
 endif
