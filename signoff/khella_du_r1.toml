@@ -26,3 +26,12 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 70
+
+# Hand-off views of revision 1, committed by make eco-views-update
+[[rebuilt]]
+committed = "views/r1/khella_du.lef"
+built = "build/eco/views/khella_du.lef"
+
+[[rebuilt]]
+committed = "views/r1/khella_du_ss_aged.lib"
+built = "build/eco/views/khella_du_ss_aged.lib"
