@@ -35,7 +35,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan check-scan-order checks
+all: views check-floorplan check-scan-order checks eco-views eco-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
