@@ -140,7 +140,15 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
  
    class kdu_ref_model;
  
-@@ -181,6 +190,9 @@
+@@ -150,6 +159,7 @@
+     int hist_cyc [HIST];
+     int starve [4];
+     int last_ret [4];
++    int sq_reclaimed [4];
+ 
+     // Resource use, with decrements whose arrival in the block is uncertain
+     int use_alloc [4][COUNTS];
+@@ -181,6 +191,9 @@
      int sn_fhi [HIST][4];
      logic [3:0] sn_elig [HIST];
      logic [3:0] sn_dem [HIST];
@@ -150,7 +158,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
      bit sn_unsure [HIST];
      int sn_disp [HIST][4];
      int pk_cyc [HIST];
-@@ -188,6 +200,23 @@
+@@ -188,6 +201,23 @@
      logic [3:0] pk_tid [HIST];
      bit hyp_alive [16];
      int fetch_checked;
@@ -174,7 +182,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
      bit event_slack;
  
      // Flush requests
-@@ -220,6 +249,8 @@
+@@ -220,6 +250,8 @@
      int stat_mispredicts;
      int stat_holds;
      int stat_flush_req;
@@ -183,7 +191,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
  
      function new(int pregs_value);
        pregs = pregs_value;
-@@ -234,6 +265,8 @@
+@@ -234,6 +266,8 @@
        next_rowrec = 0;
        in_reset = 1;
        first_cycle = NEVER;
@@ -192,7 +200,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        for (int a = 0; a < 256; a++) begin
          reg_val[a] = reg_default(a);
          reg_alt[a] = reg_val[a];
-@@ -275,7 +308,7 @@
+@@ -275,7 +309,7 @@
      endfunction
  
      function int reg_mask(int a);
@@ -201,7 +209,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        if (a >= REG_IQ && a < REG_IQ + 4) return 32'h007F_007F;
        if (a >= REG_INT && a < REG_INT + 4) return 32'h01FF_01FF;
        if (a >= REG_FP && a < REG_FP + 4) return 32'h01FF_01FF;
-@@ -300,10 +333,6 @@
+@@ -300,10 +334,6 @@
        return reg_get(REG_THREAD + t, variant) & 1;
      endfunction
  
@@ -212,7 +220,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
      function void refresh_cfg();
        if (!cfg_dirty && cfg_cycle_seen == cycle) return;
        for (int v = 0; v < 2; v++) begin
-@@ -330,16 +359,10 @@
+@@ -330,16 +360,10 @@
        return ccap[variant != 0][r][t];
      endfunction
  
@@ -230,7 +238,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        cfg_dirty = 1;
        reg_alt[a] = data & reg_mask(a);
        reg_amb_until[a] = NEVER;
-@@ -347,6 +370,7 @@
+@@ -347,6 +371,7 @@
  
      function void reg_write_done(int a, int data);
        if (!reg_writable(a)) return;
@@ -238,7 +246,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        cfg_dirty = 1;
        reg_alt[a] = reg_val[a];
        reg_val[a] = data & reg_mask(a);
-@@ -356,6 +380,7 @@
+@@ -356,6 +381,7 @@
      // A register-port reset may or may not have let the write land
      function void reg_write_lost(int a, int data);
        if (!reg_writable(a)) return;
@@ -246,7 +254,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        cfg_dirty = 1;
        reg_alt[a] = data & reg_mask(a);
        reg_amb_until[a] = NEVER;
-@@ -368,6 +393,143 @@
+@@ -368,6 +394,143 @@
        if (value == reg_alt[a]) reg_val[a] = reg_alt[a];
        reg_alt[a] = reg_val[a];
        reg_amb_until[a] = -1;
@@ -390,7 +398,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
      endfunction
  
      function int total_of(int r);
-@@ -384,7 +546,7 @@
+@@ -384,7 +547,7 @@
          return 1;
        end
        if (a == REG_ID) begin
@@ -399,7 +407,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
          return 1;
        end
        t = a & 3;
-@@ -423,6 +585,16 @@
+@@ -423,6 +586,16 @@
      function void core_reset_assert();
        in_reset = 1;
        cfg_dirty = 1;
@@ -416,7 +424,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        for (int a = 0; a < 256; a++) begin
          if (reg_writable(a)) begin
            if (reg_amb_until[a] == NEVER) begin
-@@ -438,6 +610,9 @@
+@@ -438,6 +611,9 @@
  
      function void core_reset_release(int first);
        first_cycle = first;
@@ -426,7 +434,41 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
      endfunction
  
      function void reset_state();
-@@ -1472,6 +1647,10 @@
+@@ -453,6 +629,7 @@
+         hold_id[t] = -1;
+         last_flush[t] = -100;
+         last_open[t] = -50;
++        sq_reclaimed[t] = 0;
+         drainable[t] = 0;
+         drainable_int[t] = 0;
+         drainable_fp[t] = 0;
+@@ -956,6 +1133,7 @@
+         int o;
+         o = rb[t][rh[t] % RING] % POOL;
+         rh[t]++;
++        sq_reclaimed[t]++;
+         drain(o, cycle - 3, 0);
+         if (o == k) break;
+       end
+@@ -1135,6 +1313,7 @@
+       c = cycle;
+       if (valid == 0) return;
+       last_ret[t] = c;
++      sq_reclaimed[t] = 0;
+       if (hold[t] != HOLD_NONE) begin
+         fail($sformatf("ret_valid %b for thread %0d while it is held after a %s", valid, t,
+                        (hold[t] == HOLD_FAULT) ? "fault" : "misprediction"));
+@@ -1404,7 +1583,8 @@
+           if (rob_tag(k) == rob) begin
+             found = 1;
+             from = e + 1;
+-            u_mark[k] = 0;
++            // A completion after the flush sets the mark again.
++            if (u_cmp[k] <= t_flush) u_mark[k] = 0;
+             break;
+           end
+         end
+@@ -1472,6 +1652,10 @@
        int h;
        logic [3:0] elig;
        logic [3:0] dem;
@@ -437,7 +479,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        for (int t = 0; t < 4; t++) begin
          add = (rep_cyc[hi(x - 1)] == x - 1 && x - 1 >= first_cycle) ? rep_cnt[hi(x - 1)][t] : 0;
          sub = (d0_cyc[hi(x - 1)] == x - 1 && d0_tid[hi(x - 1)] == t) ? d0_n[hi(x - 1)] : 0;
-@@ -1502,13 +1681,28 @@
+@@ -1502,13 +1686,28 @@
            l1 = 0;
            lcb = 0;
          end
@@ -469,7 +511,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        if (event_slack && ev_cyc[hi(x)] == x && ev_cyc[hi(x - 1)] == x - 1
            && {ev_l1d[hi(x)], ev_l2[hi(x)], ev_lcb[hi(x)]} != {ev_l1d[hi(x - 1)], ev_l2[hi(x - 1)], ev_lcb[hi(x - 1)]}) begin
          sn_unsure[hi(x + 1)] = 1;
-@@ -1527,13 +1721,13 @@
+@@ -1527,13 +1726,13 @@
      endfunction
  
      // 0 no, 1 yes, 2 maybe: does thread a rank ahead of thread b under hypothesis h
@@ -485,7 +527,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        if (sn_fhi[hi(y)][a] < sn_flo[hi(y)][b]) return 1;
        if (sn_fhi[hi(y)][b] < sn_flo[hi(y)][a]) return 0;
        if (!(sn_flo[hi(y)][a] == sn_fhi[hi(y)][a] && sn_flo[hi(y)][b] == sn_fhi[hi(y)][b])) return 2;
-@@ -1548,34 +1742,64 @@
+@@ -1548,34 +1747,64 @@
        return (ra < rb_rank) ? 1 : 0;
      endfunction
  
@@ -568,7 +610,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        for (int t = 0; t < 4; t++) begin
          int dsp;
          dsp = sn_disp[hi(y)][t];
-@@ -1584,29 +1808,88 @@
+@@ -1584,29 +1813,88 @@
          if (ilo[t] < 0) ilo[t] = 0;
          if (ihi[t] < ilo[t]) ihi[t] = ilo[t];
        end
@@ -679,7 +721,7 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        end
      endfunction
  
-@@ -1675,6 +1958,7 @@
+@@ -1675,6 +1963,7 @@
        if (in_reset) return;
        fold(x);
        check_picks(x - 2);
@@ -687,6 +729,18 @@ diff -ruN a/tb/kdu_ref_model.sv b/tb/kdu_ref_model.sv
        hist_cyc[hi(x)] = x;
        for (int t = 0; t < 4; t++) gone_hist[hi(x)][t] = gone_cum[t];
        check_retire_progress(x);
+@@ -1704,8 +1993,9 @@
+           e++;
+         end
+         if (blocked || e >= rt[t] || u_stall[k]) continue;
+-        limit = 24 + ahead;
+-        if (last_flush[t] >= x - limit || (ahead > 0 && !(last_open[t] > last_flush[t] && last_open[t] <= x - limit))) continue;
++        // Slots drained and reused since the last retire took picks too, though they left the list.
++        limit = 24 + ahead + sq_reclaimed[t];
++        if (last_flush[t] >= x - limit || (ahead + sq_reclaimed[t] > 0 && !(last_open[t] > last_flush[t] && last_open[t] <= x - limit))) continue;
+         if (u_cmp[k] >= 0 && u_cmp[k] <= x - limit && u_ren[k] >= 0 && u_ren[k] <= x - limit && last_ret[t] <= x - limit) begin
+           fail($sformatf("thread %0d has retired nothing since cycle %0d, its oldest live micro-op %0d is done since cycle %0d (%0d squashed slots ahead)",
+                          t, last_ret[t], k, u_cmp[k], ahead));
 diff -ruN a/tb/kdu_tb.sv b/tb/kdu_tb.sv
 --- a/tb/kdu_tb.sv
 +++ b/tb/kdu_tb.sv
