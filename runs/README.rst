@@ -188,3 +188,14 @@ for the stage's own constraints.
      - not run
      - not run
      - ``r15_views_compare.rst``
+   * - r16
+     - 4011cf8
+     - release 1.0.1 sign-off, clean build
+     - +61.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 69,427
+     - 9,281 (cells, sign-off)
+     - ``r16_release_101.rst``

@@ -4,16 +4,16 @@ khella_du,bench_retire_per_cycle,4
 khella_du,bench_rob_drain_retire_per_cycle,3.909
 khella_du,bench_tag_round_trip_cycles,13
 khella_du,bench_two_thread_dispatch_per_cycle,3.981
-khella_du,cell_area_um2,9245.78
+khella_du,cell_area_um2,9281
 khella_du,core_area_um2,19493.9
 khella_du,die_area_um2,20729.1
 khella_du,excepted_endpoints,14364
 khella_du,exceptions,20
-khella_du,hold_slack_ns,0.010856
+khella_du,hold_slack_ns,0.010991
 khella_du,max_delays_ns,1.25
 khella_du,period_ns,1.25
-khella_du,power_mw,26.3759
-khella_du,setup_slack_ns,0.065118
-khella_du,synth_cells,56338
+khella_du,power_mw,26.5987
+khella_du,setup_slack_ns,0.061884
+khella_du,synth_cells,56888
 khella_du,timed_endpoints,37016
-khella_du,wire_length_um,562532
+khella_du,wire_length_um,556756
