@@ -10,12 +10,57 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r11 is the release sign-off
-of a clean build of commit f1ae577 (release 1.0), recorded in the run table,
-and its build is also the one whose hand-off views are described here. The
-SDC files for each corner and the model comparison come from run r15, the
-views of commit ca7ee48 on a build of commit 67f3e3d. Where a figure comes
-from an earlier build, the text names it.
+Figures below name the run that made them. Run r16 is the release sign-off
+of a clean build of commit 4011cf8 (release 1.0.1), recorded in the run
+table, and its build is also the one whose hand-off views are described
+here. Run r18 is the sign-off of release 1.1, which is release 1.0.1 with
+revision 1 added by an ECO (section Releases). Where a figure comes from an
+earlier build, the text names it.
+
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 22 44
+
+   * - Release
+     - Commit
+     - ``ID.revision``
+     - Database and views
+     - Change for the integrator
+   * - 1.0
+     - f1ae577
+     - 0
+     - ``build/flow/``, ``views/``
+     - first release (run r11)
+   * - 1.0.1
+     - 4011cf8
+     - 0
+     - ``build/flow/``, ``views/``
+     - data nets held to 32 loads, SDC views for each mode at SS and FF,
+       model compared over clock transition (run r16); same pins and
+       function
+   * - 1.1
+     - e444e78
+     - 1
+     - ``build/eco/``, ``views/r1/``
+     - ``THREAD_CFG`` bits 1 and 2 and ``ID.revision`` (revision 1); no
+       change at the pins (run r18)
+
+Release 1.1 is an ECO on the routed database of 1.0.1, so both builds come
+from one checkout: ``make views`` makes the 1.0.1 views under
+``build/flow/``, and ``make eco-views`` the 1.1 views under ``build/eco/``,
+with the same file names. Revision 1 changes only registers. Firmware that
+uses it reads ``ID`` bits 15:12 first, since a revision 0 block reads 0
+there and ignores writes to the new bits. Unused register bits must be
+written as 0. The interface specification gives the fields and when a write
+reaches the fetch picks. The 1.1 abstract equals the 1.0.1 abstract line for
+line. The 1.1 timing model is written from the ECO's database, so its arcs
+carry that database's parasitics, and it no longer gives ``cfg_rdata[12]``
+as the same signal as ``cfg_rdata[31]``, since bit 12 now carries the
+revision in reads of ``ID``.
 
 
 Size
@@ -30,22 +75,22 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r11
+     - r16
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r11
+     - r16
    * - Cells at synthesis (``PREGS`` = 192)
-     - 56,338, of which 8,521 registers
-     - r11
+     - 56,888, of which 8,521 registers
+     - r16
    * - Cells after layout
-     - 68,863
-     - r11
+     - 69,427
+     - r16
    * - Cell area
-     - 9,246 um2
-     - r11
+     - 9,281 um2
+     - r16
    * - Utilization, at the floorplan and final
-     - 51.2% and 57.6%
-     - r11
+     - 51.3% and 57.8%
+     - r16
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
@@ -59,7 +104,8 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout and the installed
-tools, in about 16 minutes at eight threads (run r11). The files lie under
+tools, in about 20 minutes at eight threads with the project's own checks
+(run r16). The files lie under
 the build folder ``build/flow/`` as the table gives them. The abstract and
 the timing model are also committed under ``views/`` at the top of the
 repository, where ``make views-update`` copies a fresh build of both.
@@ -67,7 +113,7 @@ Sign-off can compare a committed view with the one it has just built, so
 each begins with a line naming its generator, and neither holds a date or a
 path. Two clean builds at the same thread count gave byte-identical DEF,
 SPEF, abstract and model (commits 28b274b and 1636e7f, whose layout scripts
-are the same), and in run r11 sign-off found the committed views equal to
+are the same), and in run r16 sign-off found the committed views equal to
 the rebuilt ones.
 
 .. list-table::
@@ -111,7 +157,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r11) took the
+cells before DRC and LVS of the chip. The block's sign-off (r16) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -221,7 +267,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of run r11.
+those of run r16.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +373,10 @@ Clocks and resets
 edge on M4 (y = 63.45 um), and ``cfg_clk`` enters 6 um below it. Trunks run
 on M5 to M7 down to the leaf buffers. Insertion delay must stay at or below
 350 ps, measured at SS with the late derate, to balance with the fetch,
-rename and scheduler partitions. The project's clock report gave 262 ps at
-most and 244 ps on average (r11). The model's clock tree arcs give 154.0 ps
-early and 246.5 ps late at the registers (r11). ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
+rename and scheduler partitions. The project's clock report gave 283 ps at
+most and 267 ps on average (r16). The model's clock tree arcs of ``clk``
+give 181.9 ps early and 266.6 ps late at the registers with a 10 ps clock
+transition, and 196.1 and 283.2 ps at 80 ps (r16). ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
 ``clk``. In scan shift both clocks come from the tester at 10 ns.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
@@ -386,9 +433,9 @@ carry exactly the values of their corner. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r11 gave 26.4 mW on the sustained workload, of which 12.2 mW are the
+Run r16 gave 26.6 mW on the sustained workload, of which 12.2 mW are the
 eight banks at their fixed figure of about 1.5 mW each. Its static drop is
-1.02% on VDD (7.17 mV) and 0.91% on VSS (6.39 mV), both at bank 1 of the
+1.01% on VDD (7.06 mV) and 0.90% on VSS (6.31 mV), both at bank 1 of the
 queue.
 
 That figure rests on an assumption about the feed that the integrator must
@@ -424,7 +471,7 @@ run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
 after the tree, so a chain's ends can lie away from the west scan pins. The
 project's scan shift check traced 8,515 flops, 561 or 562 on each ``clk``
-chain and 96 on chain 15, and shifted every chain without a fault (r11). ``SDFH`` has only a QN output,
+chain and 96 on chain 15, and shifted every chain without a fault (r16). ``SDFH`` has only a QN output,
 so a chain inverts its data when it holds an odd number of flops.
 ``make scan-sim`` writes the length and inversion of each chain of a build
 to ``build/checks/scan_shift_sim/chains.txt``.
