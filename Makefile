@@ -35,7 +35,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan check-scan-order checks eco-views eco-checks
+all: views check-floorplan check-scan-order checks eco eco-views eco-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -217,7 +217,7 @@ picture: $(BUILD)/3_3_detail.def flow/floorplan_picture.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views eco-views
+signoff: views eco eco-views
 	$(MAKE) check-floorplan check-scan-order checks checks-bad-inputs
 	$(MAKE) eco-checks
 	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du
