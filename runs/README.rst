@@ -199,3 +199,25 @@ for the stage's own constraints.
      - 69,427
      - 9,281 (cells, sign-off)
      - ``r16_release_101.rst``
+   * - r17
+     - 3c95696, build of r16
+     - release bars of 1.0.1
+     - +61.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 69,427
+     - 9,281 (cells, sign-off)
+     - ``r17_release_bars_101.rst``
+   * - r18
+     - e444e78
+     - release 1.1 sign-off: base and ECO of revision 1, clean build
+     - +61.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 69,468
+     - 9,287 (cells, sign-off, ECO)
+     - ``r18_release_11.rst``

@@ -17,3 +17,21 @@ khella_du,setup_slack_ns,0.061884
 khella_du,synth_cells,56888
 khella_du,timed_endpoints,37016
 khella_du,wire_length_um,556756
+khella_du_r1,bench_dispatch_per_cycle,4
+khella_du_r1,bench_retire_per_cycle,4
+khella_du_r1,bench_rob_drain_retire_per_cycle,3.909
+khella_du_r1,bench_tag_round_trip_cycles,13
+khella_du_r1,bench_two_thread_dispatch_per_cycle,3.981
+khella_du_r1,cell_area_um2,9286.69
+khella_du_r1,core_area_um2,19493.9
+khella_du_r1,die_area_um2,20729.1
+khella_du_r1,excepted_endpoints,14380
+khella_du_r1,exceptions,20
+khella_du_r1,hold_slack_ns,0.010124
+khella_du_r1,max_delays_ns,1.25
+khella_du_r1,period_ns,1.25
+khella_du_r1,power_mw,26.5996
+khella_du_r1,setup_slack_ns,0.061884
+khella_du_r1,synth_cells,56586
+khella_du_r1,timed_endpoints,37050
+khella_du_r1,wire_length_um,557464
