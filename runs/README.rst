@@ -221,3 +221,14 @@ for the stage's own constraints.
      - 69,468
      - 9,287 (cells, sign-off, ECO)
      - ``r18_release_11.rst``
+   * - r19
+     - 5077c43, build of r18
+     - release bars of 1.1, both configurations
+     - +61.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 69,468
+     - 9,287 (cells, sign-off, ECO)
+     - ``r19_release_bars_11.rst``

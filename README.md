@@ -8,86 +8,123 @@ shares, allocates ROB entries and destination tags, and retires four micro-ops p
 at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64x64 two-port
 register-file macros.
 
-![Final layout of run r11: cell density in blue, the eight banks in grey, M9 straps in red and M8
-straps in green, block pins marked by edge (north violet, east orange, south blue, west
-teal)](runs/khella_du_layout.png)
+![Final layout of release 1.0.1 (run r16): cell density in blue, the eight banks in grey, M9
+straps in red and M8 straps in green, block pins marked by edge (north violet, east orange, south
+blue, west teal)](runs/khella_du_layout.png)
 
-**Release 1.0, commit f1ae577. Not signed off.** The clean `make signoff` of that commit (run r11)
-ends SIGNOFF OPEN: 27 checks pass, and the mutant check stays open at 25 of 30 caught against the
-26 it needs. `signoff run --release` on the same build (run r13, from commit 16049d2, which adds
-only documents and r11's record) passes 29 checks, lock and record among them, and fails on that
-same miss, since the release bars let nothing stay open. The miss, its best figure and its cause
-stand in `signoff/pending`. Commits after f1ae577 change documents, records and the picture script
-only.
+**Release 1.1, commit 9b13e9e. Not signed off.** Release 1.1 is release 1.0.1 with revision 1
+added by an ECO on its routed database: per-thread `no_demote` and `no_l2_hold` bits in
+`THREAD_CFG` and the revision in `ID` bits 15:12 (interface specification, section Register map).
+The clean `make signoff` of e444e78 (run r18) gave the base exactly as release 1.0.1 and the ECO
+configuration SIGNOFF OPEN: 29 checks pass, frozen, equivalence and the rebuilt views among them,
+and the mutant check stays open for the base's cause. That make did not build the synthesis of the
+patched RTL, which the ECO configuration compares with, so it was built in the same clone and the
+configuration run again. Commit 9b13e9e adds that step to `make signoff` and changes nothing else
+that a build reads. `signoff run --release` on the build of r18 (run r19, from commit 5077c43,
+which adds only records) passes 30 checks in the ECO configuration and 29 in the base, lock and
+record among them, and fails in both on the mutant check alone.
+
+**Release 1.0.1, commit 4011cf8. Not signed off.** The clean `make signoff` of that commit (run
+r16) ends SIGNOFF OPEN: 28 checks pass, lock among them, and the mutant check stays open at 25 of
+30 caught against the 26 it needs. `signoff run --release` on the same build (run r17, from
+commit 3c95696, which adds only r16's record) passes 29 checks, lock and record among them, and
+fails on that same miss, since the release bars let nothing stay open. The miss, its best figure
+and its cause stand in `signoff/pending`.
+
+Release 1.0.1 changes these from release 1.0:
+
+- Data nets are held to 32 loads in both mode SDCs, and the sign-off judges fanout. The widest data
+  net had 64 loads before.
+- The SDC views are written for each mode at SS and at FF, each with the derates of its corner.
+- The timing model is compared with the block over three clock and three data transitions.
+- The project's scan check also captures with both resets asserted.
+- The mutant row names both of the check's analyses (record r14).
+
+Release 1.1 adds revision 1, and its bench corrects two faults of the reference model (see Open
+below).
 
 ## Targets and results
 
-Figures from run r11 (sign-off of a clean build of commit f1ae577, recorded in
-`runs/signoff.csv`) unless the run column says otherwise. The run table and records are in
-`runs/`.
+Figures of release 1.0.1 from run r16 (sign-off of a clean build of commit 4011cf8, recorded in
+`runs/signoff.csv`), and of release 1.1 from run r18, unless the run column says otherwise. The run
+table and records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +65.1 ps (func SS) | r11 | met |
-| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +10.9 ps (FF), +29.5 ps (SS) | r11 | met |
-| Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | r11 | met |
-| Scan shift | 10 ns | setup +424.9 ps, hold +10.9 ps | r11 | met |
-| Port budgets by interface | decode 500 ps ... completion 680 ps | sdc 23 of 23, constrained 19 of 19, port register skew 28.8 ps | r11 | met |
-| Maximum transition | 150 ps data, 80 ps clock | electrical 13 of 13, clock slew 37.3 ps | r11 | met |
-| Insertion delay | at most 350 ps | 262 ps (mean 244 ps) at SS, aged | own clock report, r11 | met |
-| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7 | own clock report, r11 | met |
-| SLVT share | at most 32% of cells | 0.1% after layout, 5.1% at synthesis | own cell report, r11 | met |
-| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk; shift simulation 0 faults | own scan_shift_sim, r11 | met |
-| Control outputs known after reset | no unknown | 0 unknown samples on the RTL and the synthesized netlist | own xcheck, r11 | met |
-| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1, 20,729 um2, goal at most 20,730), 51.2% at the floorplan, 57.6% final | r11, check_floorplan | met |
-| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r11 | met |
-| Static IR drop | 2% per rail | 1.02% VDD, 0.91% VSS (7.17 and 6.39 mV) | r11 | met |
-| Cells | about 50,000 | 56,338 at synthesis (PREGS = 192), 68,863 after layout | r11 | over, see below |
-| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r11 | met |
-| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r11 | met |
-| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r11 | met |
-| Coverage | 90% of lines and branches | 99.68%, 99.15% | r11 | met |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | r11 | **missed** |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; committed LEF and Liberty equal the rebuilt ones (rebuilt 2 of 2) | r11 | met |
-| Power on the workload | (recorded) | 26.4 mW, 12.2 mW of it the banks | r11 | |
+| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +61.9 ps (func SS); 1.1: +61.9 ps | r16, r18 | met |
+| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +11.0 ps (FF), +30.0 ps (SS); 1.1: +10.1 ps (FF), +28.5 ps (SS) | r16, r18 | met |
+| Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | r16 | met |
+| Scan shift | 10 ns | setup +348.7 ps, hold +11.0 ps | r16 | met |
+| Port budgets by interface | decode 500 ps ... completion 680 ps | port register skew 16.1 ps of 62.5 ps; sdc and constrained pass | r16 | met |
+| Maximum transition, and fanout | 150 ps data, 80 ps clock; 32 loads on data nets, set in the SDC | electrical 19 of 19 (worst fanout 32), clock slew 38.9 ps | r16 | met |
+| Insertion delay | at most 350 ps | 283 ps (mean 267 ps) at SS, aged; the same on 1.1 | own clock report, r16, r18 | met |
+| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7, on 1.0.1 and 1.1 | own clock report, r16, r18 | met |
+| SLVT share | at most 32% of cells | 0.1% after layout, 4.7% at synthesis | own cell report, r16 | met |
+| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk, 0 faults; capture with resets low: 6,656 flops at their reset values; 1.1: 8,523 flops, 0 faults | own scan_shift_sim, r16, r18 | met |
+| Control outputs known after reset | no unknown | 0 unknown samples on the RTL, the synthesized netlist and the ECO netlist | own xcheck, r16, r18 | met |
+| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1, 20,729 um2, goal at most 20,730), 51.3% at the floorplan, 57.8% final | r16, check_floorplan | met |
+| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r16 | met |
+| Static IR drop | 2% per rail | 1.01% VDD, 0.90% VSS (7.06 and 6.31 mV); 1.1: the same | r16, r18 | met |
+| Cells | about 50,000 | 56,888 at synthesis (PREGS = 192), 69,427 after layout | r16 | over, see below |
+| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r16 | met |
+| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r16 | met |
+| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r16 | met |
+| Coverage | 90% of lines and branches | 99.68%, 99.15% | r16 | met |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 (the same on 1.1) | r16, r18 | **missed** |
+| ECO of revision 1 | no base cell moved; at most 70 cells added | 0 moved, 42 added, 1 tie cell removed, 81 nets rerouted | r18 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner | built by `make views` and `make eco-views`; committed LEF and Liberty equal the rebuilt ones for both releases | r16, r18 | met |
+| Power on the workload | (recorded) | 26.6 mW, 12.2 mW of it the banks | r16 | |
 
 ## Status
 
-Closed in this release:
+Closed:
 
 - The full RTL at size passes its twelve bench runs, coverage, gate-level runs on the synthesized
   and final netlists, and is proved equal to both. Every compare point of the RTL check is proved.
 - Timing in both modes at SS, TT and FF with the aged grade, the clock tree, routing, DRC, LVS,
-  the grid and static IR drop pass. The drop came down from 4.29% (r04) to 1.02% once the bank
+  the grid and static IR drop pass. The drop came down from 4.29% (r04) to 1.01% once the bank
   pairs were centred on the bump columns and M8 became a real strap layer (records r05 to r07).
-- In scan mode each reset synchronizer passes its reset port straight to the registers, so capture
-  reaches the reset logic of every scanned flop (record r09). The six synchronizer flops keep their
-  asynchronous clear and stay off the chains, because the kit has no scan flop with one.
+- In scan mode each reset synchronizer passes its reset port straight to the registers (record
+  r09), and the project's scan check shows that one capture with the resets low loads every reset
+  flop with its RTL reset value (r16). The six synchronizer flops keep their asynchronous clear and
+  stay off the chains, because the kit has no scan flop with one.
 - The chains are ordered by clock leaf after the tree, which took the scan-path hold buffers from
   2,764 to 144 (record r10).
-- The hand-off views build from a clean checkout, and the integration notes describe them
-  (`doc/integration.rst`).
-- CI (`make ci` through `.ci/run`) passed in 17 minutes 29 seconds on a clean clone of f1ae577
-  with an empty HOME.
+- Revision 1 is built as an ECO on the routed database of 1.0.1 (`eco/`): the RTL and bench
+  change is one patch applied to a copy, and the layout change is one scripted stage that finds
+  its objects by name, adds 42 cells and moves none. Its review (E1 to E10 in
+  `doc/design_review.rst`) came before the patch. Its own sign-off configuration,
+  `signoff/khella_du_r1.toml`, holds a frozen table against the base.
+- The hand-off views of both releases build from a clean checkout, and the integration notes
+  describe them (`doc/integration.rst`).
+- CI (`make ci` through `.ci/run`) passed on a clean clone of 9b13e9e with an empty HOME, in 24 minutes at four threads beside two sign-off runs, with the ECO's design and bench checks in it.
 
 Open:
 
-- Mutants: 25 of 30 caught over all modules, one short of 26. The five survivors change no output
-  at the ports by the reasoning of record r08. The check has two analyses for a survivor, an
-  equivalence proof and a spread analysis that takes the clock gate as an enable, and both stop at
-  a fixed CPU limit whatever the configuration's patience (20 s and 29 s, record r14), with no
-  verdict on any survivor. Given about 250 s the proof settles 29 (r08). The row in
-  `signoff/pending` starts with `tool:`. No project check stands in for it, since one would repeat
-  the sign-off's own mutant proof. A test that a flush of all for one thread leaves another
-  thread's held branch alone was added for survivor 24.
-- Size: 56,338 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
+- Mutants: 25 of 30 caught over all modules, one short of 26, on the base and on revision 1 (the
+  same draw and survivors). The five survivors change no output at the ports by the reasoning of
+  record r08. The check has two analyses for a survivor, an equivalence proof and a spread
+  analysis that takes the clock gate as an enable, and both stop at a fixed CPU limit whatever the
+  configuration's patience (20 s and 29 s, record r14), with no verdict on any survivor. Given
+  about 250 s the proof settles 29 (r08). Both rows in `signoff/pending` start with `tool:`. No
+  project check stands in for them, since one would repeat the sign-off's own mutant proof.
+- Size: 56,888 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
   planned. Synthesis keeps an inverter behind many of the QN-only scan flops, and most of those
-  registers are read in both polarities (record r09). The specification gives the count by unit.
+  registers are read in both polarities (record r09). The fanout limit added 550 cells (r16).
+- The bench of release 1.0.1 has two faults in its reference model, found by a sweep of 218 runs
+  with seeds outside the twelve: its retire-progress window counts only the squashed slots still
+  listed, so 28 of those runs failed on a drain the RTL did right, and it clears a branch's hold
+  mark on a flush that comes before the branch's completion (one run). The RTL followed the
+  interface in every traced case. Both are corrected in the bench of release 1.1 (the ECO patch),
+  and the bench of 1.0.1 stays as released.
 - The GDS holds the banks as empty cells, since the kit has no layout for them. The integrator
   merges the memory's own layout.
+- The shift-mode reset crossing is taken on its written reason (`other/rst_n`, not verified by
+  the crossings check).
 
 The RTL changed once after its freeze at 7642bfa, for the test-mode reset bypass, and the outline
-of that freeze is now fixed in the floorplan settings.
+of that freeze is fixed in the floorplan settings. Since release 1.0 the RTL is locked, and
+function changes by ECO.
 
 ## Layout of the repository
 
@@ -99,10 +136,11 @@ of that freeze is now fixed in the floorplan settings.
 | `flow/` | layout stages in OpenROAD commands, from floorplan to GDS and views |
 | `scripts/` | the project's own checks (floorplan, scan shift, unknowns after reset, clock tree, cells) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configurations of the base and of revision 1, their shared settings, and the specification's locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, review table |
 | `runs/` | run table, run records, report excerpts and the layout picture |
-| `views/` | the abstract and the aged slow-corner timing model of the routed block, generated by `make views` |
+| `views/` | the abstract and the aged slow-corner timing model of the routed block (release 1.0.1), generated by `make views`, and those of release 1.1 under `views/r1/` |
+| `eco/` | revision 1 as an ECO: the RTL and bench patch, the layout stage on the routed base, its make rules |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
 ## Building and testing
@@ -115,7 +153,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the design and bench
+checks of revision 1 on the patched copy, synthesis and the layout
 through detailed placement, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed DEF and the floorplan check. Other targets:
 
@@ -126,7 +165,10 @@ sign-off run on the placed DEF and the floorplan check. Other targets:
 | `make views-update` | copies a fresh abstract and model to `views/` for commit |
 | `make checks` | scan shift and capture with the resets asserted, unknowns after reset, clock report and cell report |
 | `make checks-bad-inputs` | each own check on its bad input, where it must fail |
-| `make signoff` | the whole flow, the own checks and the full sign-off run; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make eco` | the patched copy under `build/eco/src/`, its synthesis, and the ECO of revision 1 on the base's routed database, to GDS |
+| `make eco-views`, `make eco-views-update` | the hand-off views of the ECO database under `build/eco/`, and their copy to `views/r1/` |
+| `make eco-checks` | the own checks on the ECO database (scan shift and capture, unknowns, clock tree, cells, floorplan and chains) |
+| `make signoff` | the base and the ECO to GDS, the own checks on both and the full sign-off run of each configuration; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make readme-picture` | the picture above, from the final layout |
 
 `build/` is a working folder and is never committed.
