@@ -43,7 +43,7 @@ Releases
        model compared over clock transition (run r16); same pins and
        function
    * - 1.1
-     - e444e78
+     - 9b13e9e
      - 1
      - ``build/eco/``, ``views/r1/``
      - ``THREAD_CFG`` bits 1 and 2 and ``ID.revision`` (revision 1); no
