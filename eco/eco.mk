@@ -46,18 +46,15 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
 
-eco: $(ECO_BUILD)/6_final.gds $(ECO_SYNTH)
+# The GDS and the hand-off views of the ECO database come from the base's own rules, run on the
+# ECO's build folder with its final database taken as built.
+ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	    --out $@.tmp > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
-	mv $@.tmp $@
+eco: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)
+	$(ECO_SUBMAKE) gds
 
-# Hand-off views of the ECO database: the base's own view rules, run on the ECO's build folder
-# with its final database taken as built
 eco-views: $(ECO_BUILD)/6_final.def
-	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb views
+	$(ECO_SUBMAKE) views
 
 # The ECO's abstract and model are committed under views/r1/
 eco-views-update: eco-views
