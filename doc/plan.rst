@@ -1308,3 +1308,125 @@ against the base database (ports, pins, pin order, outline and placement)
 and the goals above. Its equivalence and RTL checks compare the ECO netlist
 with the patched RTL and its synthesis. The scan-order, floorplan, scan
 shift and four-state checks run on the ECO netlist as they do on the base.
+
+
+Release 1.2: power and area recovery
+====================================
+
+Release 1.2 keeps the RTL, the testbench, the outline, the pin sides, the
+banks, the grid and the workload of release 1.0.1, and spends less on the
+same function. The breakdown of release 1.0.1 (run record r20) shows where
+the cost is. Layout added 22% to the cells of synthesis, 3,484 hold cells
+among them, nearly every cell is LVT, and the workload takes 26.6 mW, of
+which 12.2 mW is the banks and 14.4 mW the cells.
+
+Targets
+-------
+
+The targets are goals of both sign-off configurations, the base and the
+ECO of revision 1. Every limit of the specification holds as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Figure
+     - Release 1.0.1 (r16)
+     - Goal
+   * - power on the workload
+     - 26.6 mW
+     - at most 25.3 mW
+   * - cell area after layout, banks aside
+     - 9,281.0 um2
+     - at most 8,631 um2 (7% below, 9,281.0 x 0.93 = 8,631.3)
+   * - hold cells (own cell report)
+     - 3,484
+     - at most 1,742
+
+The power goal asks 1.3 mW of the 14.4 mW that the cells take, about 9%.
+The banks' 12.2 mW are fixed by the rule of 1.5 mW a bank and by the
+workload.
+
+Measures
+--------
+
+Each measure names its cause in the breakdown, the gain we expect and what
+it costs in slack. Gains are counted once: cells that one measure removes
+are not counted again by the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Measure and cause
+     - Expected gain
+     - Cost
+   * - H1
+     - Hold repair uses only the kit's hold buffers (``HB1xp67`` to
+       ``HB4xp67``) in RVT. Today it uses ``BUFx2`` and ``BUFx4``, because
+       the ``*xp*`` pattern that bars weak cells bars these too. At the
+       fast corner and a light load ``HB4xp67`` RVT gives 37.8 ps in the
+       width of a ``BUFx4``, which gives 19.0 ps, so a chain of two or three
+       buffers becomes one cell.
+     - about 1,300 fewer hold cells, 150 um2 and 0.4 mW (of 297 um2 and
+       0.90 mW)
+     - none in hold (same margins). Setup only on paths that take a hold
+       cell, which the repair checks at the slow corner.
+   * - H2
+     - At global route and at the routed ECO the hold repair pads only the
+       ends that miss its margin. Today it also pads ends that meet it
+       narrowly (616 at the routed ECO, where no end missed), which added
+       about 1,100 cells after the tree.
+     - about 500 of the remaining hold cells, 40 um2, 0.1 mW
+     - The margins stay at 10 ps after the tree and at global route and
+       5 ps at the routed ECO, so sign-off hold at FF falls from +11.0 ps
+       toward +5 ps. The hold uncertainty of 8 ps stays inside it.
+   * - P1
+     - Timing-driven global placement weights nets by slack but leaves the
+       netlist alone. Its repair passes now add 658 um2 of buffers and
+       sizes before any wire exists, and detailed placement repairs limits
+       and setup again on placed wires.
+     - 150 to 300 um2 of buffers and sizes, 0.2 mW
+     - setup at placement, repaired before the tree; judged at detailed
+       placement against r16's 3_3 figures
+   * - P2
+     - Power recovery after setup repair, after the tree and after global
+       route: cells on paths with slack are sized down, buffers that do not
+       pay are removed and LVT cells become RVT where slack allows. The
+       setup repair after the tree resized 5,589 cells up while no end
+       missed its margin.
+     - 150 to 300 um2 and 0.5 mW, with the RVT share (internal energy 2 to
+       7% and pin capacitance 3% lower a cell)
+     - setup slack above the 10 ps margin of the flow, so the sign-off
+       setup slack at SS falls from +61.9 ps toward +15 ps. Hold is
+       repaired after it.
+   * - P3
+     - The layout reads the kit's RVT libraries and LEF beside LVT and
+       SLVT, so that P2 and H1 can use RVT cells. Synthesis stays with LVT
+       and SLVT.
+     - enables H1 and P2 (no gain of its own)
+     - none
+   * - C1
+     - The clock tree keeps ``BUFx24`` for its root at the port alone and
+       builds every other level from ``BUFx4`` to ``BUFx12``. 36
+       ``BUFx24`` stand in the tree today, one behind a clock gate driving
+       five leaf buffers.
+     - 0.1 mW
+     - insertion delay, 283 ps today against 350 ps; judged on the built
+       tree before routing
+
+The worst setup path (+61.9 ps) loses 56 ps to clock arrival: it launches
+behind a ROB row gate and a leaf buffer and is captured behind the ROB's
+free-mask gate. We leave that skew as it is. P2 spends slack only down to
+the flow's margin, so the path's arrival sets how far P2 can go on its own
+cone, and moving the gated branches would move every row register of the
+ROB.
+
+The shift mode is timed as before, and H1 and H2 apply to its paths too,
+since hold repair runs with the test pins free.
+
+A measure that misses its gain is judged at the stage named, from the
+paths, the congestion map and the cell report, before the next run. A
+target still missed after three well-founded attempts stays open in
+``signoff/pending`` with its best figure and cause.
