@@ -1,2 +1,4 @@
-# Clock nets above the leaf buffers stay on the clock layers, by the router's per-net setting
-set_net_routing -layers $clock_layers [get_nets $clock_upper_nets]
+# Nets held to a layer range by the router's per-net setting
+proc route_on_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
