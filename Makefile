@@ -16,14 +16,20 @@ include scripts/checks.mk
 include ci.mk
 
 # Kit views
+# Synthesis maps to LVT and SLVT. Layout also reads RVT, which power recovery and hold repair
+# use where a path has slack.
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
-VT_TAGS := LVT SLVT
+SYNTH_VT_TAGS := LVT SLVT
+VT_TAGS := LVT SLVT RVT
 LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
     SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
-SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+kit_libs = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+SYNTH_LIBS := $(call kit_libs,$(SYNTH_VT_TAGS))
+SLOW_LIBS := $(call kit_libs,$(VT_TAGS))
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SYNTH_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEFS := $(SYNTH_CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIBS := $(BUILD)/views/fakeregfile_64x64.lib
 
@@ -58,7 +64,8 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # The recipe reads RTL and SYNTH_DIR when it runs, so an ECO's synthesis sets both for its target.
 define synth_recipe
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	CELL_LEFS="$(SYNTH_CELL_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -71,7 +78,8 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,synth)
 # Layout stages: name, script, previous stage
 export FLOW_BUILD := $(BUILD)
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
-FLOW_COMMON := flow/config.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS)
+FLOW_COMMON := flow/config.tcl flow/load.tcl $(PNR_HOOKS) constraints/flow.sdc constraints/func.sdc constraints/grade.tcl \
+    $(MACRO_LIBS)
 
 define stage
 $(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3)))
@@ -96,7 +104,7 @@ $(eval $(call stage,3_3_detail,detail_place,$(BUILD)/3_2_stitch.def))
 $(eval $(call stage,4_1_cts,cts,$(BUILD)/3_3_detail.def))
 $(eval $(call stage,4_2_scan_order,scan_order,$(BUILD)/4_1_cts.def flow/scan_chains.tcl))
 $(eval $(call stage,4_3_post_cts,post_cts,$(BUILD)/4_2_scan_order.def))
-$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_3_post_cts.def $(PNR_HOOKS)))
+$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_3_post_cts.def))
 $(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.def))
 $(eval $(call stage,5_3_eco,eco,$(BUILD)/5_2_detail_route.def))
 $(eval $(call stage,5_4_fill,fill,$(BUILD)/5_3_eco.def))
@@ -114,7 +122,7 @@ final: $(BUILD)/6_final.def
 # The kit ships no layout for the register file, so its instances stay empty in the GDS.
 PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py

@@ -67,9 +67,14 @@ set scan_hop_limit 15
 set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # Placement
-# SLVT stays barred while placement repairs slew and load; timing repair may take it later.
+# SLVT is barred for logic in every stage.
 set place_density 0.62
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL}
+# Timing-driven placement weights nets by slack and leaves the netlist to the repairs on placed wires.
+set place_keep_resize 0
+# The kit's RVT XOR2 and XNOR2 have an arc at the fast corner that the slow view lacks, so the
+# timer drops it where one is placed; they stay barred.
+set rvt_barred {XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
+set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL} $rvt_barred]
 
 # Clock tree
 # The trunk starts with a strong buffer at the west pin, and leaf clusters stay small enough
@@ -82,13 +87,25 @@ set cts_max_skew 40
 set cts_ndr half
 
 # Timing repair
-# SLVT is free from the tree on, for the paths that LVT can't close. The hold margin covers
-# the gap between the flow's timing and sign-off's extraction.
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* DFF*_SL SDF*_SL}
+# Bars add up, so SLVT stays barred for logic as well, and the SLVT cells of the layout come from
+# synthesis. The hold margin covers the gap between the flow's timing and sign-off's extraction.
+set repair_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* DFF*_SL SDF*_SL} $rvt_barred]
 set setup_margin 10
 set hold_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Power recovery spends setup slack on smaller cells, fewer buffers and RVT. It keeps 20 ps, so
+# that hold repair, which runs after it, finds room for a hold cell on most paths (an RVT HB1xp67
+# costs about 25 ps at the slow corner with the aged derate, and the repair may size around it).
+set recover_paths 100
+set recover_margin 20
+
+# Hold cells
+# Hold delay comes from the kit's hold buffers in RVT, which give about twice the delay of a
+# BUFx4 in the same width at the fast corner. Every other buffer is barred while hold is repaired.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred {BUF*_ASAP7_75t_* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 
 # Routing layers
 set clock_layers M5-M7
@@ -97,5 +114,7 @@ set route_adjustment 0.25
 set route_time_limit 3600
 
 # Fill and netlist
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_R}
+set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

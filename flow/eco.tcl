@@ -44,7 +44,7 @@ set_propagated_clock [all_clocks]
 # With scan_en free its buffer tree counts as a net, so slew is repaired there as well.
 # Sign-off checks that slew in the functional mode too, where scan_en is held at 0.
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin 0
 detailed_placement
 set after [net_shapes]
 set stale 0

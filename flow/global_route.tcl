@@ -11,8 +11,8 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 # Clock nets above the leaf buffers
 # A net that feeds a clock buffer, inverter or clock gate is above the leaves. The clock layer
 # range covers only nets that reach no clock pin, and a clock gate's CLK counts as one, so the
-# nets into clock gates would fall to the signal layers. The list goes to the tool hooks
-# (PNR_HOOKS), which hold these nets to the clock layers.
+# nets into clock gates would fall to the signal layers. A procedure of the tool hooks
+# (PNR_HOOKS) holds these nets to the clock layers.
 set block [ord::get_db_block]
 set clock_upper_nets {}
 set pending {}
@@ -42,11 +42,7 @@ while {[llength $pending]} {
     }
 }
 puts "Clock nets above the leaf buffers: [llength $clock_upper_nets]"
-if {[info exists ::env(PNR_HOOKS)]} {
-    foreach hook $::env(PNR_HOOKS) {
-        source $hook
-    }
-}
+route_on_layers $clock_upper_nets $clock_layers
 
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 100
@@ -65,12 +61,13 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+recover_power
 read_constraints $hold_sdc
 set_propagated_clock [all_clocks]
 # With scan_en free its buffer tree counts as a net, so slew is repaired there as well.
 # Sign-off checks that slew in the functional mode too, where scan_en is held at 0.
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 check_placement -verbose

@@ -36,10 +36,39 @@ proc read_constraints {sdc} {
     }
 }
 
+# Procedures of the layout tool's own, for the steps that OpenROAD's commands do not cover
+foreach hook $::env(PNR_HOOKS) {
+    source $hook
+}
+
+# Hold repair with the hold cells alone. Ends below the margin are repaired; with padded 0 the
+# ends that meet it are left as they are.
+proc repair_hold {margin padded} {
+    global hold_cells hold_barred
+    set_dont_use $hold_barred
+    unset_dont_use $hold_cells
+    if {$padded} {
+        repair_timing -hold -hold_margin $margin
+    } else {
+        repair_hold_missed_only $margin
+    }
+}
+
+# Power recovery on paths with setup slack. Port buffers and chain hop buffers stay, because
+# sign-off wants a buffer at every port and a hop's wire must not load a functional output.
+proc recover_power {} {
+    global recover_paths recover_margin
+    set kept [get_cells -quiet {input* output* scan_hop_*}]
+    set_dont_touch $kept
+    repair_timing -recover_power $recover_paths -setup_margin $recover_margin
+    unset_dont_touch $kept
+}
+
 proc load_stage {stage} {
     global build place_sdc platform dont_use_cells
     read_db $build/$stage.odb
     source $platform/setRC.tcl
+    spend_slack_on_cost
     # Clock wires are estimated as M5, where the trunks will run, not at the platform's mean.
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells

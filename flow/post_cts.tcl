@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+recover_power
 
 # Hold with scan_en free, so that the shift paths get their buffers as well
 read_constraints $hold_sdc
@@ -19,7 +20,7 @@ set_propagated_clock [all_clocks]
 # With scan_en free its buffer tree counts as a net, so slew is repaired there as well.
 # Sign-off checks that slew in the functional mode too, where scan_en is held at 0.
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin 1
 
 detailed_placement
 check_placement -verbose

@@ -75,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 
 # Placement again with the chain wires
-global_placement -timing_driven -routability_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density \
+    -keep_resize_below_overflow $place_keep_resize
 
 save_stage 3_2_stitch
