@@ -48,7 +48,8 @@ clock-report:
 # The count at synthesis sets PREGS; the SLVT share is judged on the netlist and on the layout
 cell-report: $(SYNTH_DIR)/$(TOP).v $(CELL_DEF)
 	@$(call run_check,cell_report_netlist,scripts/cell_report $(SYNTH_DIR)/$(TOP).v --limits $(CHECK_LIMITS))
-	@$(call run_check,cell_report_layout,scripts/cell_report $(CELL_DEF) --limits $(CHECK_LIMITS))
+	@$(call run_check,cell_report_layout,scripts/cell_report $(CELL_DEF) --netlist $(SYNTH_DIR)/$(TOP).v \
+	    --limits $(CHECK_LIMITS))
 
 # Each check on its own bad input from tests/cases, where it must fail
 BAD_CASES := tests/cases
@@ -66,6 +67,7 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
+	    "cell_hold|scripts/cell_report $(BAD_CASES)/cell_report/hold_heavy.def --limits $(BAD_CASES)/cell_report/few_hold.limits" \
 	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef" \
 	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc" \
 	    "model_arcs|tclsh $(BAD_CASES)/model_compare/unaged_arc.tcl $(BUILD)/views/$(TOP)_ss_aged.lib $(CHECKS)/bad/unaged_arc.lib || exit 0; MODEL_LIB=$(CHECKS)/bad/unaged_arc.lib MODEL_REPORT=$(CHECKS)/bad/unaged_arc.compare.txt $(PNR_RUN) flow/model_compare.tcl"; do \
