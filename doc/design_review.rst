@@ -10,7 +10,10 @@ full sign-off, and P1 to P5 in a review of the bump-aligned floorplan by a
 reviewer who saw only the requirements and the specification. E1 to E10
 come from a review of revision 1 (section Revision 1 of the specification)
 by a reviewer who saw only the requirements, the specification and the
-change, before any patch was written. No requirement was eased.
+change, before any patch was written. G1 to G10 come from a review of the
+recovery plan of release 1.2 (section Release 1.2 of the specification) by a
+reviewer who saw only the requirements, the specification and that section,
+before the layout runs. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -363,3 +366,87 @@ been run and what they gave.
      - The interface now says that the picks of cycle *F* + 1 see no events
        and that events of cycle *F* act from cycle *F* + 2.
      - ``+test=reset``
+   * - G1
+     - The expected gains do not reach the area goal: 490 to 790 um2
+       against 650 um2, and H1 counts 0.115 um2 a removed cell where a
+       hold cell averages 0.085 um2. The power gains add up to exactly
+       the 1.3 mW needed.
+     - high
+     - H1 is counted again from the chains of release 1.0.1 (1,810 chains,
+       736 of one cell). Every measure is measured at global route in the
+       trial runs, and a goal still missed after three attempts is listed
+       in ``signoff/pending`` with its best figure and cause.
+     - runs r21 and r22
+   * - G2
+     - Power recovery takes a path down to the margin before hold repair,
+       which then has no setup slack for the hold cell that the path
+       needs at the fast corner.
+     - high
+     - Recovery keeps 20 ps of setup slack above the flow's margin, and
+       hold repair runs after it in each stage. The stage reports give the
+       hold ends left below the margin after each repair (none in r21).
+     - run r21 (stage reports), sign-off ``slack``
+   * - G3
+     - A weak hold buffer that drives a long wire breaks the 150 ps
+       transition limit at the slow corner.
+     - high
+     - Design rule repair runs before each hold repair, and the routed
+       repair runs it again. The electrical check covers every net at
+       every corner.
+     - sign-off ``electrical``
+   * - G4
+     - Recovery spends the aged setup margin, also on the bank paths,
+       whose figures rest on a typical-only view.
+     - medium
+     - The grade is the specification's and applies to every cell,
+       whatever its threshold voltage. The bank paths keep the same
+       margin as before, and their figures stay marked as estimates.
+       Sign-off setup at SS is reported against r16's +61.9 ps.
+     - sign-off ``slack``
+   * - G5
+     - Hold repair without padding lowers sign-off hold from +11.0 ps
+       toward +5 ps, and the plan did not say whether the 8 ps hold
+       uncertainty lies inside the margin.
+     - medium
+     - The flow times hold with the 8 ps uncertainty in its constraints, so
+       the margins of 10 ps and 5 ps come on top of it. Sign-off hold is
+       reported at both corners.
+     - sign-off ``slack``
+   * - G6
+     - Placement without repair and power recovery claim the same buffers
+       and sizes.
+     - medium
+     - The gains are measured one measure at a time in the trial runs, in
+       the order of the flow, and counted once.
+     - run r21
+   * - G7
+     - The smaller root cell of the tree is judged before routing, though
+       trunks on M5 to M7 push insertion delay toward 350 ps.
+     - medium
+     - The measure was tried and dropped: it raised the tree from 819 to
+       983 cells (96 ``BUFx16f`` in place of 36 ``BUFx24``) for no clock
+       power gain.
+     - run r21 (trial t1)
+   * - G8
+     - Power recovery removes the port buffers and the chain hop buffers,
+       which do nothing for setup in the functional mode.
+     - medium
+     - Both are kept out of power recovery (don't touch during the step).
+     - sign-off ``electrical``, scan shift check
+   * - G9
+     - A check that reads cell views without RVT would fail on the new
+       cells or treat them as empty boxes.
+     - medium
+     - Layout, the project's checks, the equivalence job and the views
+       read the RVT libraries and LEF. Synthesis alone reads LVT and SLVT.
+     - ``make checks``, sign-off ``equiv``, ``gatesim``
+   * - G10
+     - The figures mix r16 and r20, the banks are given as 12.2 mW by a
+       rule of 8 x 1.5 = 12.0 mW, and the change to the base layout was
+       not said to make a new base.
+     - low
+     - Every figure is now r16's (r20 reads r16's build). The banks take
+       12.0 mW by the rule and 0.18 mW in their pins' wires. Release 1.2
+       is a new base, releases 1.0.1 and 1.1 are rebuilt from their
+       commits, and the ECO of revision 1 is applied again to the new base.
+     - README, run r22
