@@ -1315,10 +1315,12 @@ Release 1.2: power and area recovery
 
 Release 1.2 keeps the RTL, the testbench, the outline, the pin sides, the
 banks, the grid and the workload of release 1.0.1, and spends less on the
-same function. The breakdown of release 1.0.1 (run record r20) shows where
-the cost is. Layout added 22% to the cells of synthesis, 3,484 hold cells
-among them, nearly every cell is LVT, and the workload takes 26.6 mW, of
-which 12.2 mW is the banks and 14.4 mW the cells.
+same function. The breakdown of release 1.0.1 (run record r20, on the
+build of r16) shows where the cost is. Layout added 22% to the cells of
+synthesis, 3,484 hold cells among them, nearly every cell is LVT, and the
+workload takes 26.6 mW. Of that, 12.2 mW is the banks (12.0 mW by the rule
+of 1.5 mW a bank, and 0.18 mW in the wires of their pins) and 14.4 mW the
+cells.
 
 Targets
 -------
@@ -1344,89 +1346,85 @@ ECO of revision 1. Every limit of the specification holds as before.
      - at most 1,742
 
 The power goal asks 1.3 mW of the 14.4 mW that the cells take, about 9%.
-The banks' 12.2 mW are fixed by the rule of 1.5 mW a bank and by the
-workload.
 
 Measures
 --------
 
-Each measure names its cause in the breakdown, the gain we expect and what
-it costs in slack. Gains are counted once: cells that one measure removes
-are not counted again by the next.
+Each measure names its cause in the breakdown and what it costs in slack.
+Its gain was measured at global route, one measure after the other in the
+order of the flow (run record r21), so that no gain is counted twice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 30 35
+   :widths: 5 45 50
 
    * - ID
      - Measure and cause
-     - Expected gain
      - Cost
    * - H1
      - Hold repair uses only the kit's hold buffers (``HB1xp67`` to
-       ``HB4xp67``) in RVT. Today it uses ``BUFx2`` and ``BUFx4``, because
-       the ``*xp*`` pattern that bars weak cells bars these too. At the
-       fast corner and a light load ``HB4xp67`` RVT gives 37.8 ps in the
-       width of a ``BUFx4``, which gives 19.0 ps, so a chain of two or three
-       buffers becomes one cell.
-     - about 1,300 fewer hold cells, 150 um2 and 0.4 mW (of 297 um2 and
-       0.90 mW)
-     - none in hold (same margins). Setup only on paths that take a hold
-       cell, which the repair checks at the slow corner.
+       ``HB4xp67``) in RVT. Release 1.0.1 used ``BUFx2`` and ``BUFx4``,
+       because the ``*xp*`` pattern that bars weak cells barred these too.
+       At the fast corner and a light load ``HB4xp67`` RVT gives 37.8 ps in
+       the width of a ``BUFx4``, which gives 19.0 ps. Of the 1,810 chains
+       of hold cells in release 1.0.1, 736 held one cell and 481 three or
+       more.
+     - Setup on the paths that take a hold cell, which the repair checks
+       at the slow corner. Hold margins stay as they were.
    * - H2
-     - At global route and at the routed ECO the hold repair pads only the
-       ends that miss its margin. Today it also pads ends that meet it
-       narrowly (616 at the routed ECO, where no end missed), which added
-       about 1,100 cells after the tree.
-     - about 500 of the remaining hold cells, 40 um2, 0.1 mW
+     - At global route and on the routed design the hold repair adds cells
+       only at ends below its margin. Release 1.0.1 also padded ends that
+       met it narrowly (616 on the routed design, where no end missed),
+       which added about 1,100 cells after the tree.
      - The margins stay at 10 ps after the tree and at global route and
-       5 ps at the routed ECO, so sign-off hold at FF falls from +11.0 ps
-       toward +5 ps. The hold uncertainty of 8 ps stays inside it.
+       5 ps on the routed design, on top of the 8 ps hold uncertainty of
+       the constraints. Sign-off hold at FF ends nearer the routed margin
+       than in r16 (+11.0 ps).
    * - P1
-     - Timing-driven global placement weights nets by slack but leaves the
-       netlist alone. Its repair passes now add 658 um2 of buffers and
-       sizes before any wire exists, and detailed placement repairs limits
-       and setup again on placed wires.
-     - 150 to 300 um2 of buffers and sizes, 0.2 mW
-     - setup at placement, repaired before the tree; judged at detailed
-       placement against r16's 3_3 figures
+     - Timing-driven placement, before and after the chains are stitched,
+       weights nets by slack but leaves the netlist alone. Its repair
+       passes added 658 um2 of buffers and sizes before any wire existed,
+       and detailed placement repairs limits and setup again on placed
+       wires.
+     - Setup at placement, which the repair before the tree takes back.
    * - P2
-     - Power recovery after setup repair, after the tree and after global
-       route: cells on paths with slack are sized down, buffers that do not
-       pay are removed and LVT cells become RVT where slack allows. The
-       setup repair after the tree resized 5,589 cells up while no end
-       missed its margin.
-     - 150 to 300 um2 and 0.5 mW, with the RVT share (internal energy 2 to
-       7% and pin capacitance 3% lower a cell)
-     - setup slack above the 10 ps margin of the flow, so the sign-off
-       setup slack at SS falls from +61.9 ps toward +15 ps. Hold is
-       repaired after it.
+     - Setup repair gives the slack beyond its margin to area and power,
+       and power recovery after it (after the tree and after global route)
+       sizes cells down, removes buffers that do not pay and swaps LVT to
+       RVT where slack allows. It keeps 20 ps of setup slack above the
+       flow's margin for the hold repair that follows. Port buffers and
+       chain hop buffers are kept out of it.
+     - Setup slack at SS above the margins. Sign-off setup at SS falls
+       from r16's +61.9 ps.
    * - P3
-     - The layout reads the kit's RVT libraries and LEF beside LVT and
-       SLVT, so that P2 and H1 can use RVT cells. Synthesis stays with LVT
-       and SLVT.
-     - enables H1 and P2 (no gain of its own)
-     - none
+     - Layout reads the kit's RVT libraries and LEF beside LVT and SLVT,
+       for H1 and P2. Synthesis stays with LVT and SLVT. The RVT XOR2 and
+       XNOR2 stay barred, because their fast view has an arc that the slow
+       view lacks.
+     - none of its own
    * - C1
-     - The clock tree keeps ``BUFx24`` for its root at the port alone and
-       builds every other level from ``BUFx4`` to ``BUFx12``. 36
-       ``BUFx24`` stand in the tree today, one behind a clock gate driving
-       five leaf buffers.
-     - 0.1 mW
-     - insertion delay, 283 ps today against 350 ps; judged on the built
-       tree before routing
+     - A smaller root cell for the clock tree (``BUFx16f`` for ``BUFx24``)
+       was tried. The root cell also starts every branch behind a clock
+       gate, so the tree grew from 819 to 983 cells for no clock power
+       gain, and the measure was dropped.
+     - none (dropped)
 
-The worst setup path (+61.9 ps) loses 56 ps to clock arrival: it launches
-behind a ROB row gate and a leaf buffer and is captured behind the ROB's
-free-mask gate. We leave that skew as it is. P2 spends slack only down to
-the flow's margin, so the path's arrival sets how far P2 can go on its own
-cone, and moving the gated branches would move every row register of the
-ROB.
+The worst setup path of release 1.0.1 (+61.9 ps) lost 56 ps to clock
+arrival: it launched behind a ROB row gate and a leaf buffer and was
+captured behind the ROB's free-mask gate. That skew was left as it is. P2
+spends slack only down to its margin, so the path's arrival sets how far
+P2 goes on its own cone, and moving the gated branches would move every
+row register of the ROB.
 
 The shift mode is timed as before, and H1 and H2 apply to its paths too,
 since hold repair runs with the test pins free.
 
-A measure that misses its gain is judged at the stage named, from the
-paths, the congestion map and the cell report, before the next run. A
-target still missed after three well-founded attempts stays open in
-``signoff/pending`` with its best figure and cause.
+Where the area stands
+---------------------
+
+The measures took the cell area 2% down, not 7%. What is left is held by
+the function and the limits: the scan flops (649 um2 more than the flops of
+synthesis), the logic of synthesis, one buffer at each port, and the
+buffers that keep 241 nets within 32 loads and about 2,000 nets within the
+150 ps transition limit. A synthesis for area and a denser placement gave
+no gain (run record r21). The area goal stays open with its best figure.

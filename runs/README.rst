@@ -232,3 +232,25 @@ for the stage's own constraints.
      - 69,468
      - 9,287 (cells, sign-off, ECO)
      - ``r19_release_bars_11.rst``
+   * - r20
+     - fad28ab, build of r16
+     - breakdown of release 1.0.1: cells, hold cells and power by class
+     - +61.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 69,427
+     - 9,281 (cells, sign-off)
+     - ``r20_cost_breakdown.rst``
+   * - r21
+     - b68a6a5 (trials t1 to t5 before it)
+     - recovery trials, judged at global route; t1 and the last build routed, power, slack and electrical by the sign-off command
+     - +47.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 65,762
+     - 9,096 (cells, layout)
+     - ``r21_recovery_trials.rst``
