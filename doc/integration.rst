@@ -12,10 +12,10 @@ time, feed and test it.
 
 Figures below name the run that made them. Run r16 is the release sign-off
 of a clean build of commit 4011cf8 (release 1.0.1), recorded in the run
-table, and its build is also the one whose hand-off views are described
-here. Run r18 is the sign-off of release 1.1, which is release 1.0.1 with
-revision 1 added by an ECO (section Releases). Where a figure comes from an
-earlier build, the text names it.
+table, and most figures below are its own. Run r18 is the sign-off of
+release 1.1, which is release 1.0.1 with revision 1 added by an ECO, and run
+r22 that of release 1.2, whose views are the ones committed now (section
+Releases). Where a figure comes from another build, the text names it.
 
 
 Releases
@@ -48,9 +48,20 @@ Releases
      - ``build/eco/``, ``views/r1/``
      - ``THREAD_CFG`` bits 1 and 2 and ``ID.revision`` (revision 1); no
        change at the pins (run r18)
+   * - 1.2
+     - 84b3fef
+     - 0 (base), 1 (ECO)
+     - ``build/flow/`` and ``views/``, ``build/eco/`` and ``views/r1/``
+     - a new layout of the same RTL for less power (25.24 mW on the
+       workload against 26.60 mW) with RVT cells, and revision 1 by the
+       same ECO on it; same pins, outline, banks and grid (run r22)
 
-Release 1.1 is an ECO on the routed database of 1.0.1, so both builds come
-from one checkout: ``make views`` makes the 1.0.1 views under
+Release 1.2 has the pins and abstract of 1.0.1 and a new timing model,
+since its cells are mostly RVT: its clock-to-output times and the tree's
+arrival differ (mean arrival 233.6 ps at SS against 247.7 ps in r16).
+Releases 1.0.1 and 1.1 are rebuilt from their commits. Release 1.1 is an
+ECO on the routed database of 1.0.1, so both builds come from one
+checkout: ``make views`` makes the 1.0.1 views under
 ``build/flow/``, and ``make eco-views`` the 1.1 views under ``build/eco/``,
 with the same file names. Revision 1 changes only registers. Firmware that
 uses it reads ``ID`` bits 15:12 first, since a revision 0 block reads 0

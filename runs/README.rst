@@ -254,3 +254,14 @@ for the stage's own constraints.
      - 65,762
      - 9,096 (cells, layout)
      - ``r21_recovery_trials.rst``
+   * - r22
+     - 84b3fef
+     - release 1.2 sign-off: base and ECO of revision 1, clean build
+     - +47.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 65,762
+     - 9,096 (cells, sign-off; ECO 9,101)
+     - ``r22_release_12.rst``

@@ -8,9 +8,26 @@ shares, allocates ROB entries and destination tags, and retires four micro-ops p
 at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64x64 two-port
 register-file macros.
 
-![Final layout of release 1.0.1 (run r16): cell density in blue, the eight banks in grey, M9
-straps in red and M8 straps in green, block pins marked by edge (north violet, east orange, south
-blue, west teal)](runs/khella_du_layout.png)
+![Final layout of release 1.2 (run r22): cell density in blue, the eight banks in grey, M9 straps
+in red and M8 straps in green, block pins marked by edge (north violet, east orange, south blue,
+west teal)](runs/khella_du_layout.png)
+
+**Release 1.2, commit 84b3fef. Not signed off.** Release 1.2 has the RTL, testbench, outline,
+pins, banks and grid of release 1.0.1, and revision 1 by the same ECO, on a layout that spends less
+(specification, section Release 1.2; records r20 to r22). Hold repair uses the kit's hold buffers
+in RVT and pads only the ends below its margin, layout reads the RVT cells and gives setup slack
+to area and power, and placement leaves buffering to the repairs on placed wires. The clean `make
+signoff` of 84b3fef (run r22) ends SIGNOFF OPEN in both configurations, 27 checks passing in the
+base and 28 in the ECO, with two items open in each: the mutant check, for the tool
+cause of release 1.0.1, and the goal on cell area. On the base, power on the workload is 25.24 mW
+against the goal of 25.3 mW (26.60 in release 1.0.1), hold cells 731 against at most 1,742 (3,484),
+and the cell area 9,095.7 um2, 2.0% below release 1.0.1 against the goal of 7%, which is listed as
+missed with its cause (record r21). Setup at SS is +47.6 ps and hold +11.1 ps at FF. `signoff run
+--release` on the same build is run r23.
+
+Releases 1.0.1 and 1.1 are rebuilt from their commits: `git checkout 4011cf8 && make` builds
+release 1.0.1 to its views under `build/flow/`, and `git checkout 9b13e9e && make` also builds
+release 1.1 under `build/eco/`. Their records are r16 to r19.
 
 **Release 1.1, commit 9b13e9e. Not signed off.** Release 1.1 is release 1.0.1 with revision 1
 added by an ECO on its routed database: per-thread `no_demote` and `no_l2_hold` bits in
@@ -45,35 +62,43 @@ below).
 
 ## Targets and results
 
-Figures of release 1.0.1 from run r16 (sign-off of a clean build of commit 4011cf8, recorded in
-`runs/signoff.csv`), and of release 1.1 from run r18, unless the run column says otherwise. The run
-table and records are in `runs/`.
+Figures of release 1.2 from run r22 (sign-off of a clean build of commit 84b3fef, recorded in
+`runs/signoff.csv`): the base, and the ECO of revision 1 where the run column says so. Release
+1.0.1's figure (r16) follows in parentheses where it changed. The run table and records are in
+`runs/`.
 
 | Target (specification) | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +61.9 ps (func SS); 1.1: +61.9 ps | r16, r18 | met |
-| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +11.0 ps (FF), +30.0 ps (SS); 1.1: +10.1 ps (FF), +28.5 ps (SS) | r16, r18 | met |
-| Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | r16 | met |
-| Scan shift | 10 ns | setup +348.7 ps, hold +11.0 ps | r16 | met |
-| Port budgets by interface | decode 500 ps ... completion 680 ps | port register skew 16.1 ps of 62.5 ps; sdc and constrained pass | r16 | met |
-| Maximum transition, and fanout | 150 ps data, 80 ps clock; 32 loads on data nets, set in the SDC | electrical 19 of 19 (worst fanout 32), clock slew 38.9 ps | r16 | met |
-| Insertion delay | at most 350 ps | 283 ps (mean 267 ps) at SS, aged; the same on 1.1 | own clock report, r16, r18 | met |
-| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7, on 1.0.1 and 1.1 | own clock report, r16, r18 | met |
-| SLVT share | at most 32% of cells | 0.1% after layout, 4.7% at synthesis | own cell report, r16 | met |
-| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk, 0 faults; capture with resets low: 6,656 flops at their reset values; 1.1: 8,523 flops, 0 faults | own scan_shift_sim, r16, r18 | met |
-| Control outputs known after reset | no unknown | 0 unknown samples on the RTL, the synthesized netlist and the ECO netlist | own xcheck, r16, r18 | met |
-| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1, 20,729 um2, goal at most 20,730), 51.3% at the floorplan, 57.8% final | r16, check_floorplan | met |
-| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r16 | met |
-| Static IR drop | 2% per rail | 1.01% VDD, 0.90% VSS (7.06 and 6.31 mV); 1.1: the same | r16, r18 | met |
-| Cells | about 50,000 | 56,888 at synthesis (PREGS = 192), 69,427 after layout | r16 | over, see below |
-| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r16 | met |
-| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r16 | met |
-| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r16 | met |
-| Coverage | 90% of lines and branches | 99.68%, 99.15% | r16 | met |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 (the same on 1.1) | r16, r18 | **missed** |
-| ECO of revision 1 | no base cell moved; at most 70 cells added | 0 moved, 42 added, 1 tie cell removed, 81 nets rerouted | r18 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner | built by `make views` and `make eco-views`; committed LEF and Liberty equal the rebuilt ones for both releases | r16, r18 | met |
-| Power on the workload | (recorded) | 26.6 mW, 12.2 mW of it the banks | r16 | |
+| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns, 35 ps setup uncertainty | setup slack +47.6 ps (func SS; r16 +61.9); ECO +47.6 ps | r22 | met |
+| Hold, fresh at FF and aged at SS | 8 ps uncertainty | +11.1 ps (FF), +25.9 ps (SS); ECO +10.4 ps (FF) | r22 | met |
+| Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | r22 | met |
+| Scan shift | 10 ns | setup +295.3 ps (r16 +348.7), hold +11.1 ps | r22 | met |
+| Port budgets by interface | decode 500 ps ... completion 680 ps | port register skew 22.5 ps of 62.5 ps; sdc and constrained pass | r22 | met |
+| Maximum transition, and fanout | 150 ps data, 80 ps clock; 32 loads on data nets, set in the SDC | electrical 19 of 19, clock slew 38.5 ps | r22 | met |
+| Insertion delay | at most 350 ps | 275 ps (mean 251 ps; r16 283 ps) at SS, aged; ECO 275 ps | own clock report, r22 | met |
+| Clock wire above the leaf buffers | M5 to M7 only, pin access aside | 0 um outside M5 to M7, base and ECO | own clock report, r22 | met |
+| SLVT share | at most 32% of cells | 0.2% after layout (RVT 73.7%, LVT 26.0%), 4.7% at synthesis | own cell report, r22 | met |
+| Full scan, 16 chains | 15 on clk balanced, 1 on cfg_clk | 8,515 flops, 561 to 562 per clk chain, 96 on cfg_clk, 0 faults; capture with resets low: 6,656 flops at their reset values; ECO: 8,523 flops, 0 faults | own scan_shift_sim, r22 | met |
+| Control outputs known after reset | no unknown | 0 unknown samples on the RTL, the synthesized netlist and the ECO netlist | own xcheck, r22 | met |
+| Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um (1.29:1, 20,729 um2), 51.3% at the floorplan, 56.8% final | r22, check_floorplan | met |
+| Signals M1 to M7, grid M8 and M9 | | routing 6 of 6, M8 and M9 carry no signal | r22 | met |
+| Static IR drop | 2% per rail | 1.01% (7.07 mV) on the worst rail; ECO 1.01% | r22 | met |
+| Cells | about 50,000 | 56,888 at synthesis (PREGS = 192), 65,762 after layout (r16 69,427) | r22 | over, see below |
+| Throughput | 4 dispatched, 4 retired per cycle | 4.000 and 4.000 at L = 6 | r22 | met |
+| Latency decode to rename/map | at most 7 edges | 5 edges, checked cycle by cycle by the bench | r22 | met |
+| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | r22 | met |
+| Coverage | 90% of lines and branches | 99.68%, 99.15% | r22 | met |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20, base and ECO | r22 | **missed** |
+| ECO of revision 1 | no base cell moved; at most 70 cells added | 0 moved, 42 added, 1 tie cell removed, 82 nets rerouted (r18: the same, 81 nets) | r22 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner | built by `make views` and `make eco-views`; committed LEF and Liberty equal the rebuilt ones for both databases | r22 | met |
+
+Goals of release 1.2 (the project's own, in both sign-off configurations):
+
+| Goal | Release 1.0.1 (r16) | Release 1.2 (r22) | Result |
+|---|---|---|---|
+| Power on the workload at most 25.3 mW | 26.60 mW | 25.24 mW base, 25.24 mW ECO | met |
+| Cell area after layout at most 8,631.3 um2 (7% below) | 9,281.0 um2 | 9,095.7 um2 base (2.0% below), 9,101.4 um2 ECO | **missed** (record r21) |
+| Hold cells at most 1,742 (own cell report) | 3,484 | 731 base, 731 ECO | met |
 
 ## Status
 
@@ -90,14 +115,18 @@ Closed:
   stay off the chains, because the kit has no scan flop with one.
 - The chains are ordered by clock leaf after the tree, which took the scan-path hold buffers from
   2,764 to 144 (record r10).
-- Revision 1 is built as an ECO on the routed database of 1.0.1 (`eco/`): the RTL and bench
-  change is one patch applied to a copy, and the layout change is one scripted stage that finds
-  its objects by name, adds 42 cells and moves none. Its review (E1 to E10 in
+- Revision 1 is built as an ECO on the routed base (`eco/`): the RTL and bench change is one patch
+  applied to a copy, and the layout change is one scripted stage that finds its objects by name,
+  adds 42 cells and moves none. The same stage ran unchanged on the base of release 1.2 (r22). Its review (E1 to E10 in
   `doc/design_review.rst`) came before the patch. Its own sign-off configuration,
   `signoff/khella_du_r1.toml`, holds a frozen table against the base.
 - The hand-off views of both releases build from a clean checkout, and the integration notes
   describe them (`doc/integration.rst`).
-- CI (`make ci` through `.ci/run`) passed on a clean clone of 9b13e9e with an empty HOME, in 24 minutes at four threads beside two sign-off runs, with the ECO's design and bench checks in it.
+- Release 1.2 cut power on the workload from 26.60 to 25.24 mW and the hold cells from 3,484 to
+  731 on the same function (records r20 to r22). Its recovery plan was reviewed before the layout
+  runs (G1 to G10 in `doc/design_review.rst`).
+- CI (`make ci` through `.ci/run`) passed on a clean clone of 84b3fef with an empty HOME, in 24
+  minutes at four threads beside a sign-off run.
 
 Open:
 
@@ -108,6 +137,11 @@ Open:
   configuration's patience (20 s and 29 s, record r14), with no verdict on any survivor. Given
   about 250 s the proof settles 29 (r08). Both rows in `signoff/pending` start with `tool:`. No
   project check stands in for them, since one would repeat the sign-off's own mutant proof.
+- Cell area of release 1.2: 9,095.7 um2 after layout, 2.0% below release 1.0.1 against the goal
+  of 7% (8,631.3 um2), after five trial layouts (record r21). Scan flops, the logic of synthesis,
+  the port buffers and the buffers that hold nets to the fanout and transition limits make up the
+  rest. The rows `khella_du:goals:cell_area_um2` and `khella_du_r1:goals:cell_area_um2` in
+  `signoff/pending` hold it.
 - Size: 56,888 cells at synthesis at the lowest accepted `PREGS` (192), against about 50,000
   planned. Synthesis keeps an inverter behind many of the QN-only scan flops, and most of those
   registers are read in both polarities (record r09). The fanout limit added 550 cells (r16).
@@ -139,7 +173,7 @@ function changes by ECO.
 | `signoff/` | the sign-off configurations of the base and of revision 1, their shared settings, and the specification's locked limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, review table |
 | `runs/` | run table, run records, report excerpts and the layout picture |
-| `views/` | the abstract and the aged slow-corner timing model of the routed block (release 1.0.1), generated by `make views`, and those of release 1.1 under `views/r1/` |
+| `views/` | the abstract and the aged slow-corner timing model of the routed block (release 1.2), generated by `make views`, and those of its ECO of revision 1 under `views/r1/` |
 | `eco/` | revision 1 as an ECO: the RTL and bench patch, the layout stage on the routed base, its make rules |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
