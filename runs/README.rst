@@ -265,3 +265,14 @@ for the stage's own constraints.
      - 65,762
      - 9,096 (cells, sign-off; ECO 9,101)
      - ``r22_release_12.rst``
+   * - r23
+     - 07ae7e7, build of r22
+     - release bars of 1.2, both configurations
+     - +47.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 65,762
+     - 9,096 (cells, sign-off; ECO 9,101)
+     - ``r23_release_bars_12.rst``

@@ -23,7 +23,9 @@ cause of release 1.0.1, and the goal on cell area. On the base, power on the wor
 against the goal of 25.3 mW (26.60 in release 1.0.1), hold cells 731 against at most 1,742 (3,484),
 and the cell area 9,095.7 um2, 2.0% below release 1.0.1 against the goal of 7%, which is listed as
 missed with its cause (record r21). Setup at SS is +47.6 ps and hold +11.1 ps at FF. `signoff run
---release` on the same build is run r23.
+--release` on the same build (run r23, from commit 07ae7e7, which adds only records and documents)
+passes 28 checks in the base and 29 in the ECO, lock and record among them, and fails in both on
+the mutant check and the area goal, since the release bars let nothing stay open.
 
 Releases 1.0.1 and 1.1 are rebuilt from their commits: `git checkout 4011cf8 && make` builds
 release 1.0.1 to its views under `build/flow/`, and `git checkout 9b13e9e && make` also builds
