@@ -16,8 +16,9 @@ README and the integration notes. The base took 49 minutes and the ECO
 In both the mutant check and the goals check fail, for the two rows that
 stay open in ``signoff/pending``: 25 of 30 mutants caught (26 needed) and
 the cell area of 9,095.7 um2 (9,101.4 um2 with the ECO) against the goal of
-8,631.3 um2. The release bars let no pending row count. The power and hold
-cell goals passed. The lock check passed, the record check found every
+8,631.3 um2. The release bars let no pending row count. The power goal
+passed in the goals check, and the hold cell goal in the own cell report
+(731 of at most 1,742). The lock check passed, the record check found every
 figure within 2% of r22's (20 of 20 in each configuration), the committed
 views equal the rebuilt ones in each, and the ECO's frozen table passed 7 of
 7 again. The report's lines are in ``r23/signoff_summary_base.txt`` and
