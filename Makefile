@@ -125,7 +125,7 @@ VIEWS := $(BUILD)/views
 # Targets that the views' first line names: the one that builds them and the one that copies them
 VIEWS_MAKE_TARGET ?= views
 VIEWS_COPY_TARGET ?= views-update
-VIEWS_COPY_FOLDER ?= views
+VIEWS_COPY_FOLDER ?= $(COMMITTED_VIEWS)
 export VIEWS_MAKE_TARGET VIEWS_COPY_TARGET VIEWS_COPY_FOLDER
 CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*

@@ -49,7 +49,7 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 # The GDS and the hand-off views of the ECO database come from the base's own rules, run on the
 # ECO's build folder with its final database taken as built.
 ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb \
-    VIEWS_MAKE_TARGET=eco-views VIEWS_COPY_TARGET=eco-views-update VIEWS_COPY_FOLDER=views/r1
+    VIEWS_MAKE_TARGET=eco-views VIEWS_COPY_TARGET=eco-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r1
 
 eco: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)
 	$(ECO_SUBMAKE) gds
