@@ -13,7 +13,11 @@ by a reviewer who saw only the requirements, the specification and the
 change, before any patch was written. G1 to G10 come from a review of the
 recovery plan of release 1.2 (section Release 1.2 of the specification) by a
 reviewer who saw only the requirements, the specification and that section,
-before the layout runs. No requirement was eased.
+before the layout runs. S1 to S12 come from a review of the spare cell plan
+and revision 2 (section Release 1.3 of the specification, and the revision 2
+parts of the interface specification) by a reviewer who saw only the
+requirements, the specification and those sections, before the patch of
+revision 2 and the layout runs of release 1.3. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -450,3 +454,116 @@ been run and what they gave.
        is a new base, releases 1.0.1 and 1.1 are rebuilt from their
        commits, and the ECO of revision 1 is applied again to the new base.
      - README, run r22
+   * - S1
+     - Every flop gives QN only, so the ECO's taps depend on the polarity
+       in which synthesis stored each register. Were the request flop to
+       hold the inverted request with QN on the port, the mask
+       ``AND2(old D, QN)`` would make the port read the request OR the
+       bit, and a set bit would flush the thread every cycle.
+     - high
+     - Synthesis keeps every register in the RTL's polarity, so D is the
+       RTL's next value. The stage checks the one place where a wrong
+       guess inverts a port: the request flop must reach
+       ``evt_flush_req[t]`` through one inverter, or the stage stops. The
+       equivalence checks compare every register and output.
+     - ECO stage, sign-off ``equiv`` and ``rtl`` (revision 2)
+   * - S2
+     - If ``armed`` were cleared from the raised request, masking the
+       request's D would leave the episode armed, and clearing the bit
+       after the flush point would raise a late request, against the
+       interface's case table.
+     - medium
+     - ``armed`` has its own equation, which reads the registered miss and
+       the exhausted share only, and the RTL patch leaves it as it is. The
+       stage moves only the request flop's D pin onto the mask, so every
+       other load of the old net keeps it. The equation is now in the
+       specification.
+     - ``+test=regs`` directed cases of revision 2 (rows 1 and 6 of the
+       case table), sign-off ``equiv``
+   * - S3
+     - The new flop's QN may have to cross the block from the register
+       port to the request flops at the south pins. Beyond about 12 fF
+       (60 um) an ``SDFHx1`` breaks the 150 ps transition limit at SS.
+     - high
+     - The stage picks the flop at the mean place of all the cells it
+       joins, so each leg is shorter than the whole span, and reports the
+       distance of every used spare. The electrical check of revision 2
+       judges every net, and a spare buffer is the remedy where it fails.
+     - sign-off ``electrical`` (revision 2), spare record of the ECO
+   * - S4
+     - A reach of 25 um does not follow from the bin rule: a bin under 40
+       um2 of cells gets no group, so a cell at a core edge can lie 30 um
+       from the nearest group, and 40 um in a corner bin.
+     - medium
+     - The bound is now 30 um for every ``clk`` kind, measured from every
+       cell's centre to the nearest spare of the kind on the final base
+       layout. The ``cfg_clk`` flop is measured over the register port's
+       cells alone.
+     - own floorplan check (spare reach)
+   * - S5
+     - A spare wire of 25 um costs about 26 ps at SS aged, not 5 ps, and a
+       spare gate put into a path 80 to 100 ps, so fixes on the selector
+       and share paths may have no metal-only route.
+     - medium
+     - The figures are corrected in the specification, which now says that
+       such a fix needs that slack on the path. Revision 2's mask sits on
+       the share check's request path, and its slack is reported.
+     - spare record of the ECO (slack through every used spare)
+   * - S6
+     - No spare flop runs on ``cfg_clk``, and a ``clk`` flop moved to it
+       would leave a cross-clock hop in a ``clk`` chain.
+     - medium
+     - Groups in bins that hold register-port flops (on ``cfg_clk`` or
+       behind its clock gates) get a second flop on ``cfg_clk``, which joins
+       chain 15.
+     - own floorplan check (spare groups, chains), scan shift check
+   * - S7
+     - The section created the spare flops after the first global placement
+       but did not say when they join the chains, so they could end up with
+       no scan input.
+     - medium
+     - The spares stage runs before the chains are stitched, and the
+       stitch takes every flop on each clock, spares included. The chains
+       are ordered again on the built tree as before.
+     - own floorplan check (chains, chain coverage), scan shift check
+   * - S8
+     - The used spare flops keep their spare names and run on the free
+       clock with an enable mux, while the RTL has a gated register.
+       Unused spare flops are constant registers in the scan fan-in.
+     - medium
+     - The sign-off equivalence matches renamed registers and proves clock
+       gates as enables, in functional mode with scan held off. Were it to
+       refuse them, the item becomes a pending row starting with 'tool:'
+       and the project's own equivalence job stands in. No test of the
+       sign-off's check is written.
+     - sign-off ``equiv`` and ``rtl`` (base and revision 2)
+   * - S9
+     - The tie cell that holds ``core_read_data`` bit 13 at 0 might not
+       exist, so the revision could not be changed by two wires.
+     - medium
+     - It exists in the netlist of revision 1 (a tie cell of its own on
+       bit 13's D), and the stage checks that before it swaps the two
+       wires, and stops otherwise.
+     - ECO stage, ``+test=regs`` (``ID`` read), sign-off ``equiv``
+   * - S10
+     - Row 3 of the case table contradicted the rule for a bit set and
+       cleared before the flush point, and "changes nothing at the ports"
+       was false once the bit is cleared later in the episode.
+     - low
+     - The rows now say in which cycle the bit must still be set, two rows
+       are added, and the sentence holds only while both bits stay set.
+     - ``+test=regs`` directed cases of revision 2
+   * - S11
+     - The flush point across a core reset was unspecified.
+     - low
+     - A core reset ends every episode: the registered miss is cleared and
+       the thread is armed again, so a miss high from cycle *F* starts a
+       new episode.
+     - ``+test=regs`` (core reset in mid-episode)
+   * - S12
+     - The spare flops' clock power was understated (the leaf wire was
+       left out), which leaves less than the 0.06 mW of the power goal.
+     - medium
+     - The estimate is now 0.036 to 0.051 mW before the tree's growth, and
+       sign-off measures the base's power with the spares against r22.
+     - sign-off ``power`` (base of release 1.3)

@@ -719,6 +719,14 @@ fetch. The flush request still follows ``evt_l2_miss`` whatever
 is still flushed. The low-confidence branch hold is turned off with a
 threshold of 15.
 
+Revision 2 adds ``no_l2_flush`` to ``THREAD_CFG``. While it is set, the
+thread's share, when exhausted under an L2 miss, raises no flush request
+(see Flush request). The hold from fetch still follows ``evt_l2_miss``
+unless ``no_l2_hold`` is set. While both bits stay set, ``evt_l2_miss`` of
+the thread neither holds it nor raises a request. It still uses up the
+episode's flush point, so clearing ``no_l2_flush`` later in the same
+episode raises nothing.
+
 
 Flush
 =====
@@ -802,21 +810,68 @@ Flush request
 
 ``evt_flush_req[t]`` asks the core to flush thread *t*, which holds
 resources while it waits on an L2 miss. The core's recovery answers it with
-an ordinary flush of its choosing. The bit is high for one cycle, in cycle
-*y* + 1, when all of these hold:
+an ordinary flush of its choosing. Call cycle *y* a flush point of thread
+*t* when both of these hold:
 
 * ``evt_l2_miss[t]`` was sampled high in cycle *y* - 1,
 * the counts registered in cycle *y* (which hold the decisions up to cycle
   *y* - 1) show the thread's share exhausted,
   meaning that for some resource its use has reached its cap, or its use is
   above its reservation and the pool of that resource is empty
-  (``pool_free`` of zero),
-* no request has been raised for the thread since ``evt_l2_miss[t]`` was
-  last sampled low.
+  (``pool_free`` of zero).
 
-So the request rises once per miss episode. The counts and the pool are
-those of the share check, in the Khella-DU specification, section Resources
-and shares. A cap of 0 counts as reached.
+The bit is high for one cycle, in cycle *y* + 1, when cycle *y* is the
+first flush point of the thread since ``evt_l2_miss[t]`` was last sampled
+low, and (revision 2) the thread's ``no_l2_flush`` reads 0 in cycle *y*.
+
+So the request rises at most once per miss episode, at the episode's first
+flush point. The counts and the pool are those of the share check, in the
+Khella-DU specification, section Resources and shares. A cap of 0 counts as
+reached.
+
+``no_l2_flush`` (revision 2) reads 0 in cycle *y* when no write that set it
+took effect at the edge that starts cycle *y* or earlier, or a later write
+cleared it at such an edge (a write takes effect at its access edge, see
+Register port). It suppresses the request of the episode's first flush
+point and does not move the request to a later cycle: a flush point that
+is not the first of its episode raises nothing, whatever the bit reads
+then. Cases for one thread, with the share exhausted from cycle *e* of a
+miss episode on (cycle *e* is the episode's first flush point):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``no_l2_flush`` during the episode
+     - ``evt_flush_req[t]``
+   * - 0 throughout
+     - high in cycle *e* + 1 only
+   * - 1 throughout
+     - stays low
+   * - set at the edge that starts cycle *e* or earlier, still set in
+       cycle *e*, and cleared at the edge that starts *e* + 1 or later
+     - stays low until the episode ends, even while the share stays
+       exhausted after the bit is cleared
+   * - set and cleared again, both at the edge that starts cycle *e* or
+       earlier
+     - high in cycle *e* + 1 only, as with the bit at 0
+   * - set at the edge that starts cycle *e* + 1 or later
+     - high in cycle *e* + 1 only, as with the bit at 0
+   * - set before the episode, cleared at the edge that starts cycle *e*
+       or earlier
+     - high in cycle *e* + 1 only
+   * - set before the episode or during it, at the edge that starts cycle
+       *e* or earlier, and never cleared
+     - stays low
+
+The next episode, after ``evt_l2_miss[t]`` has been sampled low at least
+once, is judged afresh. A thread with both ``no_l2_hold`` and
+``no_l2_flush`` set is neither held from fetch nor flushed for its L2
+misses. A core reset clears the bit with the rest of ``THREAD_CFG`` and
+ends every episode: ``evt_l2_miss`` is taken again from cycle *F* (see
+Core reset), and a miss that is high then starts a new episode, whose first
+flush point raises a request as usual. A register-port reset leaves the bit
+and the episodes as they are.
 
 
 Resource counts seen by dispatch
@@ -929,6 +984,12 @@ not list are unmapped.
      - read, write
    * -
      -
+     - 3
+     - ``no_l2_flush`` (revision 2)
+     - 0
+     - read, write
+   * -
+     -
      - 7:4
      - low-confidence branch threshold
      - 4
@@ -1027,7 +1088,7 @@ not list are unmapped.
      -
      - 15:12
      - ``revision`` (revision 1)
-     - 1
+     - 2 (1 in revision 1)
      - read only
    * -
      -
@@ -1043,6 +1104,13 @@ exactly as revision 0 at every port, apart from ``ID.revision``. Unused bits
 must be written as 0, because a later revision may give them a meaning.
 Firmware that wrote ones there for revision 0 turns both heuristics off on
 revision 1.
+
+The field marked revision 2 was added in release 1.3, where ``ID.revision``
+reads 2. In revisions 0 and 1 bit 3 of ``THREAD_CFG`` reads as 0 and ignores
+writes. With ``no_l2_flush`` at 0 a revision 2 block behaves exactly as
+revision 1 at every port, apart from ``ID.revision``. Like the revision 1
+bits, ``no_l2_flush`` is written at the access edge and acts on the flush
+request from the cycle that edge starts (see Flush request).
 
 A thread's tag use counts the tags popped for its micro-ops that have not
 yet retired, faulted or drained. Its ROB rows are the rows it holds,

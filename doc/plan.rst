@@ -1428,3 +1428,256 @@ synthesis), the logic of synthesis, one buffer at each port, and the
 buffers that keep 241 nets within 32 loads and about 2,000 nets within the
 150 ps transition limit. A synthesis for area and a denser placement gave
 no gain (run record r21). The area goal stays open with its best figure.
+
+
+Release 1.3: spare cells and revision 2
+=======================================
+
+Release 1.2 has no spare cells, so any later change, even of one gate,
+needs new base layers, as revision 1 did. Release 1.3 puts spare cells
+into the base, so that the chip team can mend small faults and add small
+features by a change of metal and vias alone, and makes revision 2 that
+way. The RTL, testbench, outline, pins, banks, grid and the flow of release
+1.2 stay, and every limit and goal of release 1.2 holds.
+
+Spare groups
+------------
+
+Spares come in groups. Each group holds what a typical small fix in this
+block takes: a gate or two on a control path (most of the block's fixes
+would be to the policy logic of the selector, the share check and the
+register port), a register bit with its enable and reset, an extra input on
+a read or select mux, and a buffer for a new long wire or for hold delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - register bit; the block's own scan flop, QN only
+   * - ``NOR2x1``
+     - 2
+     - a data bit gated by reset (``~qn & ~reset``), the hold term of an
+       enable mux, an AND of two inverted signals
+   * - ``NAND2x1``
+     - 1
+     - gating, decode
+   * - ``AND2x2``
+     - 1
+     - mask on a control path
+   * - ``OR2x2``
+     - 1
+     - override on a control path
+   * - ``AO21x1``
+     - 1
+     - enable mux of a register, OR of a new term into a read mux
+   * - ``AO22x1``
+     - 1
+     - two-way select, one level of a read mux
+   * - ``INVx2``
+     - 1
+     - polarity, since every flop gives QN only
+   * - ``BUFx4``
+     - 1
+     - a wire of up to about 60 um, or hold delay on a new path
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+
+A group whose bin holds flops of the register port gets a second
+``SDFHx1`` on ``cfg_clk``, which joins chain 15, so that the handshake
+logic has a spare register bit of its own clock. A ``clk`` flop cannot
+serve there by metal alone, since its clock and its chain would both
+change.
+
+A group is 11 cells and 1.22 um2 (``SDFHx1`` 0.36 um2 of it). Its gates are
+LVT like the logic of synthesis, and its flop is LVT like every flop of the
+block. The weakest sizes of the kit (``xp33``, ``xp5``) are left out, since
+a spare must drive a new wire of unknown length.
+
+The groups follow the logic. The core is cut into bins of 20 x 20 um from
+its lower left corner, and each bin whose placed cells cover at least 10%
+of it (40 um2) gets one group, at the centre of its cells' area. The block's
+logic lies evenly over the core outside the banks: at global placement of
+release 1.2 (build of r22) the full bins held 140 to 250 um2 of cells each,
+and the bins beside the banks less. The groups therefore follow the data
+flow as the units are placed (the selector and the share check in the
+middle band, the queue's and the ROB's control next to their banks, the
+register port on the west edge), and no bin is left out for being far from
+revision 2. That placement gave 48 such bins, so the plan counts 48 groups,
+528 cells and 58.8 um2. The count follows the rule on each build, and the
+floorplan check reports it.
+
+The reach of a kind is the largest distance, along x plus along y, from
+the centre of any standard cell to the nearest spare of that kind, free or
+used, on the final base layout. By the rule alone it can reach 30 um at a
+core edge and 40 um in a corner bin without a group, since a bin with less
+than 40 um2 of cells has none and the groups sit at their cells' centre,
+not at the bin's. The floorplan check measures it for every kind and fails
+above 30 um for the ``clk`` kinds. The ``cfg_clk`` flops serve only the
+register port at the west edge, so their reach is given for the cells of
+that port's clock alone. A new wire of 25 um costs about 26 ps at the slow
+corner with the aged derate (4.3 fF on a ``NOR2x1``), and a spare gate
+put into an existing path about 80 to 100 ps with its two wires. A fix on
+one of the block's tightest paths, the selector's fold and choose or the
+share check, therefore needs that much slack there, which the base has only
+on some of them.
+
+Ties, clock and chains
+----------------------
+
+Each group's ``TIELOx1`` drives one net that reaches every input of the
+group's gates and the flop's D. An input is freed by taking its wire off
+that net and joining it to its new net, so only metal and via layers
+change, and the tie cell stays for the inputs that remain. Tied low, the
+gates hold still and the flop loads 0 on every edge, so they switch only
+with the clock.
+
+The spare flop is joined to ``clk`` before the tree is built, so the tree
+builder puts it on a leaf near its group, and it takes ``scan_en`` and its
+place in a chain like every other flop. A fix that uses it then changes
+neither the tree nor the chains: its clock, scan enable and scan hop are
+already wired, and only D and the loads of QN change. The spare flop runs
+on the free clock, so a register of a gated group (a ``THREAD_CFG`` bit,
+say) is built as an enable mux in front of D, which the equivalence check
+proves against the gated register of the RTL as an enable.
+
+Keeping repair and fill off
+---------------------------
+
+The spares are created after the first global placement by the stage
+``3_2_spares``, which places each group by query at its bin's centre of
+cells, in two rows of free sites clear of the taps, and marks them firm,
+so that no later placement moves them and fill goes only around them. The
+chains are stitched after it (stage ``3_3_stitch``), so the spare flops
+take their places in them like every other flop. From there on every
+stage marks the spare gates, the tie cells and the tie nets as not to be
+touched, so repair neither sizes, buffers nor removes them. The spare
+flops get the same mark only once the chains are ordered on the built
+tree, because the tree builder and the chain order must be free to wire
+them. The floorplan check compares every spare of the final layout with
+the stage's list: kind, place, and for an unused spare every input on its
+group's tie net.
+
+Cost
+----
+
+The budget is 1.5% of the base's cell area, 136 um2 of release 1.2's
+9,095.7 um2 (r22). The 48 groups take 58.8 um2, 0.65%. The power goal of
+release 1.2 (at most 25.3 mW on the workload) stays, with 0.056 mW to spare
+in r22. The spare flops cost clock power: a free-running ``SDFHx1`` takes
+about 0.2 uW inside the cell on a constant D (the flops of r22's power
+report with the least activity on free clocks), and its clock pin (0.49
+fF) with 5 to 10 um of leaf wire 1.4 to 2.2 fF, 0.5 to 0.9 uW at 0.7 V and
+800 MHz. The 48 flops then take 0.036 to 0.051 mW, before the leaf buffers
+that they add to the tree, which leaves at most 0.02 mW of the goal. The
+gates' leakage is a few nanowatts each. Sign-off measures the power of the
+base with spares, and its record gives it against r22. The cell area goal
+of release 1.2 stays missed, now with the spares on top, which the cell
+report gives beside the total.
+
+Revision 1 on the new base
+--------------------------
+
+The stage of revision 1 runs unchanged on the base of release 1.3, with its
+goals (no base cell moved, at most 70 added) and its frozen table. Its new
+cells are legalized only against free sites, so they can land farther from
+their targets than on a base without spares. The stage now writes each new
+cell's target, place and displacement and the worst slack at both corners
+of the paths through it.
+
+Revision 2: no L2 flush
+-----------------------
+
+Revision 2 adds ``no_l2_flush``, bit 3 of each thread's ``THREAD_CFG``,
+reset to 0, read and write. While it is set, the share check raises no
+flush request for the thread. The hold from fetch on an L2 miss is
+unchanged, and ``no_l2_hold`` still turns it off. ``ID.revision`` reads 2.
+The cycle behaviour, with cases for a bit set or cleared in the middle of
+a miss episode, is in the Khella-DU interface specification, sections Flush
+request and Register map. In the RTL the bit is one more flop of the
+thread's ``THREAD_CFG`` group, and the request flop takes::
+
+    flush_req[t] <= l2_miss[t] & armed[t] & exhausted[t] & ~no_l2_flush[t]
+
+while ``armed`` keeps its own equation, which does not read the request::
+
+    armed[t] <= ~l2_miss[t] | (armed[t] & ~exhausted[t])
+
+so a dropped request still uses up the episode's flush point. A core reset
+sets ``armed`` and clears the registered miss, so the first flush point
+after it starts a new episode.
+
+Synthesis keeps every register in the polarity of the RTL, so each flop's D
+is the RTL's next value and QN its inverse. The stage relies on that for
+the taps below and checks it where a wrong guess would invert a port: the
+request flop must reach ``evt_flush_req[t]`` through one inverter.
+
+The metal-only ECO runs on the final database of revision 1 and uses these
+spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Change
+     - Cells, for each thread where marked
+     - Spares
+   * - register bit
+     - a spare flop (per thread). Its next value is ``NOR2(write data 3
+       inverted, in reset)``, and an enable mux ``AO21(enable, next,
+       NOR2(enable, QN))`` takes the enable of the thread's ``THREAD_CFG``
+       clock gate, which is high on a write to the group and in reset
+     - 4 ``SDFHx1``, 8 ``NOR2x1``, 4 ``AO21x1``
+   * - flush mask
+     - the bit in true polarity from QN (per thread), ORed into the
+       ``armed`` term of the request's input. The request's D is the
+       inverted OR of the late share terms and ``armed`` inverted, so the
+       mask stays off the share check's late path. Where the input has
+       another form, an ``AND2`` of the old D and QN takes the mask at D
+     - 4 ``INVx2``, 4 ``OR2x2`` (or 4 ``AND2x2``)
+   * - read-back
+     - a four-way select of the bits by address bits 1:0 (three ``AO22``)
+       and an OR into ``core_read_data`` bit 3 with the ``THREAD_CFG`` read
+       decode of revision 1 (``AO21``)
+     - 3 ``AO22x1``, 1 ``AO21x1``
+   * - ``ID.revision`` 2
+     - bit 13 of the read data takes the ``ID`` decode of revision 1, and
+       bit 12 takes the tie cell that held bit 13 at 0
+     - none (two wires swap)
+   * - hold
+     - a spare buffer in front of a new flop's D, if hold asks for it
+     - 0 to 4 ``BUFx4``
+
+That is 28 spares, 32 with the buffers, and about 70 nets rerouted: the 28
+new outputs, the inputs that they join, the tie nets that lose pins and the
+two read-data bits. The stage finds every base object by query (the
+request flops, the clock gate enables, the write data and address flops,
+and the decodes and nets that revision 1 added, by their names) and picks
+each spare as the nearest free one of its kind to the pins it joins: the
+flop first, then the gates in the order of the logic, each near its placed
+neighbours. A spare is free when its output has no load and all its inputs
+are on its tie net. Nothing is named by instance in advance.
+
+Timing is closed with metal alone. No cell is added, removed, moved or
+resized, fill included: the stage checks the list of cells, masters and
+places before and after. The touched nets are routed by incremental global
+and detailed routing. The stage reports the slack of every path through a
+used spare at both corners. A hold miss at a new flop's D is mended with the
+nearest free spare buffer, routed in the same way. A setup miss has no
+metal-only fix but a nearer spare, so the stage stops on one rather than
+guess. A first trial of the stage put the mask at D on all four threads,
+as an ``AND2``, and missed setup by up to 28.5 ps on the request paths of
+threads 1 to 3 (run record r24), which led to the mask on ``armed``.
+
+The sign-off configuration of revision 2 holds the same limits and goals as
+the others, a frozen table against revision 1's final database with base
+layers, ports, pins, pin order, outline, placement and clock tree kept, and
+goals of no cell added, removed, resized or moved and at most 100 nets
+rerouted. Its equivalence and RTL checks compare it with the RTL of both
+patches and that RTL's synthesis. The spares used are counted by the
+floorplan check, against at most 32.
