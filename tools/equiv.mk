@@ -1,7 +1,7 @@
 # Equivalence of the placed netlist against the RTL
 
 EQUIV ?= build/equiv
-EQUIV_DB ?= $(BUILD)/3_3_detail.odb
+EQUIV_DB ?= $(BUILD)/3_4_detail.odb
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_WALL_S ?= 900
 
