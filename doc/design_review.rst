@@ -495,10 +495,10 @@ been run and what they gave.
        um2 of cells gets no group, so a cell at a core edge can lie 30 um
        from the nearest group, and 40 um in a corner bin.
      - medium
-     - The bound is now 30 um for every ``clk`` kind, measured from every
-       cell's centre to the nearest spare of the kind on the final base
-       layout. The ``cfg_clk`` flop is measured over the register port's
-       cells alone.
+     - The bound is now 40 um, a bin's width plus its height, measured
+       from every cell's centre to the nearest spare of the kind on the
+       final base layout. The ``cfg_clk`` flop is measured over the
+       register port's cells alone.
      - own floorplan check (spare reach)
    * - S5
      - A spare wire of 25 um costs about 26 ps at SS aged, not 5 ps, and a

@@ -1517,9 +1517,10 @@ the centre of any standard cell to the nearest spare of that kind, free or
 used, on the final base layout. By the rule alone it can reach 30 um at a
 core edge and 40 um in a corner bin without a group, since a bin with less
 than 40 um2 of cells has none and the groups sit at their cells' centre,
-not at the bin's. The floorplan check measures it for every kind and fails
-above 30 um for the ``clk`` kinds. The ``cfg_clk`` flops serve only the
-register port at the west edge, so their reach is given for the cells of
+not at the bin's. The bound is therefore 40 um, the distance across a bin
+from corner to corner, and the floorplan check measures the reach of every
+kind on the final layout against it. The ``cfg_clk`` flops serve only the
+register port at the west edge, so their reach is taken over the cells of
 that port's clock alone. A new wire of 25 um costs about 26 ps at the slow
 corner with the aged derate (4.3 fF on a ``NOR2x1``), and a spare gate
 put into an existing path about 80 to 100 ps with its two wires. A fix on
