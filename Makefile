@@ -41,7 +41,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan check-scan-order checks eco eco-views eco-checks
+all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -98,10 +98,11 @@ $(eval $(call stage,2_4_scan,scan_swap,$(BUILD)/2_3_pins.def))
 $(eval $(call stage,2_5_taps,taps,$(BUILD)/2_4_scan.def))
 $(eval $(call stage,2_6_grid,power_grid,$(BUILD)/2_5_taps.def))
 $(eval $(call stage,3_1_global,global_place,$(BUILD)/2_6_grid.def))
-$(eval $(call stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_global.def flow/scan_chains.tcl))
-$(eval $(call stage,3_3_detail,detail_place,$(BUILD)/3_2_stitch.def))
+$(eval $(call stage,3_2_spares,spares,$(BUILD)/3_1_global.def))
+$(eval $(call stage,3_3_stitch,scan_stitch,$(BUILD)/3_2_spares.def flow/scan_chains.tcl))
+$(eval $(call stage,3_4_detail,detail_place,$(BUILD)/3_3_stitch.def))
 
-$(eval $(call stage,4_1_cts,cts,$(BUILD)/3_3_detail.def))
+$(eval $(call stage,4_1_cts,cts,$(BUILD)/3_4_detail.def))
 $(eval $(call stage,4_2_scan_order,scan_order,$(BUILD)/4_1_cts.def flow/scan_chains.tcl))
 $(eval $(call stage,4_3_post_cts,post_cts,$(BUILD)/4_2_scan_order.def))
 $(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_3_post_cts.def))
@@ -112,7 +113,7 @@ $(eval $(call stage,6_final,finish,$(BUILD)/5_4_fill.def))
 $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.def
 
 floorplan: $(BUILD)/2_6_grid.def
-place: $(BUILD)/3_3_detail.def
+place: $(BUILD)/3_4_detail.def
 cts: $(BUILD)/4_3_post_cts.def
 global_route: $(BUILD)/5_1_global_route.def
 route: $(BUILD)/5_3_eco.def
@@ -210,30 +211,37 @@ clean:
 	rm -rf $(BUILD)
 
 # Floorplan and scan targets on the placed design
-.PHONY: check-floorplan check-scan-order check-floorplan-case picture
-check-floorplan: $(BUILD)/3_3_detail.def $(BUILD)/2_4_scan.def
-	scripts/check_floorplan $(BUILD)/3_3_detail.def --floorplan $(BUILD)/2_4_scan.def
+.PHONY: check-floorplan check-scan-order check-spares check-floorplan-case picture
+check-floorplan: $(BUILD)/3_4_detail.def $(BUILD)/2_4_scan.def
+	scripts/check_floorplan $(BUILD)/3_4_detail.def --floorplan $(BUILD)/2_4_scan.def --spares $(BUILD)/3_4_detail.def
 
 # The same check on the chains as ordered on the clock tree
 check-scan-order: $(BUILD)/4_2_scan_order.def $(BUILD)/2_4_scan.def
 	scripts/check_floorplan $(BUILD)/4_2_scan_order.def --floorplan $(BUILD)/2_4_scan.def
 
+# The spare plan on the final layout, against the spares as detailed placement fixed them
+SPARE_REFERENCE := $(BUILD)/3_4_detail.def
+check-spares: $(BUILD)/6_final.def $(BUILD)/2_4_scan.def
+	scripts/check_floorplan $(BUILD)/6_final.def --floorplan $(BUILD)/2_4_scan.def --spares $(SPARE_REFERENCE)
+
 # The checker must refuse a layout with a bank that faces away from its pair and a pin on the wrong edge
 check-floorplan-case:
 	! scripts/check_floorplan tests/cases/check_floorplan/misplaced.def
 
-picture: $(BUILD)/3_3_detail.def flow/floorplan_picture.py
-	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_3_detail.png > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/3_4_detail.def flow/floorplan_picture.py
+	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_4_detail.png > $(BUILD)/logs/picture.log 2>&1
 
-# Sign-off from a clean checkout: the base and its ECO to GDS, the project's own checks on both,
+# Sign-off from a clean checkout: the base and both ECOs to GDS, the project's own checks on each,
 # then the command on each configuration.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views eco eco-views
-	$(MAKE) check-floorplan check-scan-order checks checks-bad-inputs
+signoff: views eco eco-views eco2 eco2-views
+	$(MAKE) check-floorplan check-scan-order check-spares checks checks-bad-inputs
 	$(MAKE) eco-checks
+	$(MAKE) eco2-checks
 	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du
 	signoff run signoff/khella_du_r1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du_r1
+	signoff run signoff/khella_du_r2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du_r2
 
 include eco/eco.mk

@@ -1,6 +1,8 @@
-# Revision 1 as an ECO on the base's routed database, under build/eco
+# Revision 1 as an ECO on the base's routed database, under build/eco, and revision 2 as a
+# metal-only ECO on revision 1's routed database, under build/eco2
 
 ECO_BUILD := build/eco
+ECO2_BUILD := build/eco2
 ECO_BASE := build/flow
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/r1_fetch_policy.patch
@@ -8,7 +10,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
 
 # A sub-make with BUILD set to the ECO's folder uses the Makefile's view rules alone.
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD)),)
 
 .PHONY: eco-src eco-synth eco eco-views eco-views-update eco-checks
 
@@ -72,6 +74,70 @@ eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
 	@$(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
 	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)
 	@$(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))
-	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8
+	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
+	    --spares $(ECO_BASE)/3_4_detail.def
+
+# Revision 2: both patches on a copy, and the spares of revision 1's database wired by metal alone
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_PATCH := eco/r2_no_l2_flush.patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+
+.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-views-update eco2-checks
+
+$(eval $(call inputs,eco2_src,$(ECO_PATCH) $(ECO2_PATCH) design.json $(RTL) $(BENCH)))
+eco2-src: $(ECO2_BUILD)/design.json
+$(ECO2_BUILD)/design.json: $(call stamp,eco2_src)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
+	python3 eco/design_json.py design.json $(ECO2_SRC) > $@
+
+ECO2_SYNTH := $(ECO2_BUILD)/synth/$(TOP).v
+$(eval $(call inputs,eco2_synth,tools/synth.tcl $(RTL) $(ECO_PATCH) $(ECO2_PATCH) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+eco2-synth: $(ECO2_SYNTH)
+$(ECO2_SYNTH): RTL := $(ECO2_RTL)
+$(ECO2_SYNTH): SYNTH_DIR := $(ECO2_BUILD)/synth
+$(ECO2_SYNTH): $(call stamp,eco2_synth) $(ECO2_BUILD)/design.json
+	$(synth_recipe)
+
+# Like revision 1's stage, it writes 5_4_fill, from which the base's finish script makes 6_final.
+$(eval $(call inputs,eco2_layout,eco/r2_no_l2_flush.tcl $(FLOW_COMMON) $(ECO_BUILD)/6_final.def))
+$(ECO2_BUILD)/5_4_fill.odb $(ECO2_BUILD)/5_4_fill.def &: $(call stamp,eco2_layout) $(ECO_BUILD)/6_final.def
+	@mkdir -p $(ECO2_BUILD)/logs
+	@echo "stage eco2 5_4_fill: eco/r2_no_l2_flush.tcl"
+	FLOW_BUILD=$(ECO2_BUILD) BASE_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/r2_no_l2_flush.tcl > $(ECO2_BUILD)/logs/5_4_fill.log 2>&1 \
+	    || { tail -30 $(ECO2_BUILD)/logs/5_4_fill.log; exit 1; }
+
+$(eval $(call inputs,eco2_final,flow/finish.tcl $(FLOW_COMMON) $(ECO2_BUILD)/5_4_fill.def))
+$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/6_final.spef &: $(call stamp,eco2_final)
+	@echo "stage eco2 6_final: flow/finish.tcl"
+	FLOW_BUILD=$(ECO2_BUILD) $(PNR_RUN) flow/finish.tcl > $(ECO2_BUILD)/logs/6_final.log 2>&1 \
+	    || { tail -30 $(ECO2_BUILD)/logs/6_final.log; exit 1; }
+
+ECO2_SUBMAKE = $(MAKE) BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.odb \
+    VIEWS_MAKE_TARGET=eco2-views VIEWS_COPY_TARGET=eco2-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r2
+
+eco2: $(ECO2_BUILD)/6_final.def $(ECO2_SYNTH)
+	$(ECO2_SUBMAKE) gds
+
+eco2-views: $(ECO2_BUILD)/6_final.def
+	$(ECO2_SUBMAKE) views
+
+eco2-views-update: eco2-views
+	@mkdir -p $(COMMITTED_VIEWS)/r2
+	cp $(ECO2_BUILD)/views/$(TOP).lef $(ECO2_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r2/
+
+ECO2_CHECKS := $(ECO2_BUILD)/checks
+eco2-checks: CHECKS := $(ECO2_CHECKS)
+eco2-checks: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/design.json
+	DESIGN_FILE=$(ECO2_BUILD)/design.json $(MAKE) CHECKS=$(ECO2_CHECKS) SCAN_DEF=$(ECO2_BUILD)/6_final.def \
+	    CLOCK_DEF=$(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.def scan-sim clock-report
+	@$(call run_check,xcheck_eco2_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_CHECKS)/xcheck_netlist)
+	@$(call run_check,cell_report_eco2,scripts/cell_report $(ECO2_BUILD)/6_final.def --limits $(CHECK_LIMITS))
+	scripts/check_floorplan $(ECO2_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
+	    --spares $(ECO_BASE)/3_4_detail.def --spares-used-max 32
 
 endif

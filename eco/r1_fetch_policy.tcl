@@ -380,6 +380,10 @@ while {[llength $pending]} {
     }
     set pending $waiting
 }
+set targets {}
+foreach inst $added {
+    dict set targets $inst [$inst getLocation]
+}
 
 # Fill goes only around the spots where new cells land: two microns to either side, in the
 # cell's own row and the rows above and below, which leaves the legalizer room beside each spot.
@@ -445,5 +449,23 @@ set_propagated_clock [all_clocks]
 changed_path_report $reports.paths.rpt "after the ECO, extracted"
 timing_reports eco
 clock_reports eco
+
+# Each new cell's displacement from its target and the worst slack through it at both corners
+set channel [open $reports.cells.rpt w]
+puts $channel [format "%-44s %-22s %9s %8s %8s %8s %8s" cell master moved_um slow_max slow_min fast_max fast_min]
+set units [$block getDbUnitsPerMicron]
+foreach inst $added {
+    lassign [dict get $targets $inst] target_x target_y
+    lassign [$inst getLocation] x y
+    set moved [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($units)}]
+    set output [expr {[string match SDF* [[$inst getMaster] getName]] ? "QN" : "Y"}]
+    set slacks {}
+    foreach {corner delay} {slow max slow min fast max fast min} {
+        set paths [find_timing_paths -through [get_pins "[$inst getName]/$output"] -corner $corner -path_delay $delay]
+        lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $channel [format "%-44s %-22s %9.1f %8s %8s %8s %8s" [$inst getName] [[$inst getMaster] getName] $moved {*}$slacks]
+}
+close $channel
 
 save_stage 5_4_fill

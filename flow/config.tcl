@@ -76,6 +76,27 @@ set place_keep_resize 0
 set rvt_barred {XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL} $rvt_barred]
 
+# Spare groups
+# One group in each bin of placed logic, at the centre of the bin's cell area. The names carry
+# the bin and the kind, so that checks and ECO stages find the spares by query.
+set spare_bin 20.0
+set spare_bin_fill 0.10
+set spare_kinds {
+    flop SDFHx1_ASAP7_75t_L
+    nor2_a NOR2x1_ASAP7_75t_L
+    nor2_b NOR2x1_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    and2 AND2x2_ASAP7_75t_L
+    or2 OR2x2_ASAP7_75t_L
+    ao21 AO21x1_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    inv INVx2_ASAP7_75t_L
+    buf BUFx4_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+# Largest distance (um, x plus y) from any cell to the nearest spare of each kind
+set spare_reach 40.0
+
 # Clock tree
 # The trunk starts with a strong buffer at the west pin, and leaf clusters stay small enough
 # for the 80 ps clock transition. The skew bound keeps the port registers near the mean arrival.

@@ -1,7 +1,7 @@
 # Clock tree from the west-centre entry, trunks on M5 to M7
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_3_detail
+load_stage 3_4_detail
 
 set_routing_layers -signal $route_layers -clock $clock_layers
 estimate_parasitics -placement

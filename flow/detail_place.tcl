@@ -1,7 +1,7 @@
 # Port buffers, design rule repair and legal placement
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_2_stitch
+load_stage 3_3_stitch
 
 estimate_parasitics -placement
 buffer_ports
@@ -25,7 +25,7 @@ check_power_grid -net VSS
 # Timing at the slow corner with the grade, on estimated wires and ideal clocks
 estimate_parasitics -placement
 file mkdir $build/reports
-set reports $build/reports/3_3_detail
+set reports $build/reports/3_4_detail
 report_worst_slack -max > $reports.wns.rpt
 report_tns -max >> $reports.wns.rpt
 report_worst_slack -min >> $reports.wns.rpt
@@ -43,4 +43,4 @@ if {$unconstrained ne ""} {
     error "unconstrained endpoints in the placed design"
 }
 
-save_stage 3_3_detail
+save_stage 3_4_detail

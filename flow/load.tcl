@@ -64,9 +64,37 @@ proc recover_power {} {
     unset_dont_touch $kept
 }
 
+# Spares are kept from repair: gates, tie cells and tie nets always, the flops only once the chains
+# are ordered on the built tree, since the tree builder and the chain order rewire them.
+proc spare_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc keep_spares {stage} {
+    set flops_free [expr {$stage in {3_2_spares 3_4_detail 4_1_cts}}]
+    foreach inst [spare_cells] {
+        set flop [string match *_flop [$inst getName]]
+        $inst setDoNotTouch [expr {!($flop && $flops_free)}]
+        if {[string match *_tie [$inst getName]]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    [$pin getNet] setDoNotTouch 1
+                }
+            }
+        }
+    }
+}
+
 proc load_stage {stage} {
     global build place_sdc platform dont_use_cells
     read_db $build/$stage.odb
+    keep_spares $stage
     source $platform/setRC.tcl
     spend_slack_on_cost
     # Clock wires are estimated as M5, where the trunks will run, not at the platform's mean.

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
-load_stage 3_1_global
+load_stage 3_2_spares
 
 set block [ord::get_db_block]
 
@@ -78,4 +78,4 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -incremental -density $place_density \
     -keep_resize_below_overflow $place_keep_resize
 
-save_stage 3_2_stitch
+save_stage 3_3_stitch

@@ -5,9 +5,9 @@ CHECK_LIMITS ?= scripts/checks.limits
 CHECK_TIMEOUT ?= 1800
 
 # Layouts: the last stage that exists, from detailed placement on, fixed for the whole run
-LAYOUT_STAGES := $(wildcard $(BUILD)/3_3_detail.def $(BUILD)/4_*.def $(BUILD)/5_*.def $(BUILD)/6_*.def)
+LAYOUT_STAGES := $(wildcard $(BUILD)/3_4_detail.def $(BUILD)/4_*.def $(BUILD)/5_*.def $(BUILD)/6_*.def)
 ifndef SCAN_DEF
-SCAN_DEF := $(or $(lastword $(LAYOUT_STAGES)),$(BUILD)/3_3_detail.def)
+SCAN_DEF := $(or $(lastword $(LAYOUT_STAGES)),$(BUILD)/3_4_detail.def)
 endif
 ifndef CLOCK_DEF
 CLOCK_DEF := $(lastword $(filter-out $(BUILD)/3_%,$(LAYOUT_STAGES)))
@@ -68,6 +68,7 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
 	    "cell_hold|scripts/cell_report $(BAD_CASES)/cell_report/hold_heavy.def --limits $(BAD_CASES)/cell_report/few_hold.limits" \
+	    "floorplan_spares|scripts/check_floorplan $(BAD_CASES)/check_floorplan/spares_layout.def --spares $(BAD_CASES)/check_floorplan/spares_reference.def" \
 	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef" \
 	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc" \
 	    "model_arcs|tclsh $(BAD_CASES)/model_compare/unaged_arc.tcl $(BUILD)/views/$(TOP)_ss_aged.lib $(CHECKS)/bad/unaged_arc.lib || exit 0; MODEL_LIB=$(CHECKS)/bad/unaged_arc.lib MODEL_REPORT=$(CHECKS)/bad/unaged_arc.compare.txt $(PNR_RUN) flow/model_compare.tcl"; do \
@@ -75,6 +76,6 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    if sh -c "$${case#*|}" > $(CHECKS)/bad/$$name.log 2>&1; then \
 	        echo "$$name: passed on a bad input"; failed=1; \
 	    else \
-	        echo "$$name: failed as it must"; grep '^CHECK' $(CHECKS)/bad/$$name.log | sed 's/^/    /'; \
+	        echo "$$name: failed as it must"; grep -E '^(CHECK|FAIL)' $(CHECKS)/bad/$$name.log | sed 's/^/    /'; \
 	    fi; \
 	done; exit $${failed:-0}
