@@ -102,6 +102,9 @@ set spare_reach 40.0
 # for the 80 ps clock transition. The skew bound keeps the port registers near the mean arrival.
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaves are BUFx4. Left to choose, the tree builder drove half of the leaves of the base with spares
+# with BUFx6f, which cost 0.29 mW of clock power on the workload against release 1.2's tree.
+set cts_leaf_buffer BUFx4_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 24
 set cts_max_skew 40

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -apply_ndr $cts_ndr
+    -max_skew $cts_max_skew -apply_ndr $cts_ndr -sink_clustering_buffer $cts_leaf_buffer
 set ::clock_tree_built 1
 
 detailed_placement
