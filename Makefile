@@ -232,16 +232,19 @@ picture: $(BUILD)/3_4_detail.def flow/floorplan_picture.py
 	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_4_detail.png > $(BUILD)/logs/picture.log 2>&1
 
 # Sign-off from a clean checkout: the base and both ECOs to GDS, the project's own checks on each,
-# then the command on each configuration.
+# then the command on each configuration, the three side by side on SIGNOFF_THREADS threads each.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff: views eco eco-views eco2 eco2-views
 	$(MAKE) check-floorplan check-scan-order check-spares checks checks-bad-inputs
 	$(MAKE) eco-checks
 	$(MAKE) eco2-checks
-	signoff run signoff/khella_du.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du
-	signoff run signoff/khella_du_r1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du_r1
-	signoff run signoff/khella_du_r2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/khella_du_r2
+	$(MAKE) -j 3 $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$*
 
 include eco/eco.mk
