@@ -276,3 +276,15 @@ for the stage's own constraints.
      - 65,762
      - 9,096 (cells, sign-off; ECO 9,101)
      - ``r23_release_bars_12.rst``
+   * - r24
+     - e56ad9d, df959e1
+     - spare trials t1 to t4, routed; power, slack and electrical by
+       sign-off
+     - +43.7
+     - 0
+     - +10.9
+     - 0
+     - not run
+     - 66,672
+     - 9,189 (cells, layout, t4)
+     - ``r24_spare_trials.rst``
