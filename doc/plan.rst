@@ -1629,11 +1629,12 @@ spares:
      - Cells, for each thread where marked
      - Spares
    * - register bit
-     - a spare flop (per thread). Its next value is ``NOR2(write data 3
-       inverted, in reset)``, and an enable mux ``AO21(enable, next,
-       NOR2(enable, QN))`` takes the enable of the thread's ``THREAD_CFG``
-       clock gate, which is high on a write to the group and in reset
-     - 4 ``SDFHx1``, 8 ``NOR2x1``, 4 ``AO21x1``
+     - a spare flop (per thread). The next value, ``NOR2(write data 3
+       inverted, in reset)``, is the same for all four threads, and an
+       enable mux ``AO21(enable, next, NOR2(enable, QN))`` takes the enable
+       of the thread's ``THREAD_CFG`` clock gate, which is high on a write
+       to the group and in reset
+     - 4 ``SDFHx1``, 5 ``NOR2x1``, 4 ``AO21x1``
    * - flush mask
      - the bit in true polarity from QN (per thread), ORed into the
        ``armed`` term of the request's input. The request's D is the
@@ -1644,17 +1645,22 @@ spares:
    * - read-back
      - a four-way select of the bits by address bits 1:0 (three ``AO22``)
        and an OR into ``core_read_data`` bit 3 with the ``THREAD_CFG`` read
-       decode of revision 1 (``AO21``)
-     - 3 ``AO22x1``, 1 ``AO21x1``
+       decode of revision 1 (``AO21``). Address bit 0 comes in both
+       polarities from two spare inverters on one tap of its true net,
+       since its inverted net, a flop's QN, has too little transition to
+       spare for a new wire
+     - 3 ``AO22x1``, 1 ``AO21x1``, 2 ``INVx2``
    * - ``ID.revision`` 2
      - bit 13 of the read data takes the ``ID`` decode of revision 1, and
        bit 12 takes the tie cell that held bit 13 at 0
      - none (two wires swap)
-   * - hold
-     - a spare buffer in front of a new flop's D, if hold asks for it
-     - 0 to 4 ``BUFx4``
+   * - buffers
+     - a spare buffer in front of a new flop's D, if hold asks for it, and
+       one by the driver of a base net that the new wires take over the
+       transition limit, which then drives the spare inputs on that net
+     - 0 to 5 ``BUFx4``
 
-That is 28 spares, 32 with the buffers, and about 70 nets rerouted: the 28
+That is 27 spares, 32 with the buffers, and about 70 nets rerouted: the 27
 new outputs, the inputs that they join, the tie nets that lose pins and the
 two read-data bits. The stage finds every base object by query (the
 request flops, the clock gate enables, the write data and address flops,
@@ -1669,7 +1675,12 @@ resized, fill included: the stage checks the list of cells, masters and
 places before and after. The touched nets are routed by incremental global
 and detailed routing. The stage reports the slack of every path through a
 used spare at both corners. A hold miss at a new flop's D is mended with the
-nearest free spare buffer, routed in the same way. A setup miss has no
+nearest free spare buffer, routed in the same way, and so is a base net
+that the new wires take over the 150 ps transition limit at SS. A first
+release run of revision 2 (run r25) found four such nets, among them the
+core reset of revision 1 with eight loads and address bit 0, whose
+inverted net had 17 ps of transition to spare. The shared next value and
+the local address inverters came from it. A setup miss has no
 metal-only fix but a nearer spare, so the stage stops on one rather than
 guess. A first trial of the stage put the mask at D on all four threads,
 as an ``AND2``, and missed setup by up to 28.5 ps on the request paths of
@@ -1682,3 +1693,23 @@ goals of no cell added, removed, resized or moved and at most 100 nets
 rerouted. Its equivalence and RTL checks compare it with the RTL of both
 patches and that RTL's synthesis. The spares used are counted by the
 floorplan check, against at most 32.
+
+As built
+--------
+
+The build of release 1.3 (run r25, commit fd1324e) has 50 groups, three
+of them with a ``cfg_clk`` flop: 553 spare cells and 62.3 um2, 0.68% of the
+cell area. The reach is 28.2 to 30.4 um for the ``clk`` kinds and 20.1 um
+for the ``cfg_clk`` flop. The stage of revision 1 added its 42 cells with
+none moved farther than 21.5 um from its target, and revision 2 used 28
+spares in seven groups near the register port and the share check, with
+no buffer for hold, and rerouted 53 nets. The spare flops of threads 2 and
+3 lie 47 and 42 um on average from the cells they join, beyond the reach,
+because the nearer groups' flops went to threads 0 and 1 (one flop a
+group). Their paths keep at least 19.5 ps of hold at FF and 260.9 ps of
+setup at SS in the stage's own timing.
+
+With the spares the power on the workload is above the goal of release
+1.2 (record r24): the spare flops take 0.051 mW, and the tree, which the
+tree builder grows on every placement with the spares in, takes the rest.
+

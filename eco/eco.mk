@@ -49,14 +49,19 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 	    || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
 
 # The GDS and the hand-off views of the ECO database come from the base's own rules, run on the
-# ECO's build folder with its final database taken as built.
+# ECO's build folder with its final database taken as built. That sub-make sees no change of the
+# final database, so outputs older than it are removed first.
+stale_outputs = for file in $(1)/6_final.gds $(1)/views/$(TOP)*; do \
+    if [ -e $$file ] && [ $$file -ot $(1)/6_final.def ]; then rm -f $$file; fi; done
 ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb \
     VIEWS_MAKE_TARGET=eco-views VIEWS_COPY_TARGET=eco-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r1
 
 eco: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)
+	@$(call stale_outputs,$(ECO_BUILD))
 	$(ECO_SUBMAKE) gds
 
 eco-views: $(ECO_BUILD)/6_final.def
+	@$(call stale_outputs,$(ECO_BUILD))
 	$(ECO_SUBMAKE) views
 
 # The ECO's abstract and model are committed under views/r1/
@@ -68,14 +73,18 @@ eco-views-update: eco-views
 # its netlist, clock tree, cell mix, and the floorplan and chain targets against the base's plan
 ECO_CHECKS := $(ECO_BUILD)/checks
 eco-checks: CHECKS := $(ECO_CHECKS)
+# Every check runs, and the target fails at the end if one failed.
 eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
-	DESIGN_FILE=$(ECO_BUILD)/design.json $(MAKE) CHECKS=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/6_final.def \
-	    CLOCK_DEF=$(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def scan-sim clock-report
-	@$(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
-	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)
-	@$(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))
+	@mkdir -p $(ECO_CHECKS); rm -f $(ECO_CHECKS)/failed
+	DESIGN_FILE=$(ECO_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/6_final.def \
+	    CLOCK_DEF=$(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def scan-sim clock-report || touch $(ECO_CHECKS)/failed
+	@($(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)) || touch $(ECO_CHECKS)/failed
+	@($(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))) \
+	    || touch $(ECO_CHECKS)/failed
 	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
-	    --spares $(ECO_BASE)/3_4_detail.def
+	    --spares $(ECO_BASE)/3_4_detail.def || touch $(ECO_CHECKS)/failed
+	@test ! -f $(ECO_CHECKS)/failed
 
 # Revision 2: both patches on a copy, and the spares of revision 1's database wired by metal alone
 ECO2_SRC := $(ECO2_BUILD)/src
@@ -120,9 +129,11 @@ ECO2_SUBMAKE = $(MAKE) BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO
     VIEWS_MAKE_TARGET=eco2-views VIEWS_COPY_TARGET=eco2-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r2
 
 eco2: $(ECO2_BUILD)/6_final.def $(ECO2_SYNTH)
+	@$(call stale_outputs,$(ECO2_BUILD))
 	$(ECO2_SUBMAKE) gds
 
 eco2-views: $(ECO2_BUILD)/6_final.def
+	@$(call stale_outputs,$(ECO2_BUILD))
 	$(ECO2_SUBMAKE) views
 
 eco2-views-update: eco2-views
@@ -132,12 +143,15 @@ eco2-views-update: eco2-views
 ECO2_CHECKS := $(ECO2_BUILD)/checks
 eco2-checks: CHECKS := $(ECO2_CHECKS)
 eco2-checks: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/design.json
-	DESIGN_FILE=$(ECO2_BUILD)/design.json $(MAKE) CHECKS=$(ECO2_CHECKS) SCAN_DEF=$(ECO2_BUILD)/6_final.def \
-	    CLOCK_DEF=$(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.def scan-sim clock-report
-	@$(call run_check,xcheck_eco2_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
-	    scripts/xcheck --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_CHECKS)/xcheck_netlist)
-	@$(call run_check,cell_report_eco2,scripts/cell_report $(ECO2_BUILD)/6_final.def --limits $(CHECK_LIMITS))
+	@mkdir -p $(ECO2_CHECKS); rm -f $(ECO2_CHECKS)/failed
+	DESIGN_FILE=$(ECO2_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO2_CHECKS) SCAN_DEF=$(ECO2_BUILD)/6_final.def \
+	    CLOCK_DEF=$(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.def scan-sim clock-report || touch $(ECO2_CHECKS)/failed
+	@($(call run_check,xcheck_eco2_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_CHECKS)/xcheck_netlist)) || touch $(ECO2_CHECKS)/failed
+	@($(call run_check,cell_report_eco2,scripts/cell_report $(ECO2_BUILD)/6_final.def --limits $(CHECK_LIMITS))) \
+	    || touch $(ECO2_CHECKS)/failed
 	scripts/check_floorplan $(ECO2_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
-	    --spares $(ECO_BASE)/3_4_detail.def --spares-used-max 32
+	    --spares $(ECO_BASE)/3_4_detail.def --spares-used-max 32 || touch $(ECO2_CHECKS)/failed
+	@test ! -f $(ECO2_CHECKS)/failed
 
 endif

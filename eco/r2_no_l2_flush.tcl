@@ -137,6 +137,10 @@ proc take_spare {kind anchors role} {
 # Edits, recorded so that routing sees exactly what changed
 set touched {}
 
+# Nets of the base that spare inputs join are kept with those inputs, so that a net that the new
+# wires slow down can hand them to a spare buffer.
+set tapped {}
+
 proc rewire {pin net} {
     if {[$pin getNet] ne "NULL"} {
         dict set ::touched [$pin getNet] 1
@@ -144,6 +148,10 @@ proc rewire {pin net} {
     }
     $pin connect $net
     dict set ::touched $net 1
+    if {[string match spare_* [[$pin getInst] getName]] && [$pin isInputSignal]
+        && ![string match eco_r2_* [$net getName]] && ![string match spare_* [$net getName]]} {
+        dict lappend ::tapped $net $pin
+    }
 }
 
 # A spare gate with its inputs as pin and net pairs, driving a new net of the role's name
@@ -202,6 +210,17 @@ proc inversions_to_port {net port depth} {
     return -1
 }
 
+# Address bit 0 for the read-back, in both polarities from one tap on its true net. Its inverted
+# net, a flop's QN, had 17 ps of transition to spare in revision 1, too little for a new wire.
+set address_0_spare_inverted [use_gate [take_spare inv [list [driver_of $address_0]] address_0_inverted] \
+    address_0_inverted [list A $address_0]]
+set address_0_spare [use_gate [take_spare inv [list [driver_of $address_0_spare_inverted] $read_data] address_0] \
+    address_0 [list A $address_0_spare_inverted]]
+
+# The next value of a THREAD_CFG bit 3, write data bit 3 out of reset, is the same for every thread.
+set next [use_gate [take_spare {nor2_[ab]} [list $write_data [driver_of $in_reset]] next] \
+    no_l2_flush_next [list A $write_3_inverted B $in_reset]]
+
 # The register bit of each thread
 # A spare flop runs on the free clock, so the THREAD_CFG gate's enable selects between the next
 # value and the held one: D = enable & next | ~enable & q, with q taken from QN by a NOR2.
@@ -219,8 +238,6 @@ foreach thread $threads {
     set value_inverted [pin_net $flop QN]
     set flops($thread) $flop
 
-    set next [use_gate [take_spare {nor2_[ab]} [list $write_data [driver_of $in_reset] $flop] next_$thread] \
-        no_l2_flush_next_$thread [list A $write_3_inverted B $in_reset]]
     set held [use_gate [take_spare {nor2_[ab]} [list $gate $flop] held_$thread] \
         no_l2_flush_held_$thread [list A $enable B $value_inverted]]
     set mux [take_spare ao21 [list $gate [driver_of $next] [driver_of $held] $flop] mux_$thread]
@@ -262,11 +279,11 @@ foreach thread $threads {
 # Read-back of bit 3
 # A select of the bits by address bits 1:0, ORed into the read data with the THREAD_CFG read
 # decode of revision 1
-set address_flops [list [driver_of $address_0_inverted] [driver_of $address_1_inverted]]
-set low [use_gate [take_spare ao22 [list [driver_of $value(0)] [driver_of $value(1)] {*}$address_flops] read_01] \
-    no_l2_flush_read_01 [list A1 $value(1) A2 $address_0 B1 $value(0) B2 $address_0_inverted]]
-set high [use_gate [take_spare ao22 [list [driver_of $value(2)] [driver_of $value(3)] {*}$address_flops] read_23] \
-    no_l2_flush_read_23 [list A1 $value(3) A2 $address_0 B1 $value(2) B2 $address_0_inverted]]
+set address_cells [list [driver_of $address_0_spare] [driver_of $address_1_inverted]]
+set low [use_gate [take_spare ao22 [list [driver_of $value(0)] [driver_of $value(1)] {*}$address_cells] read_01] \
+    no_l2_flush_read_01 [list A1 $value(1) A2 $address_0_spare B1 $value(0) B2 $address_0_spare_inverted]]
+set high [use_gate [take_spare ao22 [list [driver_of $value(2)] [driver_of $value(3)] {*}$address_cells] read_23] \
+    no_l2_flush_read_23 [list A1 $value(3) A2 $address_0_spare B1 $value(2) B2 $address_0_spare_inverted]]
 set selected [use_gate [take_spare ao22 [list [driver_of $low] [driver_of $high] $read_data] read] \
     no_l2_flush_read [list A1 $high A2 $address_1 B1 $low B2 $address_1_inverted]]
 set old_data [pin_net $read_data D]
@@ -292,19 +309,20 @@ rewire [$bit_13 findITerm D] $id_read
 puts "ECO: [dict size $used] spares used"
 
 # Routing of the touched nets only
+set routed {}
 proc route_touched {} {
-    set count 0
     foreach net [dict keys $::touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr count
+        dict set ::routed $net 1
     }
-    puts "ECO: $count nets to route"
+    puts "ECO: [dict size $::touched] nets to route"
+    set ::touched {}
     global_route -end_incremental
     detailed_route -output_drc $::reports.drc.rpt -bottom_routing_layer $::bottom_layer \
         -top_routing_layer $::top_layer -droute_time_limit $::route_time_limit -verbose 1
-    return $count
+    return [dict size $::routed]
 }
 set rerouted [route_touched]
 
@@ -316,6 +334,47 @@ proc extracted_timing {} {
     set_propagated_clock [all_clocks]
 }
 extracted_timing
+
+# Transition on the nets that the spares joined
+# A base net whose new wires take it over the limit at SS hands its spare inputs to the nearest free
+# spare buffer by its driver, and the touched nets are routed again.
+proc slow_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [dict exists $::tapped $net] && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set relieved 0
+set slow [slow_nets]
+if {[llength $slow]} {
+    global_route -start_incremental
+    foreach net $slow {
+        set pins [dict get $tapped $net]
+        set buffer [take_spare buf [list [driver_of $net]] buffer_[llength [dict keys $used]]]
+        set buffered [use_gate $buffer buffered_[$net getName] [list A $net]]
+        foreach pin $pins {
+            rewire $pin $buffered
+        }
+        puts "ECO: [$net getName] over the transition limit, [llength $pins] spare inputs moved behind [$buffer getName]"
+        incr relieved
+    }
+    set rerouted [route_touched]
+    extracted_timing
+    if {[llength [slow_nets]]} {
+        error "ECO: nets that the spares joined are still over the transition limit: [join [lmap net [slow_nets] {$net getName}]]"
+    }
+}
 
 # Hold at the new flops
 # A miss is mended with the nearest free spare buffer in front of D, routed in the same way.
@@ -343,8 +402,7 @@ foreach thread $threads {
     incr buffered
 }
 if {$buffered} {
-    set touched_before $rerouted
-    incr rerouted [route_touched]
+    set rerouted [route_touched]
     extracted_timing
 }
 
@@ -397,7 +455,7 @@ dict for {inst entry} $used {
     puts $channel [format "%-22s %-20s %-24s %8.1f %8.1f %8s %8s %8s %8s" [$inst getName] \
         [[$inst getMaster] getName] $role $mean $far {*}$slacks]
 }
-puts $channel "Spares used: [dict size $used], hold buffers: $buffered, nets rerouted: $rerouted"
+puts $channel "Spares used: [dict size $used], buffers for transition: $relieved, for hold: $buffered, nets rerouted: $rerouted"
 puts $channel "Worst slack through a used spare: setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
 close $channel
 puts "ECO: [dict size $used] spares used, $rerouted nets rerouted, worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
