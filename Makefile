@@ -238,11 +238,15 @@ SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+# A failed own check does not hold back the sign-off runs; the target fails at the end.
 signoff: views eco eco-views eco2 eco2-views
-	$(MAKE) check-floorplan check-scan-order check-spares checks checks-bad-inputs
-	$(MAKE) eco-checks
-	$(MAKE) eco2-checks
-	$(MAKE) -j 3 $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+	@status=0; \
+	$(MAKE) --keep-going check-floorplan check-scan-order check-spares checks checks-bad-inputs || status=1; \
+	$(MAKE) --keep-going eco-checks || status=1; \
+	$(MAKE) --keep-going eco2-checks || status=1; \
+	$(MAKE) -j 3 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
+	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$*
