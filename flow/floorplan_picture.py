@@ -1,4 +1,4 @@
-"""Small picture of the placed block: cell density, banks, block pins by edge and the M8/M9 grid.
+"""Small picture of the placed block: cell density, banks, spare groups, block pins by edge and the M8/M9 grid.
 
 Run under OpenROAD's Python: openroad -python -no_init flow/floorplan_picture.py LAYOUT.def PICTURE.png
 with TECH_LEF, CELL_LEFS and MACRO_LEFS set as for the flow. Straps are drawn at their true width,
@@ -84,6 +84,24 @@ for net in block.getNets():
             alpha = alpha * min(1.0, narrow)
             region = pixels(box)
             image[region] = image[region] * (1 - alpha) + colour * alpha
+
+# Spare groups, a yellow square with a black rim at the centre of each group's cells
+groups = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        box = inst.getBBox()
+        group = "_".join(name.split("_")[:3])
+        groups.setdefault(group, []).append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+spare_marker = max(3, width_px // 160)
+for places in groups.values():
+    x = sum(place[0] for place in places) / len(places) - die.xMin()
+    y = sum(place[1] for place in places) / len(places) - die.yMin()
+    column = int(x * scale)
+    row = int((die.dy() - y) * scale)
+    image[max(row - spare_marker, 0):row + spare_marker, max(column - spare_marker, 0):column + spare_marker] = (0, 0, 0)
+    image[max(row - spare_marker + 1, 0):row + spare_marker - 1,
+          max(column - spare_marker + 1, 0):column + spare_marker - 1] = (250, 210, 0)
 
 # Block pins, marked by edge
 edge_colours = {"north": (120, 30, 150), "east": (230, 110, 0), "south": (20, 100, 200), "west": (0, 130, 130)}
