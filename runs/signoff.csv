@@ -4,34 +4,34 @@ khella_du,bench_retire_per_cycle,4
 khella_du,bench_rob_drain_retire_per_cycle,3.909
 khella_du,bench_tag_round_trip_cycles,13
 khella_du,bench_two_thread_dispatch_per_cycle,3.981
-khella_du,cell_area_um2,9095.69
+khella_du,cell_area_um2,9189.42
 khella_du,core_area_um2,19493.9
 khella_du,die_area_um2,20729.1
 khella_du,excepted_endpoints,14364
 khella_du,exceptions,20
-khella_du,hold_slack_ns,0.011092
+khella_du,hold_slack_ns,0.01085
 khella_du,max_delays_ns,1.25
 khella_du,period_ns,1.25
-khella_du,power_mw,25.2439
-khella_du,setup_slack_ns,0.047643
+khella_du,power_mw,25.4492
+khella_du,setup_slack_ns,0.043662
 khella_du,synth_cells,56888
-khella_du,timed_endpoints,37016
-khella_du,wire_length_um,543520
+khella_du,timed_endpoints,37122
+khella_du,wire_length_um,546562
 khella_du_r1,bench_dispatch_per_cycle,4
 khella_du_r1,bench_retire_per_cycle,4
 khella_du_r1,bench_rob_drain_retire_per_cycle,3.909
 khella_du_r1,bench_tag_round_trip_cycles,13
 khella_du_r1,bench_two_thread_dispatch_per_cycle,3.981
-khella_du_r1,cell_area_um2,9101.38
+khella_du_r1,cell_area_um2,9195.11
 khella_du_r1,core_area_um2,19493.9
 khella_du_r1,die_area_um2,20729.1
 khella_du_r1,excepted_endpoints,14380
 khella_du_r1,exceptions,20
-khella_du_r1,hold_slack_ns,0.010406
+khella_du_r1,hold_slack_ns,0.01085
 khella_du_r1,max_delays_ns,1.25
 khella_du_r1,period_ns,1.25
-khella_du_r1,power_mw,25.2447
-khella_du_r1,setup_slack_ns,0.047631
+khella_du_r1,power_mw,25.4502
+khella_du_r1,setup_slack_ns,0.043988
 khella_du_r1,synth_cells,56586
-khella_du_r1,timed_endpoints,37050
-khella_du_r1,wire_length_um,544448
+khella_du_r1,timed_endpoints,37156
+khella_du_r1,wire_length_um,547305
