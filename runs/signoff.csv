@@ -35,3 +35,21 @@ khella_du_r1,setup_slack_ns,0.043988
 khella_du_r1,synth_cells,56586
 khella_du_r1,timed_endpoints,37156
 khella_du_r1,wire_length_um,547305
+khella_du_r2,bench_dispatch_per_cycle,4
+khella_du_r2,bench_retire_per_cycle,4
+khella_du_r2,bench_rob_drain_retire_per_cycle,3.909
+khella_du_r2,bench_tag_round_trip_cycles,13
+khella_du_r2,bench_two_thread_dispatch_per_cycle,3.981
+khella_du_r2,cell_area_um2,9195.11
+khella_du_r2,core_area_um2,19493.9
+khella_du_r2,die_area_um2,20729.1
+khella_du_r2,excepted_endpoints,14388
+khella_du_r2,exceptions,20
+khella_du_r2,hold_slack_ns,0.011529
+khella_du_r2,max_delays_ns,1.25
+khella_du_r2,period_ns,1.25
+khella_du_r2,power_mw,25.4509
+khella_du_r2,setup_slack_ns,0.043988
+khella_du_r2,synth_cells,56966
+khella_du_r2,timed_endpoints,37164
+khella_du_r2,wire_length_um,548151
