@@ -10,12 +10,14 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r16 is the release sign-off
-of a clean build of commit 4011cf8 (release 1.0.1), recorded in the run
-table, and most figures below are its own. Run r18 is the sign-off of
-release 1.1, which is release 1.0.1 with revision 1 added by an ECO, and run
-r22 that of release 1.2, whose views are the ones committed now (section
-Releases). Where a figure comes from another build, the text names it.
+Figures below name the run that made them. Run r25 is the sign-off of
+release 1.3, whose views are the ones committed now (section Releases). It
+is ``make signoff`` on a clean build of commit b7eb4d0, continued at commit
+fd1324e, which changes only the project's scan check, for the base and
+revision 1, and at commit 563ee3c for revision 2, whose stage was changed
+after its first sign-off (record r25). Its figures are the base's unless a
+revision is named. A figure of any other run or build names it, and where
+r25 did not measure that figure again the text says so.
 
 
 Releases
@@ -55,10 +57,56 @@ Releases
      - a new layout of the same RTL for less power (25.24 mW on the
        workload against 26.60 mW) with RVT cells, and revision 1 by the
        same ECO on it; same pins, outline, banks and grid (run r22)
+   * - 1.3
+     - 563ee3c
+     - 0 (base), 1, 2
+     - ``build/flow/`` and ``views/``, ``build/eco/`` and ``views/r1/``,
+       ``build/eco2/`` and ``views/r2/``
+     - spare cells in the base (section Spare cells), revision 1 by the
+       same ECO on it, and revision 2 (``THREAD_CFG`` bit 3
+       ``no_l2_flush``) as a change of metal and vias alone on revision 1;
+       same pins, outline, banks and grid (run r25)
+
+Each release is rebuilt from its commit with ``make``, which runs the
+layout of the base and, from release 1.1 on, the ECOs on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Release
+     - Command
+     - Result
+   * - 1.0.1
+     - ``git checkout 4011cf8 && make``
+     - base under ``build/flow/``
+   * - 1.1
+     - ``git checkout 9b13e9e && make``
+     - base of 1.0.1 under ``build/flow/``, revision 1 under
+       ``build/eco/``
+   * - 1.2
+     - ``git checkout 84b3fef && make``
+     - base under ``build/flow/``, revision 1 under ``build/eco/``
+   * - 1.3
+     - ``git checkout 563ee3c && make``
+     - base with spares under ``build/flow/``, revision 1 under
+       ``build/eco/``, revision 2 under ``build/eco2/``
+
+``make signoff`` on the same commit adds the sign-off runs, which the
+records r16, r18, r22 and r25 give.
+
+Release 1.3 has the pins and abstract of 1.2 in each configuration (line
+for line past the first, which names the make target), and new timing
+models, since the base was placed and routed again around the spares.
+Revision 2 changes only registers and their read-back: firmware that sets
+``no_l2_flush`` reads ``ID`` bits 15:12 first, which give 2, and a block of
+revision 0 or 1 ignores the bit. Its timing model is written from the
+database of revision 2, so the arcs of the rerouted nets carry their new
+wires.
 
 Release 1.2 has the pins and abstract of 1.0.1 and a new timing model,
 since its cells are mostly RVT: its clock-to-output times and the tree's
-arrival differ (mean arrival 233.6 ps at SS against 247.7 ps in r16).
+arrival differ (mean arrival at SS 233.6 ps in r22 against 247.7 ps in r16).
 Releases 1.0.1 and 1.1 are rebuilt from their commits. Release 1.1 is an
 ECO on the routed database of 1.0.1, so both builds come from one
 checkout: ``make views`` makes the 1.0.1 views under
@@ -86,46 +134,56 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r16
+     - r25
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r16
+     - r25
    * - Cells at synthesis (``PREGS`` = 192)
      - 56,888, of which 8,521 registers
-     - r16
+     - r25
    * - Cells after layout
-     - 69,427
-     - r16
+     - 66,672, of which 553 spares
+     - r25
    * - Cell area
-     - 9,281 um2
-     - r16
-   * - Utilization, at the floorplan and final
-     - 51.3% and 57.8%
-     - r16
+     - 9,189.4 um2
+     - r25
+   * - Utilization at the floorplan
+     - 51.3%
+     - r25
+   * - Utilization, final
+     - 57.3%
+     - r25
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
 
-The outline was sized at RTL freeze and is fixed, so the banks and the grid
-stay on the bump map. The specification gives the count by unit. Signals use
-M1 to M7, and M8 and M9 carry the block's grid.
+Revisions 1 and 2 have 66,713 cells and 9,195.1 um2 after layout, since
+revision 1 adds its cells and revision 2 only rewires spares. The outline was
+sized at RTL freeze and is fixed, so the banks and the grid stay on the
+bump map. The specification gives the count by unit. Signals use M1 to M7,
+and M8 and M9 carry the block's grid.
 
 
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout and the installed
-tools, in about 20 minutes at eight threads with the project's own checks
-(run r16). The files lie under
-the build folder ``build/flow/`` as the table gives them. The abstract and
-the timing model are also committed under ``views/`` at the top of the
-repository, where ``make views-update`` copies a fresh build of both.
-Sign-off can compare a committed view with the one it has just built, so
-each begins with a line naming its generator, and neither holds a date or a
-path. Two clean builds at the same thread count gave byte-identical DEF,
-SPEF, abstract and model (commits 28b274b and 1636e7f, whose layout scripts
-are the same), and in run r16 sign-off found the committed views equal to
-the rebuilt ones.
+``make views`` builds every view of the base from a clean checkout and the
+installed tools. In run r25 its layout stages and views took 409 s at eight
+threads (the stage times in ``build/flow/logs/times.txt``), after a
+synthesis of 226 s of processor time. The files lie under the build folder
+``build/flow/`` as the table gives them, and ``make eco-views`` and ``make
+eco2-views`` write those of revisions 1 and 2 under ``build/eco/`` and
+``build/eco2/`` with the same names. The abstract and the timing model are
+also committed, the base's under ``views/`` at the top of the repository
+and those of the revisions under ``views/r1/`` and ``views/r2/``, where
+``make views-update``, ``make eco-views-update`` and ``make
+eco2-views-update`` copy a fresh build. Sign-off can compare a committed
+view with the one it has just built, so each begins with a line naming its
+generator, and neither holds a date or a path. Two clean builds at the same
+thread count gave byte-identical DEF, SPEF, abstract and model (commits
+28b274b and 1636e7f, whose layout scripts are the same). The committed
+views are byte for byte those of run r25's build, and in r25 sign-off found
+those of all three configurations equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +226,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r16) took the
+cells before DRC and LVS of the chip. The block's sign-off (r25) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -187,7 +245,7 @@ of the layout settings. It fails on a signal pin off its edge or layers, on
 a supply shape below M8, on an open layer among M1 to M7, on an
 obstruction on M8 or M9 and on a pin count that differs from the netlist.
 Its bad input (``make check-abstract-case``) has five such faults and is
-refused.
+refused. In run r25 it found no fault in the abstract of any configuration.
 
 Timing model
 ------------
@@ -206,7 +264,7 @@ that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
 of the block's own arrival (build of commit 28b274b), and the comparison
-below finds it holding from 10 to 80 ps of clock transition (run r15).
+below finds it holding from 10 to 80 ps of clock transition (run r25).
 
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
 ``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
@@ -222,30 +280,39 @@ and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
 1 ps, or within the tolerance of a cause written in
 ``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
 pin of the model has a capacitance of its own (on ``ren_valid[0]`` the
-0.32 fF of wire from its output buffer to the pin), which the top's timer
-adds to the load at which it reads the tables. The comparison reads them the
-same way.
+0.31 fF of wire from its output buffer to the pin in run r25), which the
+top's timer adds to the load at which it reads the tables. The comparison
+reads them the same way.
 
-.. list-table:: Model against block, run r15 (78 entries)
+.. list-table:: Model against block, largest difference, run r25 (78 entries in each configuration)
    :header-rows: 1
-   :widths: 56 14 30
+   :widths: 43 12 15 15 15
 
    * - Arcs
      - Entries
-     - Largest difference
+     - Base
+     - Revision 1
+     - Revision 2
    * - setup and hold of ``dec_valid``, ``cmp_valid[0]``, ``cfg_req``
      - 54
-     - 0.04 ps
+     - 0.03 ps
+     - 0.03 ps
+     - 0.03 ps
    * - clock to output of ``ren_valid[0]``, ``ret_valid[0]``, 10 fF
      - 12
-     - 0.29 ps
+     - 0.24 ps
+     - 0.25 ps
+     - 0.24 ps
    * - insertion delay of ``clk`` and ``cfg_clk``, early and late
      - 12
-     - 0.17 ps
+     - 0.16 ps
+     - 0.15 ps
+     - 0.15 ps
 
-No entry is off by more than 1 ps, so no cause is written. The run record
-r15 has every entry. At the 10 ps clock transition, for example, the model
-gives 480.3 ps late from ``clk`` to ``ren_valid[0]`` and the block 480.1 ps.
+No entry is off by more than 1 ps, so no cause is written. Every entry is
+listed in ``views/khella_du_ss_aged.compare.txt`` of each build. At the 10
+ps clock transition, for example, the base's model gives 535.3 ps late from
+``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r25).
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -266,9 +333,10 @@ script run at that corner. The port budgets are counted from the register
 nearest the clock's mean arrival at that corner, which the file names as
 ``-reference_pin``, so it applies to this netlist and its SPEF. Read at its
 own corner, each file gave the same worst slacks as the mode file under
-``constraints/`` with the grade (FF hold +10.94 ps, SS setup +47.21 ps in
-the functional mode, run r15). ``constraints/`` holds the mode files and
-``grade.tcl``, which set the right derates for any corner.
+``constraints/`` with the grade in run r15 (FF hold +10.94 ps, SS setup
++47.21 ps in the functional mode). That comparison was not made again in
+run r25. ``constraints/`` holds the mode files and ``grade.tcl``, which set
+the right derates for any corner.
 
 
 Pins and port budgets
@@ -278,7 +346,8 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of run r16.
+those of the abstracts of run r25, which are the same in all three
+configurations.
 
 .. list-table::
    :header-rows: 1
@@ -384,11 +453,44 @@ Clocks and resets
 edge on M4 (y = 63.45 um), and ``cfg_clk`` enters 6 um below it. Trunks run
 on M5 to M7 down to the leaf buffers. Insertion delay must stay at or below
 350 ps, measured at SS with the late derate, to balance with the fetch,
-rename and scheduler partitions. The project's clock report gave 283 ps at
-most and 267 ps on average (r16). The model's clock tree arcs of ``clk``
-give 181.9 ps early and 266.6 ps late at the registers with a 10 ps clock
-transition, and 196.1 and 283.2 ps at 80 ps (r16). ``cfg_clk`` runs the register port at 100 MHz, asynchronous to
-``clk``. In scan shift both clocks come from the tester at 10 ns.
+rename and scheduler partitions. ``cfg_clk`` runs the register port at 100
+MHz, asynchronous to ``clk``. In scan shift both clocks come from the
+tester at 10 ns.
+
+.. list-table:: Clock trees of the base, run r25
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``clk``
+     - ``cfg_clk``
+   * - Sinks (project's clock report)
+     - 8,495
+     - 103
+   * - Insertion delay at SS, late, most and mean (project's clock report)
+     - 269.4 and 248.9 ps
+     - 150.7 and 142.5 ps
+   * - Model's tree arcs, early and late, at 10 ps clock transition
+     - 171.5 and 256.1 ps
+     - 104.8 and 146.8 ps
+   * - The same at 80 ps clock transition
+     - 186.3 and 273.1 ps
+     - 121.2 and 166.1 ps
+   * - Mean arrival at the registers at SS (sign-off)
+     - 231.9 ps
+     - 130.1 ps
+   * - Largest skew of a port register from that mean at SS (sign-off)
+     - 14.1 ps (at most 62.5)
+     - 9.1 ps (at most 500)
+
+The tree has 1,091 buffers (130.3 um2) over 1,471 clock nets, of which 378
+lie above the leaf buffers (the project's cell and clock reports).
+Revisions 1 and 2 have the same tree with eight more ``clk`` sinks. Their
+insertion delay at most is 269.9 and 270.1 ps, and the mean arrival of
+``clk`` at SS is 232.0 ps in revision 1. In the base the clock report
+found 0.096 um of M4 outside M5 to M7 on
+``clknet_2_2__f_clk``, a net of the ``clk`` tree above the leaf buffers,
+and so failed its layer check, which passed on both revisions.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block. Both clocks must run while their resets are
@@ -434,8 +536,10 @@ go to every kit macro whose Liberty names no corner, which is
 ``fakeregfile_64x64`` alone. They are the 10% that sign-off asks of a
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
-lower (it is 320 ps in the SS register library). The written SDC files of run r15
-carry exactly the values of their corner. At FF, for example, they hold
+lower (it is 320 ps in the SS register library). The written SDC files of
+run r25 carry exactly the values of their corner, with no difference in the
+30 settings that ``make views`` checks in any file of the three
+configurations. At FF, for example, they hold
 ``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
 ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the banks,
 ``set_max_transition 150`` and ``-clock_path 80``.
@@ -444,10 +548,11 @@ carry exactly the values of their corner. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r16 gave 26.6 mW on the sustained workload, of which 12.2 mW are the
-eight banks at their fixed figure of about 1.5 mW each. Its static drop is
-1.01% on VDD (7.06 mV) and 0.90% on VSS (6.31 mV), both at bank 1 of the
-queue.
+Run r25 gave 25.45 mW on the sustained workload, of which 12.20 mW are
+the eight banks at their fixed figure of about 1.5 mW each. Revisions 1 and
+2 gave 25.45 mW as well. The static drop of the base is 1.01% on VDD (7.06 mV) and
+0.90% on VSS (6.28 mV), both at bank 1 of the queue, and revisions 1 and 2
+gave the same drops.
 
 That figure rests on an assumption about the feed that the integrator must
 meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
@@ -480,10 +585,13 @@ Scan and test-mode reset
 The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
-after the tree, so a chain's ends can lie away from the west scan pins. The
-project's scan shift check traced 8,515 flops, 561 or 562 on each ``clk``
-chain and 96 on chain 15, and shifted every chain without a fault (r16). ``SDFH`` has only a QN output,
-so a chain inverts its data when it holds an odd number of flops.
+after the tree, so a chain's ends can lie away from the west scan pins.
+The chains also carry the 53 spare flops (section Spare cells). In run r25
+the project's scan shift check traced 8,568 flops in the base, 564 or 565
+on each ``clk`` chain and 99 on chain 15, and shifted every chain without a
+fault. Revisions 1 and 2 hold 8,576 flops, since revision 1 adds eight, and
+passed the same way. ``SDFH`` has only a QN output, so a chain inverts its
+data when it holds an odd number of flops.
 ``make scan-sim`` writes the length and inversion of each chain of a build
 to ``build/checks/scan_shift_sim/chains.txt``.
 
@@ -516,7 +624,7 @@ alone, a register behind such a gate whose input happens to be known would
 look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
 towards counting a flop as reset, and such a flop can only make the check
 fail. The flops that the rule leaves out are printed by register. On this
-design they are these:
+design they are these, the same in all three configurations of run r25:
 
 .. list-table::
    :header-rows: 1
@@ -548,16 +656,98 @@ design they are these:
      - no reset by design. ``armed`` is cleared only in the first cycle of
        a reset, as told by ``core_in_reset``, so it follows that flop's load
 
-On the final layout of the build of commit 67f3e3d, the check of commit
-5b6b87c compared 6,656 flops (653 of them reset to 1) after both loads
-and found no mismatch and no unknown value. The 1,859 flops in the table
-were left out. The shift part passed on all 16 chains as before. The whole
-check took 66 s, of which the RTL runs took about 16 s and the capture
-about 6 s of the netlist simulation. On a netlist copy in which the
-``rst_n`` input of the bypass gate is moved to ``scan_mode``
+The spare flops hold no register of the RTL. A free one loads its tie
+cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets
+to 0, so the check expects all 53 at 0. On the final layout of the base in
+run r25 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
+1, and the spares) after both loads and found no mismatch and no unknown
+value. The 1,859 flops in the table were left out. Revisions 1 and 2
+compared 6,717 flops with the same result. The whole check took 45 s on the
+base. Its parts were timed only on the build of commit 67f3e3d, where the
+RTL runs took about 16 s of 66 s and the capture about 6 s of the netlist
+simulation. On a netlist copy in which the ``rst_n`` input of the bypass
+gate is moved to ``scan_mode``
 (``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so that the core
 domain never sees its reset in scan mode, the shift still passed and the
-capture failed with 6,123 mismatches, 467 of them unknown.
+capture failed with 6,142 mismatches, 467 of them unknown (run r25).
+
+
+Spare cells
+===========
+
+From release 1.3 the base holds spare cells, so that later fixes of a few
+gates need only new metal and via masks. Revision 2 was made that way
+(``eco/r2_no_l2_flush.tcl``), and a fix of the chip team can follow it.
+
+The spares come in 50 groups, one in each 20 um bin of the core that holds
+at least 40 um2 of placed cells, at the centre of that bin's cell area.
+Each group is named ``spare_C_R`` after its bin's column and row from the
+core's lower left corner, and each cell ``spare_C_R_KIND``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Kind
+     - Cell
+     - Wiring in the base
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D on the tie net; CLK on a leaf of ``clk``; SE on ``scan_en``; in
+       a ``clk`` scan chain, QN driving the next scan input
+   * - ``cfg_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - as ``flop``, on ``cfg_clk`` and in chain 15; only in the three
+       groups whose bins hold register-port flops
+   * - ``nor2_a``, ``nor2_b``
+     - ``NOR2x1_ASAP7_75t_L``
+     - inputs on the tie net, output open
+   * - ``nand2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``AND2x2``, ``OR2x2``
+     - inputs on the tie net, output open
+   * - ``ao21``, ``ao22``
+     - ``AO21x1``, ``AO22x1``
+     - inputs on the tie net, output open
+   * - ``inv``, ``buf``
+     - ``INVx2``, ``BUFx4``
+     - input on the tie net, output open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives ``spare_C_R_tied``, which reaches every tied input of the
+       group
+
+All are LVT. Together they are 553 cells and 62.3 um2, 0.68% of the cell
+area, and the final layout of every configuration of run r25 holds all of
+them. On the base's final layout (run r25, the project's floorplan check
+with ``--spares``) every cell of the core lies within 28.2 to 30.4 um (x
+plus y) of a spare of each ``clk`` kind, and every register-port cell within
+20.1 um of a ``cfg_flop``. The spares are fixed in place, and the layout
+stages keep them from repair. The floorplan check fails on a spare that was
+resized, moved or removed, and on a reach over 40 um.
+
+To use a spare, take its input off the group's tie net and join it to the
+new net, and give its output a new net. A spare is free while every input
+that is neither CLK, SE nor SI is on its tie net and its output (a flop's
+D, for a flop) has no load beyond the scan hop. A spare flop is already on
+the tree and in a chain, so using it changes neither: only D and the loads
+of QN change. It runs on the free clock, so a register behind a clock gate
+is built as an enable mux in front of D, which the sign-off equivalence
+proves as an enable. The spare gates and tie nets are marked as not to be
+touched in the database. Clear that mark on the spares that a fix uses.
+
+Revision 2 used 27 spares (4 flops, 5 ``NOR2``, 5 ``AO21``, 3 ``AO22``, 4
+``OR2`` and 6 ``INV``) in eight groups from ``spare_0_0`` to ``spare_1_3``,
+near the register port and the share check, and rerouted 53 nets (run r25,
+``runs/r25/eco_r2_spares.txt``). The worst slack through a used spare was
++343.0 ps for setup at SS and +25.8 ps for hold at FF in the stage's own
+timing. The specification (section Release 1.3) puts the cost of a new
+wire of 25 um at about 26 ps at SS with the aged derate, and that of a
+spare gate put into a path at 80 to 100 ps with its two wires. A new wire
+also loads the base net that it joins: the first form of revision 2 took
+four base nets over the 150 ps transition limit (up to 202 ps), and its
+stage now moves the spare inputs of such a net behind a spare buffer
+(record r25). A mask at the flush request's D missed setup by 28.5 ps
+(record r24).
 
 
 What the core must guarantee

@@ -1701,13 +1701,13 @@ The build of release 1.3 (run r25, commit fd1324e) has 50 groups, three
 of them with a ``cfg_clk`` flop: 553 spare cells and 62.3 um2, 0.68% of the
 cell area. The reach is 28.2 to 30.4 um for the ``clk`` kinds and 20.1 um
 for the ``cfg_clk`` flop. The stage of revision 1 added its 42 cells with
-none moved farther than 21.5 um from its target, and revision 2 used 28
-spares in seven groups near the register port and the share check, with
-no buffer for hold, and rerouted 53 nets. The spare flops of threads 2 and
-3 lie 47 and 42 um on average from the cells they join, beyond the reach,
-because the nearer groups' flops went to threads 0 and 1 (one flop a
-group). Their paths keep at least 19.5 ps of hold at FF and 260.9 ps of
-setup at SS in the stage's own timing.
+none moved farther than 21.5 um from its target. Revision 2 (rebuilt at
+commit 563ee3c) used 27 spares in eight groups near the register port and
+the share check, needed no buffer, and rerouted 52 nets. The spare flops of
+threads 2 and 3 lie 47 and 42 um on average from the cells they join,
+beyond the reach, because the nearer groups' flops went to threads 0 and 1
+(one flop a group). Through every used spare the stage's own timing keeps
+at least 343.0 ps of setup at SS and 25.8 ps of hold at FF.
 
 With the spares the power on the workload is above the goal of release
 1.2 (record r24): the spare flops take 0.051 mW, and the tree, which the

@@ -288,3 +288,14 @@ for the stage's own constraints.
      - 66,672
      - 9,189 (cells, layout, t4)
      - ``r24_spare_trials.rst``
+   * - r25
+     - b7eb4d0, fd1324e; revision 2 at 563ee3c
+     - release 1.3 sign-off: base with spares, revisions 1 and 2, clean build
+     - +43.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 66,672
+     - 9,189 (cells, sign-off; r1 9,195)
+     - ``r25_release_13.rst``
