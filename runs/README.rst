@@ -299,3 +299,14 @@ for the stage's own constraints.
      - 66,672
      - 9,189 (cells, sign-off; r1 9,195)
      - ``r25_release_13.rst``
+   * - r26
+     - 2c05960, 246cfa7, build of r25
+     - release bars of 1.3, all three configurations
+     - +43.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 66,672
+     - 9,189 (cells, sign-off; r1 and r2 9,195)
+     - ``r26_release_bars_13.rst``
