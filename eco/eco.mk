@@ -69,22 +69,28 @@ eco-views-update: eco-views
 	@mkdir -p $(COMMITTED_VIEWS)/r1
 	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r1/
 
-# The project's own checks on the ECO database: scan shift and capture, unknowns after reset on
-# its netlist, clock tree, cell mix, and the floorplan and chain targets against the base's plan
+# The project's own checks on an ECO database: scan shift and capture, unknowns after reset on
+# its netlist, clock tree, cell mix, and the floorplan, chain and spare targets against the base's
+# plan. Every check runs, and the target fails at the end if one failed.
+# The scan and clock checks run in a sub-make, which each rule names itself, so that make sees it
+# as one. The rest: build folder, name of its checks, further floorplan check options
+define eco_checks
+	@($(call run_check,xcheck_$(2)_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
+	    scripts/xcheck --netlist $(1)/6_final.v --work $(1)/checks/xcheck_netlist)) || touch $(1)/checks/failed
+	@($(call run_check,cell_report_$(2),scripts/cell_report $(1)/6_final.def --limits $(CHECK_LIMITS))) \
+	    || touch $(1)/checks/failed
+	scripts/check_floorplan $(1)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
+	    --spares $(ECO_BASE)/3_4_detail.def $(3) || touch $(1)/checks/failed
+	@test ! -f $(1)/checks/failed
+endef
+
 ECO_CHECKS := $(ECO_BUILD)/checks
 eco-checks: CHECKS := $(ECO_CHECKS)
-# Every check runs, and the target fails at the end if one failed.
 eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
 	@mkdir -p $(ECO_CHECKS); rm -f $(ECO_CHECKS)/failed
 	DESIGN_FILE=$(ECO_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_DEF=$(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def scan-sim clock-report || touch $(ECO_CHECKS)/failed
-	@($(call run_check,xcheck_eco_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
-	    scripts/xcheck --netlist $(ECO_BUILD)/6_final.v --work $(ECO_CHECKS)/xcheck_netlist)) || touch $(ECO_CHECKS)/failed
-	@($(call run_check,cell_report_eco,scripts/cell_report $(ECO_BUILD)/6_final.def --limits $(CHECK_LIMITS))) \
-	    || touch $(ECO_CHECKS)/failed
-	scripts/check_floorplan $(ECO_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
-	    --spares $(ECO_BASE)/3_4_detail.def || touch $(ECO_CHECKS)/failed
-	@test ! -f $(ECO_CHECKS)/failed
+	$(call eco_checks,$(ECO_BUILD),eco)
 
 # Revision 2: both patches on a copy, and the spares of revision 1's database wired by metal alone
 ECO2_SRC := $(ECO2_BUILD)/src
@@ -146,12 +152,6 @@ eco2-checks: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/design.json
 	@mkdir -p $(ECO2_CHECKS); rm -f $(ECO2_CHECKS)/failed
 	DESIGN_FILE=$(ECO2_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO2_CHECKS) SCAN_DEF=$(ECO2_BUILD)/6_final.def \
 	    CLOCK_DEF=$(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.def scan-sim clock-report || touch $(ECO2_CHECKS)/failed
-	@($(call run_check,xcheck_eco2_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
-	    scripts/xcheck --netlist $(ECO2_BUILD)/6_final.v --work $(ECO2_CHECKS)/xcheck_netlist)) || touch $(ECO2_CHECKS)/failed
-	@($(call run_check,cell_report_eco2,scripts/cell_report $(ECO2_BUILD)/6_final.def --limits $(CHECK_LIMITS))) \
-	    || touch $(ECO2_CHECKS)/failed
-	scripts/check_floorplan $(ECO2_BUILD)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \
-	    --spares $(ECO_BASE)/3_4_detail.def --spares-used-max 32 || touch $(ECO2_CHECKS)/failed
-	@test ! -f $(ECO2_CHECKS)/failed
+	$(call eco_checks,$(ECO2_BUILD),eco2,--spares-used-max 32)
 
 endif
