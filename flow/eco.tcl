@@ -58,7 +58,7 @@ dict for {name pins} $after {
 }
 puts "ECO: $stale nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+route_detail -output_drc $reports.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1
 check_antennas -report_file $reports.antenna.rpt
 

@@ -106,6 +106,29 @@ proc load_stage {stage} {
     }
 }
 
+# Detailed route, then the nets that left their layer range are routed again with the rest in
+# place. The upper clock nets must stay on the clock layers beyond pin access, and a jog the
+# router takes through a lower layer is not repaired by more routing iterations.
+proc route_detail {args} {
+    detailed_route {*}$args
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [nets_off_layers]
+        if {![llength $nets]} {
+            return
+        }
+        puts "Routed again off their layers, round $round: $nets"
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$args
+    }
+    set nets [nets_off_layers]
+    if {[llength $nets]} {
+        error "Nets still off their layer range after routing again: $nets"
+    }
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
