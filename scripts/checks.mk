@@ -69,6 +69,7 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
 	    "cell_hold|scripts/cell_report $(BAD_CASES)/cell_report/hold_heavy.def --limits $(BAD_CASES)/cell_report/few_hold.limits" \
 	    "floorplan_spares|scripts/check_floorplan $(BAD_CASES)/check_floorplan/spares_layout.def --spares $(BAD_CASES)/check_floorplan/spares_reference.def" \
+	    "floorplan_fourth_reach|scripts/check_floorplan $(BAD_CASES)/check_floorplan/three_groups.def --spares $(BAD_CASES)/check_floorplan/three_groups.def" \
 	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef" \
 	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc" \
 	    "model_arcs|tclsh $(BAD_CASES)/model_compare/unaged_arc.tcl $(BUILD)/views/$(TOP)_ss_aged.lib $(CHECKS)/bad/unaged_arc.lib || exit 0; MODEL_LIB=$(CHECKS)/bad/unaged_arc.lib MODEL_REPORT=$(CHECKS)/bad/unaged_arc.compare.txt $(PNR_RUN) flow/model_compare.tcl"; do \
