@@ -718,12 +718,12 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
 
 All are LVT. Together they are 553 cells and 62.3 um2, 0.68% of the cell
 area, and the final layout of every configuration of run r25 holds all of
-them. On the base's final layout (run r25, the project's floorplan check
-with ``--spares``) every cell of the core lies within 28.2 to 30.4 um (x
-plus y) of a spare of each ``clk`` kind, and every register-port cell within
-20.1 um of a ``cfg_flop``. The spares are fixed in place, and the layout
-stages keep them from repair. The floorplan check fails on a spare that was
-resized, moved or removed, and on a reach over 40 um.
+them. The project's floorplan check with ``--spares`` measures how far,
+x plus y, every cell of the core lies from the spares of each kind, and
+every register-port cell from a ``cfg_flop`` (table at the end of this
+section). The spares are fixed in place, and the layout stages keep them
+from repair. The floorplan check fails on a spare that was resized, moved or
+removed, and on a reach over 40 um.
 
 To use a spare, take its input off the group's tie net and join it to the
 new net, and give its output a new net. A spare is free while every input
@@ -748,6 +748,45 @@ four base nets over the 150 ps transition limit (up to 202 ps), and its
 stage now moves the spare inputs of such a net behind a spare buffer
 (record r25). A mask at the flush request's D missed setup by 28.5 ps
 (record r24).
+
+A fix that makes the same change in each of the four threads, such as a
+register bit per thread, takes four spares of a kind, and the farthest of
+them sets the length of its new wires. Besides the nearest spare of each
+kind, the floorplan check gives the largest distance from a cell to its
+fourth-nearest. The base of run r25 gives the same figures as the base of
+run r27 in the table.
+
+.. list-table:: Farthest spare from a cell of the core, x plus y, run r27 (commit 87e5bb4)
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Spares that a fix takes
+     - Farthest (um)
+   * - one of any ``clk`` kind
+     - 28.2 to 30.4
+   * - four of a kind that each group holds once (``flop``, ``nand2``,
+       ``and2``, ``or2``, ``ao21``, ``ao22``, ``inv``, ``buf``)
+     - 53.9 to 56.1
+   * - four ``NOR2x1`` (``nor2_a`` and ``nor2_b``)
+     - 39.0
+   * - one ``cfg_flop``, over the register port's cells
+     - 20.1
+   * - four ``cfg_flop``
+     - none, the base has three
+
+Four spares of a kind that each group holds once come from four groups, and
+the farthest lies about 26 um beyond the nearest and past the 40 um bound.
+By the specification's figure of 26 ps for 25 um of new wire on a ``NOR2x1``
+at SS with the aged derate, that adds about 27 ps to each such wire. Four
+``NOR2x1`` come from two groups and stay within 39.0 um. A spare flop's QN
+wire of 54 um is close to the 60 um (12 fF) at which an ``SDFHx1`` breaks
+the 150 ps transition limit at SS (Khella-DU design review, case S3), so a
+register of four flops whose loads lie apart should keep a spare buffer in
+hand for each far QN. The flops of threads 2 and 3 in revision 2 came 61 and
+52 um at most from the cells they join (record r25). The worst cell in the
+table is in each case the input buffer of a scan port in a corner of the
+core, where a fix is unlikely. The base has three ``cfg_flop`` spares, and a
+register of four bits on ``cfg_clk`` therefore has no fix by metal alone.
 
 
 What the core must guarantee

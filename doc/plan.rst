@@ -1697,17 +1697,82 @@ floorplan check, against at most 32.
 As built
 --------
 
-The build of release 1.3 (run r25, commit fd1324e) has 50 groups, three
-of them with a ``cfg_clk`` flop: 553 spare cells and 62.3 um2, 0.68% of the
-cell area. The reach is 28.2 to 30.4 um for the ``clk`` kinds and 20.1 um
-for the ``cfg_clk`` flop. The stage of revision 1 added its 42 cells with
-none moved farther than 21.5 um from its target. Revision 2 (rebuilt at
-commit 563ee3c) used 27 spares in eight groups near the register port and
-the share check, needed no buffer, and rerouted 52 nets. The spare flops of
-threads 2 and 3 lie 47 and 42 um on average from the cells they join,
-beyond the reach, because the nearer groups' flops went to threads 0 and 1
-(one flop a group). Through every used spare the stage's own timing keeps
-at least 343.0 ps of setup at SS and 25.8 ps of hold at FF.
+The build of release 1.3 (run r25, commit fd1324e) has 50 groups, three of
+them with a ``cfg_clk`` flop: 553 spare cells and 62.3 um2, 0.68% of the
+cell area. Every kind keeps within the bound of 40 um (table below). The
+stage of revision 1 added its 42 cells with none moved farther than 21.5 um
+from its target. Revision 2 (rebuilt at commit 563ee3c) used 27 spares in
+eight groups near the register port and the share check, needed no buffer,
+and rerouted 52 nets. The spare flops of threads 2 and 3 lie 47 and 42 um on
+average from the cells they join, beyond the reach, because the nearer
+groups' flops went to threads 0 and 1 (one flop a group). Through every used
+spare the stage's own timing keeps at least 343.0 ps of setup at SS and 25.8
+ps of hold at FF.
+
+A fix that needs one spare in each of the four threads, as revision 2 did
+with its flops, is bound by the fourth-nearest spare of the kind. The
+floorplan check on the final layout (``make check-spares``) therefore also
+gives, beside the reach, the largest distance from a cell to its
+fourth-nearest spare of each kind, over the same cells and without a limit.
+The base built from commit 87e5bb4 (run r27) and that of release 1.3 (run
+r25, built at b7eb4d0) give the same figures, since both layouts are the
+same up to detailed placement. Four spares of a kind that a group holds once
+lie up to 56.1 um from a cell, past the 40 um bound, and the worst cell of
+every kind is the input buffer of a scan port in a corner of the core. The
+two ``NOR2x1`` of each group keep their fourth-nearest within 39.0 um, and
+the three ``cfg_clk`` flops cannot give four. By these figures a register of
+four flops, one per thread, cannot be expected within the bound, which is a
+reason to reconsider the number of flops a group. The spare plan of release
+1.3 is unchanged.
+
+.. list-table:: Reach by kind on the final base layout, run r27 (commit 87e5bb4)
+   :header-rows: 1
+   :widths: 46 12 20 22
+
+   * - Kind
+     - Spares
+     - Nearest (um)
+     - Fourth-nearest (um)
+   * - ``SDFHx1`` on ``clk``
+     - 50
+     - 28.6
+     - 54.3
+   * - ``NOR2x1``, two a group
+     - 100
+     - 29.4
+     - 39.0
+   * - ``NAND2x1``
+     - 50
+     - 30.1
+     - 55.8
+   * - ``AND2x2``
+     - 50
+     - 30.4
+     - 56.1
+   * - ``OR2x2``
+     - 50
+     - 28.2
+     - 53.9
+   * - ``AO21x1``
+     - 50
+     - 28.5
+     - 54.2
+   * - ``AO22x1``
+     - 50
+     - 28.9
+     - 54.6
+   * - ``INVx2``
+     - 50
+     - 29.3
+     - 55.0
+   * - ``BUFx4``
+     - 50
+     - 29.6
+     - 55.3
+   * - ``SDFHx1`` on ``cfg_clk``, over the 102 cells of the register port
+     - 3
+     - 20.1
+     - none
 
 With the spares the power on the workload is above the goal of release
 1.2 (record r24): the spare flops take 0.051 mW, and the tree, which the
