@@ -1720,10 +1720,14 @@ same up to detailed placement. Four spares of a kind that a group holds once
 lie up to 56.1 um from a cell, past the 40 um bound, and the worst cell of
 every kind is the input buffer of a scan port in a corner of the core. The
 two ``NOR2x1`` of each group keep their fourth-nearest within 39.0 um, and
-the three ``cfg_clk`` flops cannot give four. By these figures a register of
-four flops, one per thread, cannot be expected within the bound, which is a
-reason to reconsider the number of flops a group. The spare plan of release
-1.3 is unchanged.
+the three ``cfg_clk`` flops cannot give four. By these figures a register of four flops, one per thread, can need QN
+wires of up to 54 um, near the 60 um at which case S3 of the design review
+puts an ``SDFHx1`` over the transition limit, so such a fix takes a spare
+buffer for each far QN (integration notes, section Spare cells). The spare
+plan of release 1.3 is kept. A second flop in each group would bring the
+fourth-nearest flop near the 39.0 um of the ``NOR2x1`` pair, but it adds
+clock power to a goal that is already missed, and the worst cells are scan
+port buffers in the corners, where a fix is unlikely.
 
 .. list-table:: Reach by kind on the final base layout, run r27 (commit 87e5bb4)
    :header-rows: 1
