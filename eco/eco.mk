@@ -4,70 +4,18 @@
 ECO_BUILD := build/eco
 ECO2_BUILD := build/eco2
 ECO_BASE := build/flow
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/r1_fetch_policy.patch
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
 
 # A sub-make with BUILD set to the ECO's folder uses the Makefile's view rules alone.
 ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD)),)
-
-.PHONY: eco-src eco-synth eco eco-views eco-views-update eco-checks
-
-# Patched copy of the RTL and the testbench, with a design file that points at it
-$(eval $(call inputs,eco_src,$(ECO_PATCH) design.json $(RTL) $(BENCH)))
-eco-src: $(ECO_BUILD)/design.json
-$(ECO_BUILD)/design.json: $(call stamp,eco_src)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/design_json.py design.json $(ECO_SRC) > $@
-
-# Synthesis of the patched RTL, the reference of the ECO's equivalence checks
-ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
-$(eval $(call inputs,eco_synth,tools/synth.tcl $(RTL) $(ECO_PATCH) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
-eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): RTL := $(ECO_RTL)
-$(ECO_SYNTH): SYNTH_DIR := $(ECO_BUILD)/synth
-$(ECO_SYNTH): $(call stamp,eco_synth) $(ECO_BUILD)/design.json
-	$(synth_recipe)
-
-# The ECO on the base's final database. It stands in for the base's last repair and fill,
-# so it writes 5_4_fill, and the base's own finish script makes 6_final from it.
-$(eval $(call inputs,eco_layout,eco/r1_fetch_policy.tcl $(FLOW_COMMON) $(ECO_BASE)/6_final.def))
-$(ECO_BUILD)/5_4_fill.odb $(ECO_BUILD)/5_4_fill.def &: $(call stamp,eco_layout) $(ECO_BASE)/6_final.def
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo "stage eco 5_4_fill: eco/r1_fetch_policy.tcl"
-	FLOW_BUILD=$(ECO_BUILD) BASE_BUILD=$(ECO_BASE) $(PNR_RUN) eco/r1_fetch_policy.tcl > $(ECO_BUILD)/logs/5_4_fill.log 2>&1 \
-	    || { tail -30 $(ECO_BUILD)/logs/5_4_fill.log; exit 1; }
-
-$(eval $(call inputs,eco_final,flow/finish.tcl $(FLOW_COMMON) $(ECO_BUILD)/5_4_fill.def))
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: $(call stamp,eco_final)
-	@echo "stage eco 6_final: flow/finish.tcl"
-	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
-	    || { tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1; }
 
 # The GDS and the hand-off views of the ECO database come from the base's own rules, run on the
 # ECO's build folder with its final database taken as built. That sub-make sees no change of the
 # final database, so outputs older than it are removed first.
 stale_outputs = for file in $(1)/6_final.gds $(1)/views/$(TOP)*; do \
     if [ -e $$file ] && [ $$file -ot $(1)/6_final.def ]; then rm -f $$file; fi; done
-ECO_SUBMAKE = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.odb \
-    VIEWS_MAKE_TARGET=eco-views VIEWS_COPY_TARGET=eco-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r1
-
-eco: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)
-	@$(call stale_outputs,$(ECO_BUILD))
-	$(ECO_SUBMAKE) gds
-
-eco-views: $(ECO_BUILD)/6_final.def
-	@$(call stale_outputs,$(ECO_BUILD))
-	$(ECO_SUBMAKE) views
-
-# The ECO's abstract and model are committed under views/r1/
-eco-views-update: eco-views
-	@mkdir -p $(COMMITTED_VIEWS)/r1
-	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r1/
+eco_submake = $(MAKE) BUILD=$(1) -o $(1)/6_final.def -o $(1)/6_final.odb \
+    VIEWS_MAKE_TARGET=$(notdir $(1))-views VIEWS_COPY_TARGET=$(notdir $(1))-views-update VIEWS_COPY_FOLDER=$(2)
 
 # The project's own checks on an ECO database: scan shift and capture, unknowns after reset on
 # its netlist, clock tree, cell mix, and the floorplan, chain and spare targets against the base's
@@ -84,74 +32,69 @@ define eco_checks
 	@test ! -f $(1)/checks/failed
 endef
 
-ECO_CHECKS := $(ECO_BUILD)/checks
-eco-checks: CHECKS := $(ECO_CHECKS)
-eco-checks: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/design.json
-	@mkdir -p $(ECO_CHECKS); rm -f $(ECO_CHECKS)/failed
-	DESIGN_FILE=$(ECO_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/6_final.def \
-	    CLOCK_DEF=$(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def scan-sim clock-report || touch $(ECO_CHECKS)/failed
-	$(call eco_checks,$(ECO_BUILD),eco)
+# One revision: build folder, patches in the order they apply, layout stage, database it starts
+# from, folder of its committed views, further floorplan check options. Its targets take the
+# build folder's name (eco, eco-src, eco-views and so on).
+define eco_revision
+.PHONY: $(notdir $(1))-src $(notdir $(1))-synth $(notdir $(1)) $(notdir $(1))-views \
+    $(notdir $(1))-views-update $(notdir $(1))-checks
 
-# Revision 2: both patches on a copy, and the spares of revision 1's database wired by metal alone
-ECO2_SRC := $(ECO2_BUILD)/src
-ECO2_PATCH := eco/r2_no_l2_flush.patch
-ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+# Patched copy of the RTL and the testbench, with a design file that points at it
+$(eval $(call inputs,$(notdir $(1))_src,$(2) design.json $(RTL) $(BENCH)))
+$(notdir $(1))-src: $(1)/design.json
+$(1)/design.json: $(call stamp,$(notdir $(1))_src)
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	for patch in $(2); do patch -d $(1)/src -p1 --quiet --no-backup-if-mismatch < $$$$patch || exit 1; done
+	python3 eco/design_json.py design.json $(1)/src > $$@
 
-.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-views-update eco2-checks
+# Synthesis of the patched RTL, the reference of the ECO's equivalence checks
+$(eval $(call inputs,$(notdir $(1))_synth,tools/synth.tcl $(RTL) $(2) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+$(notdir $(1))-synth: $(1)/synth/$(TOP).v
+$(1)/synth/$(TOP).v: RTL := $(addprefix $(1)/src/,$(RTL))
+$(1)/synth/$(TOP).v: SYNTH_DIR := $(1)/synth
+$(1)/synth/$(TOP).v: $(call stamp,$(notdir $(1))_synth) $(1)/design.json
+	$$(synth_recipe)
 
-$(eval $(call inputs,eco2_src,$(ECO_PATCH) $(ECO2_PATCH) design.json $(RTL) $(BENCH)))
-eco2-src: $(ECO2_BUILD)/design.json
-$(ECO2_BUILD)/design.json: $(call stamp,eco2_src)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl tb $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
-	python3 eco/design_json.py design.json $(ECO2_SRC) > $@
+# The ECO on its base's final database. It stands in for the base's last repair and fill, so it
+# writes 5_4_fill, and the base's own finish script makes 6_final from it.
+$(eval $(call inputs,$(notdir $(1))_layout,$(3) $(FLOW_COMMON) $(4)/6_final.def))
+$(1)/5_4_fill.odb $(1)/5_4_fill.def &: $(call stamp,$(notdir $(1))_layout) $(4)/6_final.def
+	@mkdir -p $(1)/logs
+	@echo "stage $(notdir $(1)) 5_4_fill: $(3)"
+	FLOW_BUILD=$(1) BASE_BUILD=$(4) $$(PNR_RUN) $(3) > $(1)/logs/5_4_fill.log 2>&1 \
+	    || { tail -30 $(1)/logs/5_4_fill.log; exit 1; }
 
-ECO2_SYNTH := $(ECO2_BUILD)/synth/$(TOP).v
-$(eval $(call inputs,eco2_synth,tools/synth.tcl $(RTL) $(ECO_PATCH) $(ECO2_PATCH) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
-eco2-synth: $(ECO2_SYNTH)
-$(ECO2_SYNTH): RTL := $(ECO2_RTL)
-$(ECO2_SYNTH): SYNTH_DIR := $(ECO2_BUILD)/synth
-$(ECO2_SYNTH): $(call stamp,eco2_synth) $(ECO2_BUILD)/design.json
-	$(synth_recipe)
+$(eval $(call inputs,$(notdir $(1))_final,flow/finish.tcl $(FLOW_COMMON) $(1)/5_4_fill.def))
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef &: $(call stamp,$(notdir $(1))_final)
+	@echo "stage $(notdir $(1)) 6_final: flow/finish.tcl"
+	FLOW_BUILD=$(1) $$(PNR_RUN) flow/finish.tcl > $(1)/logs/6_final.log 2>&1 \
+	    || { tail -30 $(1)/logs/6_final.log; exit 1; }
 
-# Like revision 1's stage, it writes 5_4_fill, from which the base's finish script makes 6_final.
-$(eval $(call inputs,eco2_layout,eco/r2_no_l2_flush.tcl $(FLOW_COMMON) $(ECO_BUILD)/6_final.def))
-$(ECO2_BUILD)/5_4_fill.odb $(ECO2_BUILD)/5_4_fill.def &: $(call stamp,eco2_layout) $(ECO_BUILD)/6_final.def
-	@mkdir -p $(ECO2_BUILD)/logs
-	@echo "stage eco2 5_4_fill: eco/r2_no_l2_flush.tcl"
-	FLOW_BUILD=$(ECO2_BUILD) BASE_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/r2_no_l2_flush.tcl > $(ECO2_BUILD)/logs/5_4_fill.log 2>&1 \
-	    || { tail -30 $(ECO2_BUILD)/logs/5_4_fill.log; exit 1; }
+$(notdir $(1)): $(1)/6_final.def $(1)/synth/$(TOP).v
+	@$$(call stale_outputs,$(1))
+	$$(call eco_submake,$(1),$(5)) gds
 
-$(eval $(call inputs,eco2_final,flow/finish.tcl $(FLOW_COMMON) $(ECO2_BUILD)/5_4_fill.def))
-$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/6_final.spef &: $(call stamp,eco2_final)
-	@echo "stage eco2 6_final: flow/finish.tcl"
-	FLOW_BUILD=$(ECO2_BUILD) $(PNR_RUN) flow/finish.tcl > $(ECO2_BUILD)/logs/6_final.log 2>&1 \
-	    || { tail -30 $(ECO2_BUILD)/logs/6_final.log; exit 1; }
+$(notdir $(1))-views: $(1)/6_final.def
+	@$$(call stale_outputs,$(1))
+	$$(call eco_submake,$(1),$(5)) views
 
-ECO2_SUBMAKE = $(MAKE) BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.odb \
-    VIEWS_MAKE_TARGET=eco2-views VIEWS_COPY_TARGET=eco2-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/r2
+$(notdir $(1))-views-update: $(notdir $(1))-views
+	@mkdir -p $(5)
+	cp $(1)/views/$(TOP).lef $(1)/views/$(TOP)_ss_aged.lib $(5)/
 
-eco2: $(ECO2_BUILD)/6_final.def $(ECO2_SYNTH)
-	@$(call stale_outputs,$(ECO2_BUILD))
-	$(ECO2_SUBMAKE) gds
+$(notdir $(1))-checks: CHECKS := $(1)/checks
+$(notdir $(1))-checks: $(1)/6_final.def $(1)/design.json
+	@mkdir -p $(1)/checks; rm -f $(1)/checks/failed
+	DESIGN_FILE=$(1)/design.json $$(MAKE) --keep-going CHECKS=$(1)/checks SCAN_DEF=$(1)/6_final.def \
+	    CLOCK_DEF=$(1)/6_final.def -o $(1)/6_final.def scan-sim clock-report || touch $(1)/checks/failed
+	$$(call eco_checks,$(1),$(notdir $(1)),$(6))
+endef
 
-eco2-views: $(ECO2_BUILD)/6_final.def
-	@$(call stale_outputs,$(ECO2_BUILD))
-	$(ECO2_SUBMAKE) views
-
-eco2-views-update: eco2-views
-	@mkdir -p $(COMMITTED_VIEWS)/r2
-	cp $(ECO2_BUILD)/views/$(TOP).lef $(ECO2_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/r2/
-
-ECO2_CHECKS := $(ECO2_BUILD)/checks
-eco2-checks: CHECKS := $(ECO2_CHECKS)
-eco2-checks: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/design.json
-	@mkdir -p $(ECO2_CHECKS); rm -f $(ECO2_CHECKS)/failed
-	DESIGN_FILE=$(ECO2_BUILD)/design.json $(MAKE) --keep-going CHECKS=$(ECO2_CHECKS) SCAN_DEF=$(ECO2_BUILD)/6_final.def \
-	    CLOCK_DEF=$(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.def scan-sim clock-report || touch $(ECO2_CHECKS)/failed
-	$(call eco_checks,$(ECO2_BUILD),eco2,--spares-used-max 32)
+# Revision 1 on the base, and revision 2 with both patches on revision 1's database, wired from
+# the base's spares by metal alone
+$(eval $(call eco_revision,$(ECO_BUILD),eco/r1_fetch_policy.patch,eco/r1_fetch_policy.tcl,$(ECO_BASE),$(COMMITTED_VIEWS)/r1))
+$(eval $(call eco_revision,$(ECO2_BUILD),eco/r1_fetch_policy.patch eco/r2_no_l2_flush.patch,eco/r2_no_l2_flush.tcl,$(ECO_BUILD),$(COMMITTED_VIEWS)/r2,--spares-used-max 32))
 
 endif
