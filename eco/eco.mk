@@ -59,7 +59,7 @@ $(1)/synth/$(TOP).v: $(call stamp,$(notdir $(1))_synth) $(1)/design.json
 
 # The ECO on its base's final database. It stands in for the base's last repair and fill, so it
 # writes 5_4_fill, and the base's own finish script makes 6_final from it.
-$(eval $(call inputs,$(notdir $(1))_layout,$(3) $(FLOW_COMMON) $(4)/6_final.def))
+$(eval $(call inputs,$(notdir $(1))_layout,$(3) eco/lookups.tcl $(FLOW_COMMON) $(4)/6_final.def))
 $(1)/5_4_fill.odb $(1)/5_4_fill.def &: $(call stamp,$(notdir $(1))_layout) $(4)/6_final.def
 	@mkdir -p $(1)/logs
 	@echo "stage $(notdir $(1)) 5_4_fill: $(3)"

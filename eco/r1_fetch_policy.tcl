@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] lookups.tcl]
 set base $::env(BASE_BUILD)
 file mkdir $build/reports
 set reports $build/reports/eco
@@ -20,32 +21,7 @@ set block [ord::get_db_block]
 set threads {0 1 2 3}
 set fields {no_demote 1 no_l2_hold 2}
 
-# Lookups
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "ECO: no instance $name in the base"
-    }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "ECO: [$inst getName]/$pin is not connected"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return [$pin getInst]
-        }
-    }
-    return ""
-}
-
+# Cell kinds
 proc is_register {inst} {
     regexp {^(SDF|DFF|ICG|DHL|DLL|fakeregfile)} [[$inst getMaster] getName]
 }
@@ -436,7 +412,7 @@ foreach net [dict keys $touched] {
 }
 puts "ECO: $rerouted nets to route"
 global_route -end_incremental
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+route_detail -output_drc $reports.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1
 check_antennas -report_file $reports.antenna.rpt
 

@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] lookups.tcl]
 set base $::env(BASE_BUILD)
 file mkdir $build/reports
 set reports $build/reports/eco2
@@ -29,37 +30,12 @@ proc cell_list {} {
 set cells_before [cell_list]
 
 # Lookups
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "ECO: no instance $name in the database"
-    }
-    return $inst
-}
-
 proc find_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
         error "ECO: no net $name in the database"
     }
     return $net
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "ECO: [$inst getName]/$pin is not connected"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return [$pin getInst]
-        }
-    }
-    return ""
 }
 
 proc centre {inst} {
@@ -320,7 +296,7 @@ proc route_touched {} {
     puts "ECO: [dict size $::touched] nets to route"
     set ::touched {}
     global_route -end_incremental
-    detailed_route -output_drc $::reports.drc.rpt -bottom_routing_layer $::bottom_layer \
+    route_detail -output_drc $::reports.drc.rpt -bottom_routing_layer $::bottom_layer \
         -top_routing_layer $::top_layer -droute_time_limit $::route_time_limit -verbose 1
     return [dict size $::routed]
 }
@@ -371,8 +347,9 @@ if {[llength $slow]} {
     }
     set rerouted [route_touched]
     extracted_timing
-    if {[llength [slow_nets]]} {
-        error "ECO: nets that the spares joined are still over the transition limit: [join [lmap net [slow_nets] {$net getName}]]"
+    set still_slow [slow_nets]
+    if {[llength $still_slow]} {
+        error "ECO: nets that the spares joined are still over the transition limit: [join [lmap net $still_slow {$net getName}]]"
     }
 }
 
