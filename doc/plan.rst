@@ -979,7 +979,9 @@ crossing check then sees ``rst_n`` reach only the synchronizers in the
 Clock gating is written in the RTL through ``kdu_clock_gate`` (the kit's ICG
 cell, with its test enable on ``scan_en``) on every register group that has
 an enable. That covers the ROB status rows, the free-list entries, the queue
-sideband, the counters and the configuration, about 350 gates.
+sideband, the counters and the configuration, about 350 gates. Retire's pick
+registers are clocked only in reset, in a cycle in which retire picks a
+thread and in the cycle after it, which clears their valid bit.
 
 Insertion delay must stay at or below 350 ps, to balance with the fetch,
 rename and scheduler partitions. We measure it at the slow corner with its
