@@ -246,10 +246,10 @@ same five survivors (4, 8, 16, 24 and 29). Of the control draw, the base
 and revision 1 caught 19 of 20 (survivor 95) and revision 2 18 of 20:
 mutant 92, which holds the core reset term high in the enable of retire's
 read gate (``kdu_retire.sv``, ``!rst_n || pick_any``), survives revision
-2's bench and is caught by the base's. The control draw still passes (14
-needed), but the survivor shows that the bench of revision 2, whose random
-runs now set ``no_l2_flush``, lost a case that the base's bench had. It has
-no better test yet.
+2's bench. The control draw still passes (14 needed). The base and
+revision 1 did not catch mutant 92 either: the check set it aside there
+after its own analysis (mutants.csv, "set aside"), which an earlier
+version of this record read as a catch. Record r28 has the correction.
 
 Not run: the mutant check's analyses to a verdict (tool rows), and nothing
 judged crosstalk.
