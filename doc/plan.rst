@@ -1713,3 +1713,576 @@ With the spares the power on the workload is above the goal of release
 1.2 (record r24): the spare flops take 0.051 mW, and the tree, which the
 tree builder grows on every placement with the spares in, takes the rest.
 
+
+900 MHz grade
+=============
+
+The chip will also be offered with the core clock at 900 MHz (1.111 ns).
+The block for that grade is a new full-mask hardening of the latest
+function, which is the RTL and testbench with the patches of revisions 1
+and 2, and it must drop into the core in place of the 800 MHz block. The
+outline, the pins and their order, the banks and their places, the grid and
+the spare plan therefore stay as they are. No line of the RTL, the
+testbench or the two patches changes, and the 800 MHz base and its
+revisions stay as built. The limits are those of the 800 MHz block with
+``clk`` at 1.111 ns and each functional port budget at the same share of
+the period (``signoff/khella_du_g900.limits.toml``). The grade has these
+goals of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Goal
+     - Limit
+     - Derivation
+   * - power on the workload
+     - at most 27.6 mW
+     - the banks' fixed 12.2 mW, the cells' 13.25 mW of run r25 times
+       900/800, and 2% for the leakage of faster cells
+   * - cell area after layout
+     - at most 9,650 um2
+     - 5% over the 9,189.4 um2 of the base of release 1.3 (r25)
+   * - hold cells (own cell report)
+     - at most 1,742
+     - as in releases 1.2 and 1.3
+   * - spares (own floorplan check)
+     - counts and reach of release 1.3
+     - the spare plan of the 800 MHz block
+
+This section was written before any synthesis or layout at the new period.
+Its timing figures come from a timing session of our own, outside the
+repository, called the scratch session below. It read the routed base of
+commit 87e5bb4, which is the base of release 1.3.1 as ``make`` builds it,
+with the database and parasitics of its final stage. The functional SDC was
+copied with the period set to 1,111 ps and every port budget scaled to its
+share, and the base was timed at SS with the grade's derates. That base has
+the function without the revisions. Revision 1 adds a mask gate between each
+miss event and the fetch picks, and revision 2 a NOR on the flush request
+(sections Revision 1 and Revision 2 above). The session reads the flow's own
+parasitics, which put the worst path of the base at +29.2 ps at 1.25 ns
+where sign-off's extraction gave +43.7 ps in run r25, so its slacks are
+about 15 ps pessimistic against sign-off.
+
+Timing at 1.111 ns
+------------------
+
+A register path now has 1,111 - 35 = 1,076 ps, or 958 ps of library delay
+at the 1.1235 late derate. That is about 43 of the LVT inverter stages of
+section Timing margins, where 1.25 ns held 49. On the scratch session the
+base misses by 109.8 ps, with 1,021 failing endpoints and -25.6 ns of total
+negative slack. Every register path lost 139 ps against 1.25 ns, and a port
+path 139 ps less the cut in its budget.
+
+The table gives the worst path of each group, found by timing every
+endpoint from each unit's registers and each bank. *Stages* counts the
+cells after the launching flop or bank. *Clock lost* is the launch clock's
+arrival less the capture clock's, after the credit for their common path,
+so a positive figure is time that the clock takes from the path. *Buffers*
+are repair buffers on the data path. *Needs* is what the group must gain to
+meet the flow's setup margin of 10 ps.
+
+.. list-table:: Worst path of each group, scratch session on the base of
+   commit 87e5bb4 at 1.111 ns, SS with the grade's derates (ps)
+   :header-rows: 1
+   :widths: 17 31 8 6 7 9 7 15
+
+   * - Group
+     - Worst path
+     - Slack
+     - Stages
+     - Clock lost
+     - Buffers
+     - Needs
+     - Cause
+   * - fetch reports to the selector
+     - ``fetch_done_tid_q[1]`` to ``u_thread_select.fetch_valid[1]``
+     - -109.8
+     - 29
+     - 12.1
+     - none
+     - 120
+     - depth of the fold and choice, 256 ps of it in RVT cells
+   * - dispatch counts to the selector
+     - ``u_dispatch.a_tid[1]`` to ``u_thread_select.fetch_valid[1]``
+     - -94.8
+     - 25
+     - 26.9
+     - none
+     - 105
+     - the same cone
+   * - share check
+     - ``u_share.under_2[0][0][3]`` to ``u_share.room_q[0][0][0]``
+     - -103.1
+     - 23
+     - 38.2
+     - none
+     - 113
+     - depth, 299 ps in RVT cells
+   * - queue to the share check
+     - ``u_uop_queue.class_q[1][7]`` to ``u_share.room_q[2][0][0]``
+     - -98.5
+     - 29
+     - 33.8
+     - none
+     - 109
+     - depth
+   * - free lists to the share check
+     - ``u_fp_free_list.count_q[4]`` to ``u_share.room_q[2][1][0]``
+     - -93.2
+     - 28
+     - 47.4
+     - 39
+     - 103
+     - depth and distance
+   * - flush events to ROB control
+     - ``flush_drained_q[0]`` to ``u_rob.rows_free_q[3]``
+     - -100.3
+     - 30
+     - 59.7
+     - none
+     - 110
+     - depth and clock arrival
+   * - ROB control
+     - ``u_rob.g_row[39].thread_q[0]`` to ``u_rob.rows_free_q[3]``
+     - -97.4
+     - 28
+     - 62.4
+     - none
+     - 107
+     - depth and clock arrival
+   * - retire to ROB control
+     - ``u_retire.read_head_slot_q[0]`` to ``u_rob.free_mask_q[59]``
+     - -88.6
+     - 24
+     - 54.4
+     - 77
+     - 99
+     - clock arrival and distance
+   * - flush events to the retire pick
+     - ``flush_drained_q[0]`` to ``u_retire.read_bank_take_q[1]``
+     - -67.1
+     - 28
+     - 43.4
+     - 76
+     - 77
+     - depth and distance
+   * - flush request
+     - ``u_share.use_count[2][0][2]`` to ``u_share.flush_req[3]``
+     - -67.8
+     - 20
+     - 50.5
+     - none
+     - 78
+     - depth, and revision 2 adds a gate here
+   * - queue and free lists
+     - ``u_uop_queue.class_q[3][4]`` to ``u_fp_free_list.count_q[6]``
+     - -52.9
+     - 26
+     - 28.5
+     - 49
+     - 63
+     - depth and distance
+   * - free lists to the queue
+     - ``u_fp_free_list.count_q[4]`` to ``u_uop_queue.class_q[2][3]``
+     - -25.4
+     - 21
+     - 46.6
+     - 86
+     - 35
+     - distance
+   * - queue control
+     - ``u_uop_queue.head[2][0]`` to ``u_uop_queue.class_q[2][7]``
+     - -17.6
+     - 20
+     - 38.0
+     - none
+     - 28
+     - depth
+   * - retire
+     - ``u_retire.read_row_q[7]`` to ``u_retire.ret_old_tag[23]``
+     - +2.5
+     - 18
+     - 43.6
+     - 104
+     - 8
+     - distance to the ``ret_`` registers
+   * - dispatch to the ROB's row clock gates
+     - ``u_dispatch.rob_wr_valid`` to the enable of
+       ``u_rob.g_row[9].u_row_gate``
+     - +3.4
+     - 17
+     - 93.2
+     - 42
+     - 7
+     - a gate's enable is checked at the gate, ahead of its flops
+   * - to the ROB banks' read address
+     - ``flush_drained_q[0]`` to ``u_rob.u_bank_2`` ``raddr_in[4]``
+     - -75.0
+     - 27
+     - 58.1
+     - none
+     - 85
+     - depth, clock arrival and 50 ps of bank setup
+   * - to the queue banks' read address
+     - ``u_uop_queue.class_q[1][0]`` to ``u_uop_queue.u_bank_2``
+       ``raddr_in[3]``
+     - +3.2
+     - 22
+     - 21.2
+     - 44
+     - 7
+     - 50 ps of bank setup
+   * - to the queue banks' write data
+     - ``dec_tid_q[0]`` to ``u_uop_queue.u_bank_3`` ``wdata_in[2]``
+     - +61.1
+     - 15
+     - 34.2
+     - none
+     - none
+     -
+   * - ROB banks' read data to retire
+     - ``u_rob.u_bank_3`` ``rdata_out[23]`` to
+       ``u_retire.ret_event_fp_free[1]``
+     - +199.2
+     - 11
+     - 33.2
+     - none
+     - none
+     - 256.6 ps of bank clock to output
+   * - queue banks' read data to dispatch
+     - ``u_uop_queue.u_bank_0`` ``rdata_out[35]`` to ``u_dispatch.b_data[35]``
+     - +715.2
+     - 0
+     - 25.0
+     - none
+     - none
+     - 256.6 ps of bank clock to output
+
+Dispatch itself keeps +155.1 ps, the register port's core side +206.6 ps
+and the crossings more than 900 ps. The selector and the share check lose
+time to logic depth, not to wire: their worst paths carry no repair buffer
+and 3.6 to 6.1 ps of net delay. The ROB paths lose the most to clock
+arrival. They launch late (261 to 274 ps), from row registers behind the
+row clock gates or from flops on deep branches of the tree, and are
+captured behind the ROB's free-mask gate (200.7 ps plus 10.5 ps of common
+path).
+
+The worst path of the base at 1.25 ns is the same as at 1.111 ns,
+``fetch_done_tid_q[1]`` to ``u_thread_select.fetch_valid[1]`` (+29.2 ps in
+the scratch session, +43.7 ps at sign-off in run r25). It launches at 259.1
+ps and is captured at 208.0 ps plus 39.0 ps of common path, so it loses
+12.1 ps to clock arrival, not about 56 ps. That figure belongs to the worst
+path of release 1.0.1 (run record r20), ``u_rob.g_row[42].exc_q[13]`` to
+``u_rob.rows_free_q[3]``. On this base that path loses 50.4 ps and has
+-68.8 ps at 1.111 ns.
+
+Port budgets
+------------
+
+Each functional port budget keeps its share of the period, so the time
+left inside the block shrinks with the period less the budget. The table
+repeats the derivation of section Timing margins (period less 35 ps of
+uncertainty, the outside delay and 30 ps of port-register skew, then
+divided by the late derate) and gives the worst port path of the base.
+
+.. list-table:: Port budgets at 1.111 ns, with the worst port paths of the
+   scratch session on the base of commit 87e5bb4 (ps)
+   :header-rows: 1
+   :widths: 20 9 17 12 12 14 16
+
+   * - Interface
+     - Edge
+     - Outside delay
+     - Left at the port
+     - Library delay left
+     - Worst input path
+     - Worst output path
+   * - decode
+     - north
+     - 444.4 (40%)
+     - 601.6
+     - 535.5
+     - +353.8
+     - +354.6
+   * - fetch steering
+     - north
+     - 497.7 (44.8%)
+     - 548.3
+     - 488.0
+     - +362.3
+     - +291.7
+   * - rename/map
+     - east
+     - 555.5 (50%)
+     - 490.5
+     - 436.6
+     - +281.8
+     - +78.9
+   * - issue-queue credits
+     - east
+     - 497.7 (44.8%)
+     - 548.3
+     - 488.0
+     - +272.7
+     - no output
+   * - completion
+     - south
+     - 604.4 (54.4%)
+     - 441.6
+     - 393.1
+     - +209.4
+     - no output
+   * - retire
+     - south
+     - 444.4 (40%)
+     - 601.6
+     - 535.5
+     - no input
+     - +341.3
+   * - miss and branch events
+     - south
+     - 555.5 (50%)
+     - 490.5
+     - 436.6
+     - +268.3
+     - +235.5
+   * - register port
+     - west
+     - 4,000 (40% of 10 ns)
+     - 5,935
+     - 5,283
+     - +5,799.7
+     - +5,747.0
+
+Every edge keeps at least 78.9 ps, so the port budgets need no means of
+their own. The tightest path is the rename/map output ``ren_uop[186]``,
+which leaves its register in dispatch near the block's centre and reaches
+the east pins through three buffers (223 ps). The completion inputs keep
+209.4 ps with a hold buffer of about 121 ps at SS on each, which the
+minimum input delay of 0 asks for at FF. The port registers may sit up to
+5% of the period (55.6 ps) from the mean clock arrival, and r25 used 14.1
+ps of the 62.5 ps allowed at 1.25 ns.
+
+Means
+-----
+
+Each means was judged on the same base and session. The swaps below were
+made on the loaded base in place, with no cell moved and nothing written
+back, so they show what the netlist of release 1.3.1 can reach and not
+what a new synthesis will give.
+
+.. list-table:: Means and their expected gain, scratch session on the base of
+   commit 87e5bb4 at 1.111 ns
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Means
+     - Figures
+     - Expected gain and cost
+   * - synthesis at 1,111 ps
+     - At 1.25 ns synthesis met its own layout estimate with 5 ps to spare
+       and left 2,657 SLVT cells (4.7%), of which layout kept 143 (0.2%,
+       own cell report on the base DEF). Power recovery turned 69.1% of
+       the cells to RVT.
+     - It carries the SLVT below. No gain from restructuring is counted.
+   * - SLVT on the failing cones
+     - Every logic cell whose output had less than 30 ps of setup slack was
+       swapped to its SLVT twin, which has the same footprint, until none
+       was left (flops, clock cells and hold cells kept). 8,112 swaps left
+       8,255 SLVT cells, 12.4% of 66,672. With only the cells below 0 ps,
+       5,341 swaps gave 8.2%.
+     - Worst slack rises from -109.8 to +15.4 ps with no failing endpoint.
+       It costs no area and leaves hold at FF as it was (+11.2 ps, 388 and
+       then 389 ends under 20 ps). Leakage rises 0.10 mW at TT and 0.59 mW
+       at SS 100 C.
+   * - useful skew
+     - A bound over the worst register-to-register slacks below 160 ps
+       (5,694 registers), each clock moved by at most 30 ps, then 60 ps.
+     - Worst slack rises from -109.8 to -79.7 ps at either bound. One
+       register falls under the 5 ps hold margin at FF.
+   * - power recovery kept off the failing cones
+     - All 45,338 RVT cells but the hold cells swapped back to LVT.
+     - Worst slack rises to -100.0 ps and total negative slack from -25.6
+       to -16.4 ns. Hold at FF falls to +0.2 ps, with 4,349 ends under 20
+       ps.
+   * - placing the selector and the share check
+     - Placement put the selector at about (51, 60) um beside the
+       fetch-report flops, and the share check at (20, 78) um. Their worst
+       paths carry no repair buffer. The free lists, at (18, 31) and (37,
+       19) um, feed the share check, the queue and the ROB through one or
+       two buffers of 33 to 87 ps.
+     - None on the selector or the share check. Up to about 40 ps on the
+       free-list groups, which SLVT already closes.
+
+SLVT is the means that carries the grade. At SS the kit's SLVT cells are
+14 to 22% faster than LVT (``INVx1`` 16.3 against 13.7 ps, ``AO21x1``
+25.1 against 20.1 ps, at 20 ps of input slew and 1.44 fF), and RVT is 22
+to 33% slower than LVT. The price is leakage. In the kit's Liberty at SS
+and 100 C an SLVT cell leaks 6.4 times its LVT twin (``NAND2x1`` 7.2 nW
+LVT, 46.3 nW SLVT and 1.0 nW RVT, ``SDFHx1`` 25.3 nW and 161.6 nW), and
+at TT and 25 C, the corner of the power goal, 10 times. Summed from the
+Liberty over the base's cells, the swaps add 0.59 mW to the 0.43 mW of SS
+and 0.10 mW to the 0.04 mW of TT. The SLVT cells also have 3 to 4% more
+input capacitance.
+
+Useful skew helps less than the clock arrival of the ROB paths suggests.
+The bound stops at -79.7 ps for a 30 ps and a 60 ps limit alike, because
+``u_rob.g_thread[2].second_row_r[2]`` feeds itself in one cycle at -79.2
+ps and no clock move can help a path from a register to itself. Its
+solution clocks 77 registers up to 30 ps earlier, the fetch-report flops
+among them, which stay within the port rule. A register clocked 30 ps
+earlier at SS moves about 17 ps at FF (mean clock arrival 135.5 ps at FF
+against 232.5 ps at SS in the base's final clock report). The moved
+registers keep 13 to 67 ps of hold on their outgoing paths at FF, so one
+of them falls under the 5 ps margin of the routed repair. The base has
++10.9 ps of hold at FF at sign-off (r25, +11.2 ps in the scratch session)
+and 691 hold cells against the goal of 1,742, so the hold cost is a few
+cells.
+
+Power recovery must stay, because dropping it gains little setup and
+spends the hold margin. It must not undo the SLVT on the cones, so the
+grade keeps recovery away from cells whose paths have less than 30 ps.
+
+The plan for the first build is therefore synthesis at 1,111 ps with LVT
+and SLVT as now, repair allowed to use SLVT on logic, and recovery kept
+off the failing cones. Useful skew is held back for paths that still miss
+after routing. Placement needs no region for the selector or the share
+check.
+
+How the flow takes the period
+-----------------------------
+
+The grade uses the same SDC files as the 800 MHz block. The functional SDC
+will take the core period from the variable ``CORE_PERIOD_PS`` and write
+each functional port budget as a share of it in thousandths: 400 for
+decode, retire and the scan pins, 448 for fetch steering and issue-queue
+credits, 500 for rename/map and events, and 544 for completion. The bounds
+of the register-port crossing and of the resets become one core period, in
+the shift SDC too. The register port keeps 40% of the 10 ns ``cfg_clk``,
+and the shift clocks stay at 10 ns. Without the variable the period is
+1,250 ps, and the integer shares give exactly 500, 560, 625 and 680 ps, so
+the constraints of the 800 MHz block read as before and its views and
+recorded figures do not move.
+
+One make variable feeds every reader. The grade's make target exports
+``CORE_PERIOD_PS=1111``, and the 800 MHz targets leave it unset.
+``flow/config.tcl``, which every layout stage loads, reads it from the
+environment before the SDC is read, and the synthesis script reads it the
+same way, so synthesis, placement, the clock tree, repair and the views
+time one clock. The grade's sign-off configuration,
+``signoff/khella_du_g900.toml``, sets it on each of its two modes with
+``vars = { CORE_PERIOD_PS = "1111" }``, which the sign-off command passes
+as a Tcl and an environment variable. The modes and the goals therefore
+move out of the shared sign-off settings into each configuration, and the
+shared file keeps the banks, scan, power feed and crossings.
+
+The grade builds in its own folder, ``build/g900/``. Its target copies the
+project with the patches of revisions 1 and 2 applied, as the build of
+revision 2 does in ``build/eco2/src``, runs synthesis and every layout
+stage on that copy, and writes its views to ``views/g900/``. Two settings
+of the layout differ for the grade: repair may use SLVT on logic, which
+every stage bars today, and power recovery leaves the failing cones alone.
+No flow file has been changed for the grade yet.
+
+Power and area
+--------------
+
+Power is expected to rise with the clock and little else. The cells' power
+scales with the frequency, since the workload switches the same nets per
+cycle, and the banks count at their fixed figure.
+
+.. list-table:: Expected power on the workload, from run r25 and the scratch
+   session's swaps (mW)
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Part
+     - Power
+     - Source
+   * - banks at 1.5 mW each
+     - 12.00
+     - the rule of the specification
+   * - wires of the bank pins
+     - 0.22
+     - r25's 0.197 mW times 900/800
+   * - cells
+     - 14.91
+     - r25's 13.25 mW times 900/800
+   * - leakage of the SLVT swaps at TT
+     - 0.10
+     - Liberty, 8,112 swaps
+   * - input capacitance of the SLVT cells
+     - 0.02
+     - estimate, 3 to 4% on the 0.49 mW that these cells took in r25
+   * - larger cells from synthesis and repair at 1.111 ns
+     - 0.10 to 0.20
+     - estimate
+   * - total
+     - 27.35 to 27.45
+     - goal at most 27.6
+
+The last estimate rests on the size of the failing cones. The cells below 0
+ps take 590.7 um2 and those below 30 ps 901.1 um2 on the base. If a third
+of the latter grow by one drive step (about 40% each), that is about 120
+um2 and 0.1 mW with their loads.
+
+.. list-table:: Expected cell area after layout (um2)
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Part
+     - Area
+     - Source
+   * - base of release 1.3
+     - 9,189.4
+     - r25, own cell report
+   * - revision 1, 42 cells
+     - 5.7
+     - r25
+   * - revision 2, four flops and about ten gates
+     - 2.2
+     - estimate
+   * - SLVT swaps
+     - 0
+     - same footprints
+   * - larger cells at 1.111 ns
+     - about 120
+     - estimate as above, at most 360 if every cell below 30 ps grows
+   * - total
+     - about 9,320
+     - goal at most 9,650
+
+Synthesis at the tighter clock may size more than this estimate, and the
+first synthesis will tell. Hold cells should stay near the 691 of the base,
+since the SLVT swaps leave hold at FF as it is and the skew above costs a
+few. The spare plan keeps its rule, so the groups follow the placed logic
+as on the 800 MHz block and the floorplan check counts them and measures
+their reach against 40 um. A spare gate put into a path still costs 80 to
+100 ps at SS, which fewer paths have at 1.111 ns. Insertion delay (269 ps
+in r25) does not depend on the period.
+
+Paths at the limit of the RTL
+-----------------------------
+
+No path was found that the locked RTL cannot close at 900 MHz. With the
+SLVT swaps every group meets, and the nearest to the RTL's own limit are
+these, all in the scratch session with the swaps:
+
+- ``u_rob.g_row[39].thread_q[0]`` to ``u_rob.rows_free_q[3]`` keeps +15.4
+  ps. It is limited by its flops, which the flow keeps out of SLVT, and by
+  the 62 ps that it loses to clock arrival.
+- ``u_rob.g_thread[2].second_row_r[2]`` feeds itself at -79.2 ps on the
+  base, so no clock skew can help it. With the swaps its worst input path
+  has +58.3 ps.
+- ``u_share.flush_req`` keeps +31.4 ps. Revision 2's NOR costs about 20
+  ps there, unless synthesis puts the mask on the ``armed`` term as the
+  ECO of revision 2 did.
+- The mask gates of revision 1 sit on paths from the miss-event flops,
+  which keep at least +357 ps at 1.111 ns on the base.
+
+These figures rest on the base's netlist and placement, without the
+revisions, and on the flow's extraction. Not run: synthesis, layout,
+sign-off or power at 1.111 ns, the shift mode (its 10 ns clocks do not
+change), setup at FF (r25's +405.9 ps at 1.25 ns leaves about +267 ps),
+and crosstalk.
