@@ -2225,7 +2225,7 @@ How the flow takes the period
 -----------------------------
 
 The grade uses the same SDC files as the 800 MHz block. The functional SDC
-will take the core period from the variable ``CORE_PERIOD_PS`` and write
+will take the core period from the variable ``CLK_PERIOD_PS`` and write
 each functional port budget as a share of it in thousandths: 400 for
 decode, retire and the scan pins, 448 for fetch steering and issue-queue
 credits, 500 for rename/map and events, and 544 for completion. The bounds
@@ -2237,13 +2237,13 @@ the constraints of the 800 MHz block read as before and its views and
 recorded figures do not move.
 
 One make variable feeds every reader. The grade's make target exports
-``CORE_PERIOD_PS=1111``, and the 800 MHz targets leave it unset.
-``flow/config.tcl``, which every layout stage loads, reads it from the
-environment before the SDC is read, and the synthesis script reads it the
-same way, so synthesis, placement, the clock tree, repair and the views
-time one clock. The grade's sign-off configuration,
+``CLK_PERIOD_PS=1111``, and the 800 MHz targets leave it unset.
+The SDC itself reads it from the environment, so synthesis, placement,
+the clock tree, repair and the views time one clock, and make adds it to
+the input stamps of synthesis and of every stage, so that a change of the
+period rebuilds them. The grade's sign-off configuration,
 ``signoff/khella_du_g900.toml``, sets it on each of its two modes with
-``vars = { CORE_PERIOD_PS = "1111" }``, which the sign-off command passes
+``vars = { CLK_PERIOD_PS = "1111" }``, which the sign-off command passes
 as a Tcl and an environment variable. The modes and the goals therefore
 move out of the shared sign-off settings into each configuration, and the
 shared file keeps the banks, scan, power feed and crossings.
@@ -2254,7 +2254,8 @@ revision 2 does in ``build/eco2/src``, runs synthesis and every layout
 stage on that copy, and writes its views to ``views/g900/``. Two settings
 of the layout differ for the grade: repair may use SLVT on logic, which
 every stage bars today, and power recovery leaves the failing cones alone.
-No flow file has been changed for the grade yet.
+The make target passes ``FLOW_GRADE=g900``, and ``flow/config.tcl`` sets
+these two for that grade alone, so the 800 MHz stages keep their settings.
 
 Power and area
 --------------
