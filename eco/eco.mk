@@ -18,13 +18,16 @@ eco_submake = $(MAKE) BUILD=$(1) -o $(1)/6_final.def -o $(1)/6_final.odb \
     VIEWS_MAKE_TARGET=$(notdir $(1))-views VIEWS_COPY_TARGET=$(notdir $(1))-views-update VIEWS_COPY_FOLDER=$(2)
 
 # The project's own checks on an ECO database: scan shift and capture, unknowns after reset on
-# its netlist, clock tree, cell mix, and the floorplan, chain and spare targets against the base's
-# plan. Every check runs, and the target fails at the end if one failed.
+# its netlist, retire's pick clock on its patched RTL, clock tree, cell mix, and the floorplan,
+# chain and spare targets against the base's plan. Every check runs, and the target fails at the
+# end if one failed.
 # The scan and clock checks run in a sub-make, which each rule names itself, so that make sees it
 # as one. The rest: build folder, name of its checks, further floorplan check options
 define eco_checks
 	@($(call run_check,xcheck_$(2)_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
 	    scripts/xcheck --netlist $(1)/6_final.v --work $(1)/checks/xcheck_netlist)) || touch $(1)/checks/failed
+	@($(call run_check,gate_check_$(2),DESIGN_FILE=$(1)/design.json SIM_FOUR_STATE='$(SIM_FOUR_STATE)' \
+	    scripts/gate_check --work $(1)/checks/gate_check)) || touch $(1)/checks/failed
 	@($(call run_check,cell_report_$(2),scripts/cell_report $(1)/6_final.def --limits $(CHECK_LIMITS))) \
 	    || touch $(1)/checks/failed
 	scripts/check_floorplan $(1)/6_final.def --floorplan $(ECO_BASE)/2_4_scan.def --eco-flops 8 \

@@ -1,4 +1,5 @@
-# Project checks beyond sign-off: scan shift, unknowns after reset, the clock tree and cell mix
+# Project checks beyond sign-off: scan shift, unknowns after reset, retire's pick clock, the clock
+# tree and cell mix
 
 CHECKS := build/checks
 CHECK_LIMITS ?= scripts/checks.limits
@@ -20,8 +21,8 @@ endif
 run_check = mkdir -p $(CHECKS); { $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?; \
     cat $(CHECKS)/$(1).log; exit $$status
 
-.PHONY: checks scan-sim xcheck xcheck-netlist clock-report cell-report checks-bad-inputs
-checks: scan-sim xcheck xcheck-netlist clock-report cell-report
+.PHONY: checks scan-sim xcheck xcheck-netlist gate-check clock-report cell-report checks-bad-inputs
+checks: scan-sim xcheck xcheck-netlist gate-check clock-report cell-report
 
 # The scan check simulates the netlist, and the RTL for the reset values of its capture
 SCAN_SIM_ENV = SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' SIM_START_UNKNOWN='$(SIM_START_UNKNOWN)' \
@@ -37,6 +38,10 @@ xcheck:
 xcheck-netlist: $(SYNTH_DIR)/$(TOP).v
 	@$(call run_check,xcheck_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
 	    scripts/xcheck --netlist $(SYNTH_DIR)/$(TOP).v --work $(CHECKS)/xcheck_netlist)
+
+# RTL only, since the check binds into retire by its internal names. DESIGN_FILE picks an ECO's copy.
+gate-check:
+	@$(call run_check,gate_check,SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/gate_check --work $(CHECKS)/gate_check)
 
 # Needs a layout with a clock tree; the clock layers are judged only once it is routed
 clock-report:
@@ -64,6 +69,7 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    "scan_swap|$(SCAN_SIM_ENV) scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/swapped_flops.patch --work $(CHECKS)/bad/scan_swap" \
 	    "scan_reset|$(SCAN_BYPASS_CUT) && $(SCAN_SIM_ENV) scripts/scan_shift_sim $(CHECKS)/bad/scan_reset.v --work $(CHECKS)/bad/scan_reset" \
 	    "xcheck_unreset|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/xcheck --variant $(BAD_CASES)/xcheck/kdu_reset_sync.sv --work $(CHECKS)/bad/xcheck" \
+	    "gate_mutant92|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/gate_check --variant $(BAD_CASES)/gate_check/kdu_retire.sv --work $(CHECKS)/bad/gate_check" \
 	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
