@@ -12,7 +12,8 @@ PNR_RUN = laypnr -exit
 PNR_HOOKS ?= $(wildcard tools/hooks/*.tcl)
 export PNR_HOOKS
 
-# Four-state simulation for the project's own checks (scripts/scan_shift_sim, scripts/xcheck).
+# Four-state simulation for the project's own checks (scripts/scan_shift_sim, scripts/xcheck,
+# scripts/gate_check).
 # Each is a command template: the scripts fill in {top}, {files} (a file list) and {options}
 # (plusargs only). It compiles and runs at once in the folder it is called from, and exits
 # nonzero on $error or a failed assertion.
