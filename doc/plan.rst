@@ -981,7 +981,11 @@ cell, with its test enable on ``scan_en``) on every register group that has
 an enable. That covers the ROB status rows, the free-list entries, the queue
 sideband, the counters and the configuration, about 350 gates. Retire's pick
 registers are clocked only in reset, in a cycle in which retire picks a
-thread and in the cycle after it, which clears their valid bit.
+thread and in the cycle after it, which clears their valid bit. A breach
+shows at no port, so the testbench cannot see it. The project's pick clock
+check (``make gate-check``) binds a monitor into ``kdu_retire`` during three
+runs of the testbench on the RTL, and fails on any rising edge of the gated
+clock (``read_clk``) in another cycle while ``scan_en`` is low.
 
 Insertion delay must stay at or below 350 ps, to balance with the fetch,
 rename and scheduler partitions. We measure it at the slow corner with its

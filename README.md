@@ -95,9 +95,11 @@ Open:
   specification, found by the project's clock check in r25. Revisions 1 and 2, whose routing
   touched that net again, are clean.
 - Mutants: 25 of 30 caught, one short, in all three configurations, for the sign-off check's fixed
-  CPU limits (record r14); the rows in `signoff/pending` start with `tool:`. Revision 2's bench
-  also lets control mutant 92 survive, which the base's bench catches, and has no better test for
-  it yet (record r25).
+  CPU limits (record r14); the rows in `signoff/pending` start with `tool:`. Control mutant 92
+  survives revision 2's bench and shows at no port (record r25). The project's pick clock check
+  catches it (commit 60a22b9): with the mutant, the gated clock of retire's pick registers rises in
+  all 15,782 idle cycles of the check's three bench runs, on the base and on revision 2, and in
+  none on the unchanged RTL.
 - Size: 56,888 cells at synthesis at the lowest accepted `PREGS` (192) against about 50,000 (record
   r09).
 - The GDS holds the banks as empty cells, since the kit has no layout for them.
@@ -111,7 +113,7 @@ Open:
 | `constraints/` | SDC for the `func` and `shift` modes, the aging grade (`grade.tcl`) and the layout SDC |
 | `flow/` | layout stages in OpenROAD commands, from floorplan to GDS and views, the spare stage among them |
 | `eco/` | revisions 1 and 2: their RTL and bench patches, the layout stages and their make rules |
-| `scripts/` | the project's own checks (floorplan and spares, scan shift, unknowns after reset, clock tree, cells) |
+| `scripts/` | the project's own checks (floorplan and spares, scan shift, unknowns after reset, retire's pick clock, clock tree, cells) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
 | `signoff/` | the sign-off configurations of the base and of revisions 1 and 2, their shared settings, the specification's locked limits and the pending rows |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes with the release history, review table |
@@ -142,7 +144,7 @@ runs, frozen, equivalence of the final netlists). Other targets:
 | `make` | every result from the committed files: the base, revisions 1 and 2 to GDS, their views and the own checks |
 | `make views`, `make eco-views`, `make eco2-views` | GDS, LEF, Liberty at the aged slow corner, netlist, SPEF and SDC by mode at SS and FF of each database, under `build/flow/`, `build/eco/` and `build/eco2/` |
 | `make views-update`, `make eco-views-update`, `make eco2-views-update` | copy a fresh abstract and model to `views/`, `views/r1/` and `views/r2/` |
-| `make checks`, `make eco-checks`, `make eco2-checks` | scan shift and capture with the resets asserted, unknowns after reset, clock report and cell report, and for the ECOs the floorplan and spare checks |
+| `make checks`, `make eco-checks`, `make eco2-checks` | scan shift and capture with the resets asserted, unknowns after reset, retire's pick clock (`make gate-check`), clock report and cell report, and for the ECOs the floorplan and spare checks |
 | `make check-spares` | the spare plan on the base's final layout |
 | `make checks-bad-inputs` | each own check on its bad input, where it must fail |
 | `make signoff` | everything above and the sign-off run of each configuration, side by side; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
