@@ -17,7 +17,11 @@ before the layout runs. S1 to S12 come from a review of the spare cell plan
 and revision 2 (section Release 1.3 of the specification, and the revision 2
 parts of the interface specification) by a reviewer who saw only the
 requirements, the specification and those sections, before the patch of
-revision 2 and the layout runs of release 1.3. No requirement was eased.
+revision 2 and the layout runs of release 1.3. H1 to H8 come from a review
+of the 900 MHz grade (section 900 MHz grade of the specification) by a
+reviewer who saw only the requirements, the specification with that section,
+the limits and the constraints, before the trial layouts of the grade. No
+requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -567,3 +571,74 @@ been run and what they gave.
      - The estimate is now 0.036 to 0.051 mW before the tree's growth, and
        sign-off measures the base's power with the spares against r22.
      - sign-off ``power`` (base of release 1.3)
+   * - H1
+     - Port budgets computed as integer thousandths of 1,111 ps come out
+       0.4 to 0.7 ps easier than the limits' shares (444 against 444.4 ps,
+       497 against 497.728 ps), which the sign-off's sdc check refuses;
+       scaling "the scan pins" would also give chain 15, on ``cfg_clk``,
+       a core budget.
+     - medium
+     - Each budget is the share in thousandths times the period, rounded up
+       to 0.1 ps (444.4, 497.8, 555.5, 604.4 ps; exactly 500, 560, 625 and
+       680 ps at 1,250 ps). Chain 15's pins keep 4,000 ps of ``cfg_clk``.
+       The timer writes the 800 MHz SDCs of both modes line for line as
+       before.
+     - sign-off ``sdc`` and ``constrained`` (grade)
+   * - H2
+     - Nothing holds the grade's pins where the 800 MHz block has them: the
+       pin placer works on the grade's own netlist, and the abstract check
+       sees only edges.
+     - medium
+     - The grade's pin stage places every signal pin at the layer and
+       rectangle of the committed 800 MHz abstract and stops if any is left
+       over. The grade's sign-off configuration freezes ports, pins, pin
+       order and outline against the base's final database.
+     - sign-off ``frozen`` (grade)
+   * - H3
+     - The shift mode was left untimed because its clocks do not change,
+       but its reset and crossing bounds follow the period (1,250 to 1,111
+       ps), and r25's worst shift path (+228.5 ps) lies under one of them.
+     - low
+     - The shift mode is timed in every trial and at sign-off.
+     - trial records, sign-off ``slack`` (grade)
+   * - H4
+     - Useful skew was checked for hold at FF only, while a 30 ps move is
+       the full 30 ps at SS aged against r25's +28.0 ps of SS hold, and
+       how the skew is built (and what it does to insertion delay) was not
+       stated.
+     - low
+     - Useful skew is held back. If a trial uses it, hold is judged at FF
+       fresh and SS aged and insertion delay against 350 ps in its record.
+     - trial records, sign-off ``slack`` and the own clock report (grade)
+   * - H5
+     - The worst path's launch, capture and common-path figures cannot all
+       hold (a 39 ps credit needs more shared delay than the capture
+       arrival allows), so the column of clock time lost is in doubt.
+     - low
+     - The trials take launch, capture and the common-path credit from the
+       timer's path reports; the choice of SLVT before skew does not rest
+       on that column.
+     - trial records
+   * - H6
+     - The port table assumes 30 ps of port-register skew, while a skew
+       solution could move the fetch-report port flops by 30 ps more.
+     - low
+     - Port registers are not moved by skew; the sign-off's port register
+       skew (5% of the period, 55.6 ps) is judged on each trial.
+     - sign-off ``slack`` (grade)
+   * - H7
+     - The budget of about 43 stages at 22 ps does not predict the failing
+       paths (29 stages miss by 109.8 ps, about 34 ps a stage).
+     - low
+     - The grade's section no longer counts stages; paths are judged from
+       the timer.
+     - none needed
+   * - H8
+     - The spare goal as a fixed count cannot hold on a new placement (the
+       rule gave 48 groups on r22 and 50 on r25), and a metal fix drawn for
+       one grade does not fit the other.
+     - low
+     - The goal is the rule (one group per bin of placed logic) with the
+       40 um reach, the fourth-nearest distance reported; the integration
+       notes say metal fixes are drawn for each grade.
+     - own floorplan check with ``--spares`` (grade)

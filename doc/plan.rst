@@ -1822,8 +1822,10 @@ goals of its own:
      - at most 1,742
      - as in releases 1.2 and 1.3
    * - spares (own floorplan check)
-     - counts and reach of release 1.3
-     - the spare plan of the 800 MHz block
+     - one group per 20 um bin of placed logic, reach at most 40 um
+     - the spare plan of the 800 MHz block on the grade's own placement,
+       with the fourth-nearest distance reported (review H8); a metal fix
+       is drawn for each grade
 
 This section was written before any synthesis or layout at the new period.
 Its timing figures come from a timing session of our own, outside the
@@ -1843,8 +1845,9 @@ Timing at 1.111 ns
 ------------------
 
 A register path now has 1,111 - 35 = 1,076 ps, or 958 ps of library delay
-at the 1.1235 late derate. That is about 43 of the LVT inverter stages of
-section Timing margins, where 1.25 ns held 49. On the scratch session the
+at the 1.1235 late derate. A count of stages does not predict these paths
+(the worst has 29 stages and about 34 ps a stage), so the grade judges its
+paths from the timer alone (review H7). On the scratch session the
 base misses by 109.8 ps, with 1,021 failing endpoints and -25.6 ns of total
 negative slack. Every register path lost 139 ps against 1.25 ns, and a port
 path 139 ps less the cut in its budget.
@@ -2230,13 +2233,14 @@ How the flow takes the period
 
 The grade uses the same SDC files as the 800 MHz block. The functional SDC
 will take the core period from the variable ``CLK_PERIOD_PS`` and write
-each functional port budget as a share of it in thousandths: 400 for
-decode, retire and the scan pins, 448 for fetch steering and issue-queue
+each functional port budget as a share of it in thousandths, rounded up
+to 0.1 ps so that none is easier than its share (review H1): 400 for
+decode, retire and the scan pins of chains 0 to 14, 448 for fetch steering and issue-queue
 credits, 500 for rename/map and events, and 544 for completion. The bounds
 of the register-port crossing and of the resets become one core period, in
 the shift SDC too. The register port keeps 40% of the 10 ns ``cfg_clk``,
 and the shift clocks stay at 10 ns. Without the variable the period is
-1,250 ps, and the integer shares give exactly 500, 560, 625 and 680 ps, so
+1,250 ps, and the shares give exactly 500, 560, 625 and 680 ps, so
 the constraints of the 800 MHz block read as before and its views and
 recorded figures do not move.
 
@@ -2359,6 +2363,7 @@ these, all in the scratch session with the swaps:
 
 These figures rest on the base's netlist and placement, without the
 revisions, and on the flow's extraction. Not run: synthesis, layout,
-sign-off or power at 1.111 ns, the shift mode (its 10 ns clocks do not
-change), setup at FF (r25's +405.9 ps at 1.25 ns leaves about +267 ps),
+sign-off or power at 1.111 ns, the shift mode (its clocks stay at 10 ns,
+but its reset and crossing bounds follow the period, so every trial times
+it, review H3), setup at FF (r25's +405.9 ps at 1.25 ns leaves about +267 ps),
 and crosstalk.
