@@ -66,6 +66,14 @@ Releases
        same ECO on it, and revision 2 (``THREAD_CFG`` bit 3
        ``no_l2_flush``) as a change of metal and vias alone on revision 1;
        same pins, outline, banks and grid (run r25)
+   * - 1.3.1
+     - 1838d8e
+     - 0 (base), 1, 2
+     - ``build/flow/`` and ``views/``, ``build/eco/`` and ``views/r1/``,
+       ``build/eco2/`` and ``views/r2/``
+     - the routing stages route a clock net again where it left M5 to M7,
+       so the base meets the clock layer rule (record r27); same pins,
+       outline, banks, grid, spares and function as 1.3 (run r28)
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -90,10 +98,17 @@ layout of the base and, from release 1.1 on, the ECOs on it:
    * - 1.3
      - ``git checkout 563ee3c && make``
      - base with spares under ``build/flow/``, revision 1 under
-       ``build/eco/``, revision 2 under ``build/eco2/``
+       ``build/eco/``, revision 2 under ``build/eco2/``; the base and
+       revision 1 equal those of b7eb4d0, where run r25 built them
+   * - 1.3.1
+     - ``git checkout 1838d8e && make``
+     - base under ``build/flow/``, revision 1 under ``build/eco/``,
+       revision 2 under ``build/eco2/``, all from this one commit (run r28)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22 and r25 give.
+records r16, r18, r22, r25 and r28 give. Release 1.3's revision 2 was built
+again at 563ee3c after a change of its stage, so its base and revision 1
+come from b7eb4d0; release 1.3.1 builds all three from one commit.
 
 Release 1.3 has the pins and abstract of 1.2 in each configuration (line
 for line past the first, which names the make target), and new timing
