@@ -310,3 +310,16 @@ for the stage's own constraints.
      - 66,672
      - 9,189 (cells, sign-off; r1 and r2 9,195)
      - ``r26_release_bars_13.rst``
+   * - r27
+     - 87e5bb4
+     - routing trials on r25's base (layer range set again, clock nets
+       first, clock nets routed again off their range), then base,
+       revision 1 and revision 2 to GDS with the fix; own clock report
+     - +29.2 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     - 0
+     - 66,672
+     - 9,189 (cells, layout)
+     - ``r27_clock_layers.rst``
