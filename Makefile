@@ -40,6 +40,18 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
+# Grade: the core clock's period in ps for the constraints, and the name of the grade's own layout
+# settings; both are empty for the 800 MHz block, which then builds as before
+CLK_PERIOD_PS ?=
+FLOW_GRADE ?=
+GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE))
+ifneq ($(CLK_PERIOD_PS),)
+export CLK_PERIOD_PS
+endif
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
 all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks
 
@@ -59,7 +71,7 @@ $(BUILD)/views/fakeregfile_64x64.lib: $(call stamp,views)
 	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_64x64.lib $@
 
 # Synthesis
-$(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+$(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE) $(GRADE_WORDS)))
 synth: $(SYNTH_DIR)/$(TOP).v
 # The recipe reads RTL and SYNTH_DIR when it runs, so an ECO's synthesis sets both for its target.
 define synth_recipe
@@ -82,7 +94,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl $(PNR_HOOKS) constraints/flow.sdc c
     $(MACRO_LIBS)
 
 define stage
-$(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3)))
+$(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3),$(GRADE_WORDS)))
 $(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(call stamp,$(1))
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $(1): flow/$(2).tcl"
@@ -252,3 +264,4 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$*
 
 include eco/eco.mk
+include g900.mk

@@ -1,7 +1,14 @@
 # Khella-DU functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1250 [get_ports clk]
+# The core clock's period is 1250 ps at 800 MHz. A grade sets CLK_PERIOD_PS in the environment
+# (the sign-off mode's variables, the make rules of its build), and the port budgets and wire
+# bounds below follow it as shares of the period.
+set clk_period 1250
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -44,17 +51,17 @@ proc port_budget {clock_words ports delay} {
 }
 
 # Decode and fetch steering (north)
-port_budget $core_clock dec_* 500
-port_budget $core_clock fetch_* 560
+port_budget $core_clock dec_* [expr {0.400 * $clk_period}]
+port_budget $core_clock fetch_* [expr {0.448 * $clk_period}]
 
 # Rename/map and issue-queue credits (east)
-port_budget $core_clock ren_* 625
-port_budget $core_clock iq_* 560
+port_budget $core_clock ren_* [expr {0.500 * $clk_period}]
+port_budget $core_clock iq_* [expr {0.448 * $clk_period}]
 
 # Completion, retire and events (south)
-port_budget $core_clock cmp_* 680
-port_budget $core_clock ret_* 500
-port_budget $core_clock evt_* 625
+port_budget $core_clock cmp_* [expr {0.544 * $clk_period}]
+port_budget $core_clock ret_* [expr {0.400 * $clk_period}]
+port_budget $core_clock evt_* [expr {0.500 * $clk_period}]
 
 # Register port and test (west)
 port_budget $port_clock {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} 4000
@@ -69,22 +76,22 @@ port_budget $port_clock {scan_in[15] scan_out[15]} 4000
 # rst_n reaches the asynchronous clear of its reset synchronizers, and the registers only
 # through the test-mode bypass, which scan_mode cuts here.
 # Bound its wire to one core period and drop the hold check of an asynchronous edge.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n reaches only its own reset synchronizer on cfg_clk, bounded like rst_n.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Register port crossing
 # The request enters clk through a two-flop synchronizer, and the address and data that it
 # qualifies are held until the acknowledge. Bound these wires to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The acknowledge returns through a synchronizer on cfg_clk, and the read data are held while it
 # is high. Bound these wires to one core period as well.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The two clocks are asynchronous, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
