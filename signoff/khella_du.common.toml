@@ -1,27 +1,8 @@
-# Khella-DU sign-off settings shared by the base and its ECOs: modes, banks, scan, power feed, crossings
+# Khella-DU sign-off settings shared by every configuration: banks, scan, power feed, crossings
 
 # Data nets are held to 32 loads by the mode SDCs; the reason stands there.
 [timing]
 max_fanout = 32
-
-# Cost goals of release 1.2, against release 1.0.1's 26.6 mW and 9,281.0 um2 of cells (run r16):
-# power at most 25.3 mW, and the cell area 7% lower, 9,281.0 x 0.93 = 8,631.3 um2
-[[goal]]
-figure = "power_mw"
-max = 25.3
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8631.3
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # SRAM banks
 # The Liberty is the build's copy of the kit's view without its power tables, so each bank counts
