@@ -53,24 +53,30 @@ port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_ou
 # Register port and chain 15
 port_budget $port_clock {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* scan_in[15] scan_out[15]} 4000
 
+# Core period, for the bounds below: 1250 ps, or CLK_PERIOD_PS where a grade sets it
+set core_period 1250
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+    set core_period $::env(CLK_PERIOD_PS)
+}
+
 # Resets
 # In scan_mode the reset synchronizers pass rst_n and cfg_rst_n straight to the synchronous
 # resets of every register. The tester changes them only between shift and capture, so their
 # wires keep the functional bound of one core period and have no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Register port crossing
 # The two shift clocks are as unrelated as the functional ones, and the crossing wires are the
 # same, so they keep the functional bound of one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Acknowledge and read data back to cfg_clk, bounded the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The two clocks are asynchronous, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -142,3 +142,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
     FILLERxp5_ASAP7_75t_R}
 set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# 900 MHz grade
+# Placement and repair may put SLVT on logic, where paths at 1111 ps need it; flops and clock
+# gates stay LVT. Power recovery keeps 30 ps, so it leaves the failing cones as repair left them.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "g900"} {
+    set dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL] {DFF*_SL SDF*_SL}]
+    set recover_margin 30
+}
