@@ -44,12 +44,17 @@ export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_
 # settings; both are empty for the 800 MHz block, which then builds as before
 CLK_PERIOD_PS ?=
 FLOW_GRADE ?=
+# A grade's pins come from the 800 MHz block's committed abstract
+PIN_REFERENCE ?=
 GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE))
 ifneq ($(CLK_PERIOD_PS),)
 export CLK_PERIOD_PS
 endif
 ifneq ($(FLOW_GRADE),)
 export FLOW_GRADE
+endif
+ifneq ($(PIN_REFERENCE),)
+export PIN_REFERENCE
 endif
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
@@ -105,7 +110,7 @@ endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_2_macros,macros,$(BUILD)/2_1_floorplan.def))
-$(eval $(call stage,2_3_pins,pins,$(BUILD)/2_2_macros.def))
+$(eval $(call stage,2_3_pins,pins,$(BUILD)/2_2_macros.def $(PIN_REFERENCE)))
 $(eval $(call stage,2_4_scan,scan_swap,$(BUILD)/2_3_pins.def))
 $(eval $(call stage,2_5_taps,taps,$(BUILD)/2_4_scan.def))
 $(eval $(call stage,2_6_grid,power_grid,$(BUILD)/2_5_taps.def))

@@ -3,7 +3,8 @@
 # Clocks
 # The core clock's period is 1250 ps at 800 MHz. A grade sets CLK_PERIOD_PS in the environment
 # (the sign-off mode's variables, the make rules of its build). The port budgets below are shares
-# of the period in thousandths, which give exactly 500, 560, 625 and 680 ps at 1250 ps.
+# of the period in thousandths, rounded up to 0.1 ps so that none is easier than its share; at
+# 1250 ps they give exactly 500, 560, 625 and 680 ps.
 set clk_period 1250
 if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
     set clk_period $::env(CLK_PERIOD_PS)
@@ -51,25 +52,25 @@ proc port_budget {clock_words ports delay} {
 }
 
 # Decode and fetch steering (north)
-port_budget $core_clock dec_* [expr {400 * $clk_period / 1000.0}]
-port_budget $core_clock fetch_* [expr {448 * $clk_period / 1000.0}]
+port_budget $core_clock dec_* [expr {ceil(400 * $clk_period / 100.0) / 10.0}]
+port_budget $core_clock fetch_* [expr {ceil(448 * $clk_period / 100.0) / 10.0}]
 
 # Rename/map and issue-queue credits (east)
-port_budget $core_clock ren_* [expr {500 * $clk_period / 1000.0}]
-port_budget $core_clock iq_* [expr {448 * $clk_period / 1000.0}]
+port_budget $core_clock ren_* [expr {ceil(500 * $clk_period / 100.0) / 10.0}]
+port_budget $core_clock iq_* [expr {ceil(448 * $clk_period / 100.0) / 10.0}]
 
 # Completion, retire and events (south)
-port_budget $core_clock cmp_* [expr {544 * $clk_period / 1000.0}]
-port_budget $core_clock ret_* [expr {400 * $clk_period / 1000.0}]
-port_budget $core_clock evt_* [expr {500 * $clk_period / 1000.0}]
+port_budget $core_clock cmp_* [expr {ceil(544 * $clk_period / 100.0) / 10.0}]
+port_budget $core_clock ret_* [expr {ceil(400 * $clk_period / 100.0) / 10.0}]
+port_budget $core_clock evt_* [expr {ceil(500 * $clk_period / 100.0) / 10.0}]
 
 # Register port and test (west)
 port_budget $port_clock {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} 4000
-port_budget $core_clock {scan_en scan_mode} [expr {400 * $clk_period / 1000.0}]
+port_budget $core_clock {scan_en scan_mode} [expr {ceil(400 * $clk_period / 100.0) / 10.0}]
 port_budget $core_clock {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} [expr {400 * $clk_period / 1000.0}]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} [expr {ceil(400 * $clk_period / 100.0) / 10.0}]
 port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]} [expr {400 * $clk_period / 1000.0}]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]} [expr {ceil(400 * $clk_period / 100.0) / 10.0}]
 port_budget $port_clock {scan_in[15] scan_out[15]} 4000
 
 # Resets

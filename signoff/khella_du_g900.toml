@@ -9,6 +9,12 @@ synth = "build/g900/synth/khella_du.v"
 def = "build/g900/6_final.def"
 gds = "build/g900/6_final.gds"
 
+# A drop-in for the 800 MHz block: ports, pins, pin order and outline as in its final database
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 900 MHz grade replaces the 800 MHz block in the same place of the chip"
+
 # Modes
 # The constraints are those of the 800 MHz block with the core clock's period from CLK_PERIOD_PS,
 # and the port budgets and wire bounds as shares of it.
