@@ -58,7 +58,8 @@ export PIN_REFERENCE
 endif
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks
+all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks \
+    g900-views g900-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -248,20 +249,22 @@ check-floorplan-case:
 picture: $(BUILD)/3_4_detail.def flow/floorplan_picture.py
 	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_4_detail.png > $(BUILD)/logs/picture.log 2>&1
 
-# Sign-off from a clean checkout: the base and both ECOs to GDS, the project's own checks on each,
-# then the command on each configuration, the three side by side on SIGNOFF_THREADS threads each.
+# Sign-off from a clean checkout: the base, both ECOs and the 900 MHz grade to GDS, the project's
+# own checks on each, then the command on each configuration, the four side by side on
+# SIGNOFF_THREADS threads each.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2
+SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 # A failed own check does not hold back the sign-off runs; the target fails at the end.
-signoff: views eco eco-views eco2 eco2-views
+signoff: views eco eco-views eco2 eco2-views g900-views
 	@status=0; \
 	$(MAKE) --keep-going check-floorplan check-scan-order check-spares checks checks-bad-inputs || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
 	$(MAKE) --keep-going eco2-checks || status=1; \
-	$(MAKE) -j 3 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
+	$(MAKE) --keep-going g900-checks || status=1; \
+	$(MAKE) -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
 	exit $$status
 

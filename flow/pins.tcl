@@ -17,7 +17,8 @@ proc port_names {patterns} {
 }
 
 # A grade of the block is a drop-in for the 800 MHz block, so its pins are placed exactly where
-# that block's committed abstract has them (PIN_REFERENCE), not by the pin placer.
+# that block's committed abstract has them (PIN_REFERENCE), not by the pin placer. The shapes are
+# written as they stand there, since a pin placed by its centre rounds odd widths off the edge.
 if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
     set channel [open $::env(PIN_REFERENCE)]
     set pin ""
@@ -33,8 +34,14 @@ if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
         if {$pin eq ""} continue
         regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
         if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> left bottom right top]} {
-            place_pin -pin_name $pin -layer $layer -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
-                -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+            set bterm [$block findBTerm $pin]
+            foreach old_pin [$bterm getBPins] {
+                odb::dbBPin_destroy $old_pin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $left $bottom $right $top] {
+                expr {round($value * $dbu)}}]
+            $bpin setPlacementStatus PLACED
             incr placed
             set pin ""
         }
