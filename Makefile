@@ -40,8 +40,26 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFF*_SL SDF* ICG* DHL* DLL
 
 export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
 
+# Grade: the core clock's period in ps for the constraints, and the name of the grade's own layout
+# settings; both are empty for the 800 MHz block, which then builds as before
+CLK_PERIOD_PS ?=
+FLOW_GRADE ?=
+# A grade's pins come from the 800 MHz block's committed abstract
+PIN_REFERENCE ?=
+GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE))
+ifneq ($(CLK_PERIOD_PS),)
+export CLK_PERIOD_PS
+endif
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+ifneq ($(PIN_REFERENCE),)
+export PIN_REFERENCE
+endif
+
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
-all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks
+all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks \
+    g900-views g900-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
@@ -59,7 +77,7 @@ $(BUILD)/views/fakeregfile_64x64.lib: $(call stamp,views)
 	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_64x64.lib $@
 
 # Synthesis
-$(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE)))
+$(eval $(call inputs,synth,tools/synth.tcl $(RTL) constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS),$(PREGS) $(SYNTH_EFFORT) $(DONT_USE) $(GRADE_WORDS)))
 synth: $(SYNTH_DIR)/$(TOP).v
 # The recipe reads RTL and SYNTH_DIR when it runs, so an ECO's synthesis sets both for its target.
 define synth_recipe
@@ -82,7 +100,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl $(PNR_HOOKS) constraints/flow.sdc c
     $(MACRO_LIBS)
 
 define stage
-$(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3)))
+$(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3),$(GRADE_WORDS)))
 $(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(call stamp,$(1))
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $(1): flow/$(2).tcl"
@@ -93,7 +111,7 @@ endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_2_macros,macros,$(BUILD)/2_1_floorplan.def))
-$(eval $(call stage,2_3_pins,pins,$(BUILD)/2_2_macros.def))
+$(eval $(call stage,2_3_pins,pins,$(BUILD)/2_2_macros.def $(PIN_REFERENCE)))
 $(eval $(call stage,2_4_scan,scan_swap,$(BUILD)/2_3_pins.def))
 $(eval $(call stage,2_5_taps,taps,$(BUILD)/2_4_scan.def))
 $(eval $(call stage,2_6_grid,power_grid,$(BUILD)/2_5_taps.def))
@@ -231,20 +249,22 @@ check-floorplan-case:
 picture: $(BUILD)/3_4_detail.def flow/floorplan_picture.py
 	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_4_detail.png > $(BUILD)/logs/picture.log 2>&1
 
-# Sign-off from a clean checkout: the base and both ECOs to GDS, the project's own checks on each,
-# then the command on each configuration, the three side by side on SIGNOFF_THREADS threads each.
+# Sign-off from a clean checkout: the base, both ECOs and the 900 MHz grade to GDS, the project's
+# own checks on each, then the command on each configuration, the four side by side on
+# SIGNOFF_THREADS threads each.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2
+SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 # A failed own check does not hold back the sign-off runs; the target fails at the end.
-signoff: views eco eco-views eco2 eco2-views
+signoff: views eco eco-views eco2 eco2-views g900-views
 	@status=0; \
 	$(MAKE) --keep-going check-floorplan check-scan-order check-spares checks checks-bad-inputs || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
 	$(MAKE) --keep-going eco2-checks || status=1; \
-	$(MAKE) -j 3 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
+	$(MAKE) --keep-going g900-checks || status=1; \
+	$(MAKE) -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
 	exit $$status
 
@@ -252,3 +272,4 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$*
 
 include eco/eco.mk
+include g900.mk
