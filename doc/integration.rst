@@ -137,6 +137,64 @@ as the same signal as ``cfg_rdata[31]``, since bit 12 now carries the
 revision in reads of ``ID``.
 
 
+The 900 MHz grade
+=================
+
+From release 1.4 the block comes in a second grade with ``clk`` at 900 MHz
+(1.111 ns). It is a layout of its own, built from revision 2's RTL (so
+``ID.revision`` reads 2) by the same scripts, with the period and the
+grade's two layout settings given by make (specification, section 900 MHz
+grade). The chip takes either grade in the same place:
+
+* The abstract is the same. The grade's pin stage writes every signal pin
+  where the 800 MHz abstract has it, and ``views/g900/khella_du.lef``
+  equals ``views/khella_du.lef`` line for line past the first, which names
+  the make target. The outline, banks, grid, bumps and pin order are those
+  of the base, and the grade's sign-off freezes ports, pins, pin order and
+  outline against the base's final database.
+* The timing model and the SDC belong to the grade:
+  ``views/g900/khella_du_ss_aged.lib``, and the SDC of each mode at SS and
+  FF under ``build/g900/views/``. A chip built for 900 MHz reads these in
+  place of the 800 MHz ones.
+
+Every functional port budget is the same share of the period in both
+grades, rounded up to 0.1 ps at 900 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Interfaces
+     - Share
+     - 800 MHz (ps)
+     - 900 MHz (ps)
+   * - decode, retire, scan pins of chains 0 to 14
+     - 40.0%
+     - 500
+     - 444.4
+   * - fetch steering, issue-queue credits
+     - 44.8%
+     - 560
+     - 497.8
+   * - rename/map, miss and branch events
+     - 50.0%
+     - 625
+     - 555.5
+   * - completion
+     - 54.4%
+     - 680
+     - 604.4
+
+The register port keeps 40% of ``cfg_clk`` (4 ns), chain 15 stays on
+``cfg_clk``, scan shift stays at 10 ns, and the bounds on the resets and
+the register-port crossing are one core period in each grade. The spare
+groups follow the grade's own placement (48 groups in trial 1 of record
+r30), so a metal fix is drawn for each grade on its own database.
+
+``make g900-views`` builds the grade under ``build/g900/``, and ``make
+g900-views-update`` copies its abstract and model to ``views/g900/``. The
+grade's figures are in record r28 and in the README.
+
 Size
 ====
 
