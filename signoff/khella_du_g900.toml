@@ -47,3 +47,7 @@ built = "build/g900/views/khella_du.lef"
 [[rebuilt]]
 committed = "views/g900/khella_du_ss_aged.lib"
 built = "build/g900/views/khella_du_ss_aged.lib"
+
+# Power on the workload at the grade's period; the bench takes the core clock's period in ns
+[power]
+workload = "test=workload +period_ns=1.111"
