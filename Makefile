@@ -250,11 +250,13 @@ picture: $(BUILD)/3_4_detail.def flow/floorplan_picture.py
 	openroad -python -no_init flow/floorplan_picture.py $< $(BUILD)/3_4_detail.png > $(BUILD)/logs/picture.log 2>&1
 
 # Sign-off from a clean checkout: the base, both ECOs and the 900 MHz grade to GDS, the project's
-# own checks on each, then the command on each configuration, the four side by side on
-# SIGNOFF_THREADS threads each.
+# own checks on each, then the command on each configuration on SIGNOFF_THREADS threads each.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
+# Four runs side by side took the 47 GB build machine out of memory (record r28), so at most three
+# run at once and the fourth starts when one ends.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 # A failed own check does not hold back the sign-off runs; the target fails at the end.
@@ -264,7 +266,7 @@ signoff: views eco eco-views eco2 eco2-views g900-views
 	$(MAKE) --keep-going eco-checks || status=1; \
 	$(MAKE) --keep-going eco2-checks || status=1; \
 	$(MAKE) --keep-going g900-checks || status=1; \
-	$(MAKE) -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
+	$(MAKE) --keep-going -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
 	exit $$status
 
