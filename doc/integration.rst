@@ -10,14 +10,20 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r25 is the sign-off of
-release 1.3, whose views are the ones committed now (section Releases). It
-is ``make signoff`` on a clean build of commit b7eb4d0, continued at commit
-fd1324e, which changes only the project's scan check, for the base and
-revision 1, and at commit 563ee3c for revision 2, whose stage was changed
-after its first sign-off (record r25). Its figures are the base's unless a
-revision is named. A figure of any other run or build names it, and where
-r25 did not measure that figure again the text says so.
+Figures below name the run that made them. Run r28 is the sign-off of
+releases 1.3.1 and 1.4, whose views are the ones committed now (section
+Releases). It is ``make signoff SIGNOFF_ARGS=--record`` on a clean build of
+commit 94e4795, which built all four configurations: the base and revisions
+1 and 2 of release 1.3.1, and the 900 MHz grade of release 1.4 (section The
+900 MHz grade). The first sign-off runs of the three 800 MHz configurations
+were stopped and then started again on the same build. The grade's sign-off
+was run again at commit 61ef714, which changes only its sign-off
+configuration, so that the power workload runs at the grade's period. Of
+these second runs, those of the base and revision 2 wrote their reports,
+and those of revision 1 and the grade were killed before they did. Figures
+of r28 are the base's unless a revision or the grade is named. A figure of
+any other run or build names it, and where r28 did not measure that figure
+again the text says so.
 
 
 Releases
@@ -67,13 +73,20 @@ Releases
        ``no_l2_flush``) as a change of metal and vias alone on revision 1;
        same pins, outline, banks and grid (run r25)
    * - 1.3.1
-     - 1838d8e
+     - 94e4795
      - 0 (base), 1, 2
      - ``build/flow/`` and ``views/``, ``build/eco/`` and ``views/r1/``,
        ``build/eco2/`` and ``views/r2/``
      - the routing stages route a clock net again where it left M5 to M7,
        so the base meets the clock layer rule (record r27); same pins,
        outline, banks, grid, spares and function as 1.3 (run r28)
+   * - 1.4
+     - 94e4795
+     - 2
+     - ``build/g900/`` and ``views/g900/``
+     - the 900 MHz grade, a layout of its own with the function of
+       revision 2 and the abstract of 1.3.1 (section The 900 MHz grade,
+       run r28)
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -100,15 +113,17 @@ layout of the base and, from release 1.1 on, the ECOs on it:
      - base with spares under ``build/flow/``, revision 1 under
        ``build/eco/``, revision 2 under ``build/eco2/``; the base and
        revision 1 equal those of b7eb4d0, where run r25 built them
-   * - 1.3.1
-     - ``git checkout 1838d8e && make``
+   * - 1.3.1 and 1.4
+     - ``git checkout 94e4795 && make``
      - base under ``build/flow/``, revision 1 under ``build/eco/``,
-       revision 2 under ``build/eco2/``, all from this one commit (run r28)
+       revision 2 under ``build/eco2/`` and the grade under
+       ``build/g900/``, all from this one commit (run r28)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
 records r16, r18, r22, r25 and r28 give. Release 1.3's revision 2 was built
 again at 563ee3c after a change of its stage, so its base and revision 1
-come from b7eb4d0; release 1.3.1 builds all three from one commit.
+come from b7eb4d0. Releases 1.3.1 and 1.4 build all four configurations
+from one commit.
 
 Release 1.3 has the pins and abstract of 1.2 in each configuration (line
 for line past the first, which names the make target), and new timing
@@ -188,12 +203,52 @@ grades, rounded up to 0.1 ps at 900 MHz:
 The register port keeps 40% of ``cfg_clk`` (4 ns), chain 15 stays on
 ``cfg_clk``, scan shift stays at 10 ns, and the bounds on the resets and
 the register-port crossing are one core period in each grade. The spare
-groups follow the grade's own placement (48 groups in trial 1 of record
-r30), so a metal fix is drawn for each grade on its own database.
+groups follow the grade's own placement (48 groups of 530 cells in run
+r28), so a metal fix is drawn for each grade on its own database.
 
 ``make g900-views`` builds the grade under ``build/g900/``, and ``make
-g900-views-update`` copies its abstract and model to ``views/g900/``. The
-grade's figures are in record r28 and in the README.
+g900-views-update`` copies its abstract and model to ``views/g900/``.
+
+The grade's sign-off in run r28 was killed after its ``bench`` check and
+wrote no report, so it has no verdict. The checks that it had passed by then
+include ``slack``, ``electrical``, ``frozen``, ``equiv`` and ``lvs``, and the
+slacks below come from the timing sessions of that ``slack`` check. Power,
+IR drop, routing, DRC and the gate-level runs were not judged for the grade,
+so the grade has no power or IR drop figure yet. The other figures come
+from the project's own checks on the grade's final layout.
+
+.. list-table:: The 900 MHz grade, run r28
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Grade
+     - Limit
+   * - Setup at SS and FF, functional mode
+     - +37.5 and +351.1 ps
+     - 0 ps
+   * - Hold at SS and FF, functional mode
+     - +21.5 and +10.5 ps
+     - 0 ps
+   * - Power on the workload at 1.111 ns
+     - not measured
+     - 27.6 mW (goal)
+   * - Cell area (project's cell report)
+     - 9,144.2 um2
+     - 9,650 um2 (goal)
+   * - SLVT cells after layout (project's cell report)
+     - 6.2% (4,074 cells), 6.7% at synthesis
+     - 32%
+   * - Hold cells (project's cell report)
+     - 901
+     - 1,742
+   * - Insertion delay of ``clk`` at SS, late, most and mean (project's
+       clock report)
+     - 273.7 and 256.2 ps
+     - 350 ps
+   * - Static IR drop
+     - not measured
+     - 2% per rail
 
 Size
 ====
@@ -207,25 +262,25 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r25
+     - r28
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r25
+     - r28
    * - Cells at synthesis (``PREGS`` = 192)
      - 56,888, of which 8,521 registers
-     - r25
+     - r28
    * - Cells after layout
      - 66,672, of which 553 spares
-     - r25
+     - r28
    * - Cell area
      - 9,189.4 um2
-     - r25
+     - r28
    * - Utilization at the floorplan
      - 51.3%
-     - r25
+     - r28
    * - Utilization, final
      - 57.3%
-     - r25
+     - r28
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
@@ -241,9 +296,9 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from a clean checkout and the
-installed tools. In run r25 its layout stages and views took 409 s at eight
+installed tools. In run r28 its layout stages and views took 338 s at eight
 threads (the stage times in ``build/flow/logs/times.txt``), after a
-synthesis of 226 s of processor time. The files lie under the build folder
+synthesis of 204 s of processor time. The files lie under the build folder
 ``build/flow/`` as the table gives them, and ``make eco-views`` and ``make
 eco2-views`` write those of revisions 1 and 2 under ``build/eco/`` and
 ``build/eco2/`` with the same names. The abstract and the timing model are
@@ -255,8 +310,8 @@ view with the one it has just built, so each begins with a line naming its
 generator, and neither holds a date or a path. Two clean builds at the same
 thread count gave byte-identical DEF, SPEF, abstract and model (commits
 28b274b and 1636e7f, whose layout scripts are the same). The committed
-views are byte for byte those of run r25's build, and in r25 sign-off found
-those of all three configurations equal to the rebuilt ones.
+views are byte for byte those of run r28's build, and in r28 sign-off found
+those of all four configurations equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +354,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r25) took the
+cells before DRC and LVS of the chip. The block's sign-off (r28) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -318,7 +373,7 @@ of the layout settings. It fails on a signal pin off its edge or layers, on
 a supply shape below M8, on an open layer among M1 to M7, on an
 obstruction on M8 or M9 and on a pin count that differs from the netlist.
 Its bad input (``make check-abstract-case``) has five such faults and is
-refused. In run r25 it found no fault in the abstract of any configuration.
+refused. In run r28 it found no fault in the abstract of any configuration.
 
 Timing model
 ------------
@@ -337,7 +392,7 @@ that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
 of the block's own arrival (build of commit 28b274b), and the comparison
-below finds it holding from 10 to 80 ps of clock transition (run r25).
+below finds it holding from 10 to 80 ps of clock transition (run r28).
 
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
 ``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
@@ -353,11 +408,11 @@ and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
 1 ps, or within the tolerance of a cause written in
 ``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
 pin of the model has a capacitance of its own (on ``ren_valid[0]`` the
-0.31 fF of wire from its output buffer to the pin in run r25), which the
+0.31 fF of wire from its output buffer to the pin in run r28), which the
 top's timer adds to the load at which it reads the tables. The comparison
 reads them the same way.
 
-.. list-table:: Model against block, largest difference, run r25 (78 entries in each configuration)
+.. list-table:: Model against block, largest difference, run r28 (78 entries in each configuration)
    :header-rows: 1
    :widths: 43 12 15 15 15
 
@@ -378,14 +433,14 @@ reads them the same way.
      - 0.24 ps
    * - insertion delay of ``clk`` and ``cfg_clk``, early and late
      - 12
-     - 0.16 ps
-     - 0.15 ps
+     - 0.14 ps
+     - 0.14 ps
      - 0.15 ps
 
 No entry is off by more than 1 ps, so no cause is written. Every entry is
 listed in ``views/khella_du_ss_aged.compare.txt`` of each build. At the 10
 ps clock transition, for example, the base's model gives 535.3 ps late from
-``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r25).
+``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r28).
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -408,7 +463,7 @@ nearest the clock's mean arrival at that corner, which the file names as
 own corner, each file gave the same worst slacks as the mode file under
 ``constraints/`` with the grade in run r15 (FF hold +10.94 ps, SS setup
 +47.21 ps in the functional mode). That comparison was not made again in
-run r25. ``constraints/`` holds the mode files and ``grade.tcl``, which set
+run r28. ``constraints/`` holds the mode files and ``grade.tcl``, which set
 the right derates for any corner.
 
 
@@ -419,7 +474,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of the abstracts of run r25, which are the same in all three
+those of the abstracts of run r28, which are the same in all four
 configurations.
 
 .. list-table::
@@ -530,7 +585,7 @@ rename and scheduler partitions. ``cfg_clk`` runs the register port at 100
 MHz, asynchronous to ``clk``. In scan shift both clocks come from the
 tester at 10 ns.
 
-.. list-table:: Clock trees of the base, run r25
+.. list-table:: Clock trees of the base, run r28
    :header-rows: 1
    :widths: 52 24 24
 
@@ -541,29 +596,31 @@ tester at 10 ns.
      - 8,495
      - 103
    * - Insertion delay at SS, late, most and mean (project's clock report)
-     - 269.4 and 248.9 ps
+     - 269.3 and 248.9 ps
      - 150.7 and 142.5 ps
    * - Model's tree arcs, early and late, at 10 ps clock transition
-     - 171.5 and 256.1 ps
+     - 171.5 and 255.2 ps
      - 104.8 and 146.8 ps
    * - The same at 80 ps clock transition
-     - 186.3 and 273.1 ps
+     - 186.3 and 272.2 ps
      - 121.2 and 166.1 ps
    * - Mean arrival at the registers at SS (sign-off)
-     - 231.9 ps
+     - 231.8 ps
      - 130.1 ps
    * - Largest skew of a port register from that mean at SS (sign-off)
-     - 14.1 ps (at most 62.5)
+     - 14.0 ps (at most 62.5)
      - 9.1 ps (at most 500)
 
 The tree has 1,091 buffers (130.3 um2) over 1,471 clock nets, of which 378
 lie above the leaf buffers (the project's cell and clock reports).
 Revisions 1 and 2 have the same tree with eight more ``clk`` sinks. Their
-insertion delay at most is 269.9 and 270.1 ps, and the mean arrival of
-``clk`` at SS is 232.0 ps in revision 1. In the base the clock report
-found 0.096 um of M4 outside M5 to M7 on
-``clknet_2_2__f_clk``, a net of the ``clk`` tree above the leaf buffers,
-and so failed its layer check, which passed on both revisions.
+insertion delay at most is 269.3 ps in both. The mean arrival of ``clk``
+at SS was 232.0 ps in revision 1 in run r25, and r28 did not measure it,
+since the sign-off of revision 1 was killed before it wrote a report. The
+clock report found no clock wire above the leaf buffers outside M5 to M7
+in any configuration. The base of release 1.3 failed that check in run r25
+with 0.096 um of M4 on ``clknet_2_2__f_clk``, which the routing fix of
+release 1.3.1 removed (record r27).
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block. Both clocks must run while their resets are
@@ -610,8 +667,8 @@ go to every kit macro whose Liberty names no corner, which is
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
 lower (it is 320 ps in the SS register library). The written SDC files of
-run r25 carry exactly the values of their corner, with no difference in the
-30 settings that ``make views`` checks in any file of the three
+run r28 carry exactly the values of their corner, with no difference in the
+30 settings that ``make views`` checks in any file of the four
 configurations. At FF, for example, they hold
 ``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
 ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the banks,
@@ -621,11 +678,12 @@ configurations. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r25 gave 25.45 mW on the sustained workload, of which 12.20 mW are
-the eight banks at their fixed figure of about 1.5 mW each. Revisions 1 and
-2 gave 25.45 mW as well. The static drop of the base is 1.01% on VDD (7.06 mV) and
-0.90% on VSS (6.28 mV), both at bank 1 of the queue, and revisions 1 and 2
-gave the same drops.
+Run r28 gave 25.45 mW on the sustained workload, of which 12.20 mW are
+the eight banks at their fixed figure of about 1.5 mW each. Revision 2 gave
+25.45 mW as well. The static drop of the base is 1.01% on VDD (7.06 mV)
+and 0.90% on VSS (6.28 mV), both at bank 1 of the queue, and revision 2
+gave the same drops. Revision 1 gave the same power and drops in run r25,
+and r28 did not measure them, since its sign-off was killed.
 
 That figure rests on an assumption about the feed that the integrator must
 meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
@@ -659,12 +717,14 @@ The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
 after the tree, so a chain's ends can lie away from the west scan pins.
-The chains also carry the 53 spare flops (section Spare cells). In run r25
+The chains also carry the 53 spare flops (section Spare cells). In run r28
 the project's scan shift check traced 8,568 flops in the base, 564 or 565
 on each ``clk`` chain and 99 on chain 15, and shifted every chain without a
 fault. Revisions 1 and 2 hold 8,576 flops, since revision 1 adds eight, and
-passed the same way. ``SDFH`` has only a QN output, so a chain inverts its
-data when it holds an odd number of flops.
+passed the same way. The grade has chains of its own, 8,577 flops with its
+50 spare flops, 565 or 566 on each ``clk`` chain and 98 on chain 15, and
+passed as well. ``SDFH`` has only a QN output, so a chain inverts its data
+when it holds an odd number of flops.
 ``make scan-sim`` writes the length and inversion of each chain of a build
 to ``build/checks/scan_shift_sim/chains.txt``.
 
@@ -697,7 +757,7 @@ alone, a register behind such a gate whose input happens to be known would
 look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
 towards counting a flop as reset, and such a flop can only make the check
 fail. The flops that the rule leaves out are printed by register. On this
-design they are these, the same in all three configurations of run r25:
+design they are these, the same in all four configurations of run r28:
 
 .. list-table::
    :header-rows: 1
@@ -732,17 +792,17 @@ design they are these, the same in all three configurations of run r25:
 The spare flops hold no register of the RTL. A free one loads its tie
 cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets
 to 0, so the check expects all 53 at 0. On the final layout of the base in
-run r25 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
+run r28 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
 1, and the spares) after both loads and found no mismatch and no unknown
 value. The 1,859 flops in the table were left out. Revisions 1 and 2
-compared 6,717 flops with the same result. The whole check took 45 s on the
+compared 6,717 flops with the same result. The whole check took 75 s on the
 base. Its parts were timed only on the build of commit 67f3e3d, where the
 RTL runs took about 16 s of 66 s and the capture about 6 s of the netlist
 simulation. On a netlist copy in which the ``rst_n`` input of the bypass
 gate is moved to ``scan_mode``
 (``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so that the core
 domain never sees its reset in scan mode, the shift still passed and the
-capture failed with 6,142 mismatches, 467 of them unknown (run r25).
+capture failed with 6,142 mismatches, 467 of them unknown (run r28).
 
 
 Spare cells
@@ -790,13 +850,13 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
        group
 
 All are LVT. Together they are 553 cells and 62.3 um2, 0.68% of the cell
-area, and the final layout of every configuration of run r25 holds all of
-them. The project's floorplan check with ``--spares`` measures how far,
-x plus y, every cell of the core lies from the spares of each kind, and
-every register-port cell from a ``cfg_flop`` (table at the end of this
-section). The spares are fixed in place, and the layout stages keep them
-from repair. The floorplan check fails on a spare that was resized, moved or
-removed, and on a reach over 40 um.
+area, and the final layout of every configuration of release 1.3.1 holds
+all of them (run r28). The project's floorplan check with ``--spares``
+measures how far, x plus y, every cell of the core lies from the spares of
+each kind, and every register-port cell from a ``cfg_flop`` (table at the
+end of this section). The spares are fixed in place, and the layout
+stages keep them from repair. The floorplan check fails on a spare that was
+resized, moved or removed, and on a reach over 40 um.
 
 To use a spare, take its input off the group's tie net and join it to the
 new net, and give its output a new net. A spare is free while every input
@@ -810,12 +870,13 @@ touched in the database. Clear that mark on the spares that a fix uses.
 
 Revision 2 used 27 spares (4 flops, 5 ``NOR2``, 5 ``AO21``, 3 ``AO22``, 4
 ``OR2`` and 6 ``INV``) in eight groups from ``spare_0_0`` to ``spare_1_3``,
-near the register port and the share check, and rerouted 53 nets (run r25,
-``runs/r25/eco_r2_spares.txt``). The worst slack through a used spare was
-+343.0 ps for setup at SS and +25.8 ps for hold at FF in the stage's own
-timing. The specification (section Release 1.3) puts the cost of a new
-wire of 25 um at about 26 ps at SS with the aged derate, and that of a
-spare gate put into a path at 80 to 100 ps with its two wires. A new wire
+near the register port and the share check, and rerouted 53 nets in the
+sign-off's count (run r28). The stage's own report in r28 is the same as in
+run r25 (``runs/r25/eco_r2_spares.txt``). The worst slack through a used
+spare was +343.0 ps for setup at SS and +25.8 ps for hold at FF in the
+stage's own timing. The specification (section Release 1.3) puts the cost
+of a new wire of 25 um at about 26 ps at SS with the aged derate, and that
+of a spare gate put into a path at 80 to 100 ps with its two wires. A new wire
 also loads the base net that it joins: the first form of revision 2 took
 four base nets over the 150 ps transition limit (up to 202 ps), and its
 stage now moves the spare inputs of such a net behind a spare buffer
@@ -826,10 +887,10 @@ A fix that makes the same change in each of the four threads, such as a
 register bit per thread, takes four spares of a kind, and the farthest of
 them sets the length of its new wires. Besides the nearest spare of each
 kind, the floorplan check gives the largest distance from a cell to its
-fourth-nearest. The base of run r25 gives the same figures as the base of
-run r27 in the table.
+fourth-nearest. The bases of runs r25 and r27 gave the same figures as
+that of run r28 in the table.
 
-.. list-table:: Farthest spare from a cell of the core, x plus y, run r27 (commit 87e5bb4)
+.. list-table:: Farthest spare from a cell of the core, x plus y, run r28
    :header-rows: 1
    :widths: 64 36
 
@@ -856,7 +917,7 @@ wire of 54 um is close to the 60 um (12 fF) at which an ``SDFHx1`` breaks
 the 150 ps transition limit at SS (Khella-DU design review, case S3), so a
 register of four flops whose loads lie apart should keep a spare buffer in
 hand for each far QN. The flops of threads 2 and 3 in revision 2 came 61 and
-52 um at most from the cells they join (record r25). The worst cell in the
+52 um at most from the cells they join (run r28). The worst cell in the
 table is in each case the input buffer of a scan port in a corner of the
 core, where a fix is unlikely. The base has three ``cfg_flop`` spares, and a
 register of four bits on ``cfg_clk`` therefore has no fix by metal alone.
