@@ -1,6 +1,6 @@
-==========================================================================
+==============================================================================
 r28: sign-off of release 1.3.1 (base, revisions 1 and 2) and the 900 MHz grade
-==========================================================================
+==============================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 94e4795
 beside the locked limits, with an empty build folder and the make's default
