@@ -1054,7 +1054,10 @@ fresh. The SRAM factors are the 10% that sign-off asks of typical-only
 instances, times 1.07 for aging on the late side (finding R12). Maximum
 transition is 150 ps on data nets and 80 ps on clock nets. Clock nets above
 the leaf buffers are routed on M5 to M7, apart from pin access, which a
-per-layer clock routing report shows.
+per-layer clock routing report shows. The router keeps a net's layer range
+only as far as it can, so every detailed route ends by routing such a net
+again with the rest in place, and the stage stops if one still leaves the
+range (record r27).
 
 
 Timing margins
@@ -2367,3 +2370,17 @@ sign-off or power at 1.111 ns, the shift mode (its clocks stay at 10 ns,
 but its reset and crossing bounds follow the period, so every trial times
 it, review H3), setup at FF (r25's +405.9 ps at 1.25 ns leaves about +267 ps),
 and crosstalk.
+
+
+As built
+--------
+
+The first layout (record r30) took the plan as written: synthesis at
+1,111 ps, SLVT allowed to repair, recovery keeping 30 ps, no useful skew.
+It closed without a second means. In run r28 (commit 94e4795) the grade has
++37.5 ps of setup at SS and +10.5 ps of hold at FF by the sign-off's own
+timing, 6.2% SLVT after layout, 9,144.2 um2 of cells, 901 hold cells, an
+insertion delay of 274 ps, 48 spare groups within 37.7 um, and an abstract
+equal to the base's past its first line. Its sign-off run was killed by the
+machine running out of memory after 18 checks had passed, so its power, IR
+drop, DRC, gate-level runs and mutants are not judged (record r28).
