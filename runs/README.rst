@@ -323,3 +323,40 @@ for the stage's own constraints.
      - 66,672
      - 9,189 (cells, layout)
      - ``r27_clock_layers.rst``
+   * - r28
+     - 94e4795; grade's configuration 61ef714
+     - release 1.3.1 sign-off (base, revisions 1 and 2) and the 900 MHz
+       grade's, clean build of all four; runs cut short by memory and
+       started again on the same build
+     - +43.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 66,672
+     - 9,189 (cells, sign-off; r2 9,195; grade 9,144 own report)
+     - ``r28_release_131_14.rst``
+   * - r29
+     - 94e4795 build of r28
+     - release bars of 1.3.1, all three configurations; four more DRC
+       draws of the base
+     - +43.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 66,672
+     - 9,189 (cells, sign-off)
+     - ``r29_release_bars_131.rst``
+   * - r30
+     - d2beff7, 710fb50 (run before r28)
+     - 900 MHz grade trial 1: synthesis at 1,111 ps, routed; the
+       sign-off's slack and electrical
+     - +37.5 (sign-off)
+     - 0
+     - +10.5
+     - 0
+     - not run
+     - 66,053
+     - 9,144 (cells, layout)
+     - ``r30_g900_trial.rst``
