@@ -29,9 +29,10 @@ are not judged.
 
 ## Targets and results
 
-Figures from run r28 (`runs/signoff.csv`) for the base, revision 2 (r2) and the 900 MHz grade
-(g900); revision 1 where it differs is in record r28. Release 1.3's figure (r25) follows in
-parentheses where it changed.
+Figures from run r28 for the base and revision 2 (r2) from `runs/signoff.csv`, and for the 900 MHz
+grade (g900) from its sign-off's timing sessions and the project's checks, since its run was killed
+before it wrote a report. Revision 1's figures are in record r28. Release 1.3's figure (r25)
+follows in parentheses where it changed.
 
 | Target (specification) | Limit | 800 MHz base (r28) | 900 MHz grade (r28) | Result |
 |---|---|---|---|---|
