@@ -40,13 +40,11 @@ The verdicts::
     SIGNOFF OPEN khella_du_r2 (not signed off): 28 passed; open: mutants, goals;
     not applicable: antenna, levels, faults, record
 
-Revision 1's third record run was still running when this record was
-first written; its verdict follows in the section Revision 1.
-
-Revision 1
-==========
-
-Not finished at the time of writing.
+Revision 1 has no verdict from r28: its third record run, and the release
+runs of record r29, ended unfinished when the build machine was stopped,
+and the build was lost with it. Run r31 built commit c9bef6b again in a
+fresh clone, with the same views byte for byte, and signed off all four
+configurations (record r31).
 
 
 The base and revision 2 fail only ``mutants`` (25 of 30, the ``tool:``
