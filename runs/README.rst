@@ -338,15 +338,15 @@ for the stage's own constraints.
      - ``r28_release_131_14.rst``
    * - r29
      - 94e4795 build of r28
-     - release bars of 1.3.1, all three configurations; four more DRC
-       draws of the base
-     - +43.7
-     - 0
-     - +10.8
-     - 0
+     - four more DRC draws of the base; the release runs of 1.3.1 were
+       lost when the build machine stopped
+     - not run
+     - not run
+     - not run
+     - not run
      - 0
      - 66,672
-     - 9,189 (cells, sign-off)
+     - not run
      - ``r29_release_bars_131.rst``
    * - r30
      - d2beff7, 710fb50 (run before r28)
@@ -360,3 +360,16 @@ for the stage's own constraints.
      - 66,053
      - 9,144 (cells, layout)
      - ``r30_g900_trial.rst``
+   * - r31
+     - c9bef6b, fresh clone on a new machine
+     - sign-off of release 1.3.1 (base, revisions 1 and 2) and release 1.4
+       (the 900 MHz grade): clean build of all four and ``make signoff``
+       with ``--record``
+     - +43.7 (grade +37.5 at 1.111 ns)
+     - 0
+     - +10.8 (grade +10.5)
+     - 0
+     - 0
+     - 66,672 (grade 66,053)
+     - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144)
+     - ``r31_release_131_14.rst``
