@@ -373,3 +373,15 @@ for the stage's own constraints.
      - 66,672 (grade 66,053)
      - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144)
      - ``r31_release_131_14.rst``
+   * - r32
+     - c9bef6b build of r31
+     - release bars of 1.3.1 and 1.4, all four configurations; four more
+       DRC draws of the base
+     - +43.7 (grade +37.5)
+     - 0
+     - +10.8 (grade +10.5)
+     - 0
+     - 0
+     - 66,672 (grade 66,053)
+     - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144)
+     - ``r32_release_bars_131_14.rst``
