@@ -10,20 +10,17 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r28 is the sign-off of
+Figures below name the run that made them. Run r31 is the sign-off of
 releases 1.3.1 and 1.4, whose views are the ones committed now (section
-Releases). It is ``make signoff SIGNOFF_ARGS=--record`` on a clean build of
-commit 94e4795, which built all four configurations: the base and revisions
-1 and 2 of release 1.3.1, and the 900 MHz grade of release 1.4 (section The
-900 MHz grade). The first sign-off runs of the three 800 MHz configurations
-were stopped and then started again on the same build. The grade's sign-off
-was run again at commit 61ef714, which changes only its sign-off
-configuration, so that the power workload runs at the grade's period. Of
-these second runs, those of the base and revision 2 wrote their reports,
-and those of revision 1 and the grade were killed before they did. Figures
-of r28 are the base's unless a revision or the grade is named. A figure of
-any other run or build names it, and where r28 did not measure that figure
-again the text says so.
+Releases). It is a clean build of commit c9bef6b in a fresh clone, with
+``make signoff SIGNOFF_ARGS=--record`` over all four configurations: the
+base and revisions 1 and 2 of release 1.3.1, and the 900 MHz grade of
+release 1.4 (section The 900 MHz grade). Its build wrote views byte for
+byte equal to those of run r28, the earlier build of these configurations
+at commit 94e4795, whose sign-off runs were cut short by the machine's
+memory and then by a stop of the machine (records r28 and r29). Figures of
+r31 are the base's unless a revision or the grade is named. A figure of
+any other run or build names it.
 
 
 Releases
@@ -73,20 +70,20 @@ Releases
        ``no_l2_flush``) as a change of metal and vias alone on revision 1;
        same pins, outline, banks and grid (run r25)
    * - 1.3.1
-     - 94e4795
+     - c9bef6b
      - 0 (base), 1, 2
      - ``build/flow/`` and ``views/``, ``build/eco/`` and ``views/r1/``,
        ``build/eco2/`` and ``views/r2/``
      - the routing stages route a clock net again where it left M5 to M7,
        so the base meets the clock layer rule (record r27); same pins,
-       outline, banks, grid, spares and function as 1.3 (run r28)
+       outline, banks, grid, spares and function as 1.3 (run r31)
    * - 1.4
-     - 94e4795
+     - c9bef6b
      - 2
      - ``build/g900/`` and ``views/g900/``
      - the 900 MHz grade, a layout of its own with the function of
        revision 2 and the abstract of 1.3.1 (section The 900 MHz grade,
-       run r28)
+       run r31)
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -114,13 +111,13 @@ layout of the base and, from release 1.1 on, the ECOs on it:
        ``build/eco/``, revision 2 under ``build/eco2/``; the base and
        revision 1 equal those of b7eb4d0, where run r25 built them
    * - 1.3.1 and 1.4
-     - ``git checkout 94e4795 && make``
+     - ``git checkout c9bef6b && make``
      - base under ``build/flow/``, revision 1 under ``build/eco/``,
        revision 2 under ``build/eco2/`` and the grade under
-       ``build/g900/``, all from this one commit (run r28)
+       ``build/g900/``, all from this one commit (run r31)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22, r25 and r28 give. Release 1.3's revision 2 was built
+records r16, r18, r22, r25 and r31 give. Release 1.3's revision 2 was built
 again at 563ee3c after a change of its stage, so its base and revision 1
 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four configurations
 from one commit.
@@ -204,20 +201,19 @@ The register port keeps 40% of ``cfg_clk`` (4 ns), chain 15 stays on
 ``cfg_clk``, scan shift stays at 10 ns, and the bounds on the resets and
 the register-port crossing are one core period in each grade. The spare
 groups follow the grade's own placement (48 groups of 530 cells in run
-r28), so a metal fix is drawn for each grade on its own database.
+r31), so a metal fix is drawn for each grade on its own database.
 
 ``make g900-views`` builds the grade under ``build/g900/``, and ``make
 g900-views-update`` copies its abstract and model to ``views/g900/``.
 
-The grade's sign-off in run r28 was killed after its ``bench`` check and
-wrote no report, so it has no verdict. The checks that it had passed by then
-include ``slack``, ``electrical``, ``frozen``, ``equiv`` and ``lvs``, and the
-slacks below come from the timing sessions of that ``slack`` check. Power,
-IR drop, routing, DRC and the gate-level runs were not judged for the grade,
-so the grade has no power or IR drop figure yet. The other figures come
-from the project's own checks on the grade's final layout.
+The grade's sign-off in run r31 ended SIGNOFF OPEN with 29 checks passed
+and only ``mutants`` open: 25 of 30 mutants caught, 26 needed, a row of
+the sign-off's pending list whose cause is the mutant check's fixed CPU
+limit (record r31). Its own goals held. The figures below are that
+run's, the cell and clock figures from the project's own checks on the
+grade's final layout.
 
-.. list-table:: The 900 MHz grade, run r28
+.. list-table:: The 900 MHz grade, run r31
    :header-rows: 1
    :widths: 50 25 25
 
@@ -231,7 +227,7 @@ from the project's own checks on the grade's final layout.
      - +21.5 and +10.5 ps
      - 0 ps
    * - Power on the workload at 1.111 ns
-     - not measured
+     - 27.08 mW, of which 12.30 mW the banks
      - 27.6 mW (goal)
    * - Cell area (project's cell report)
      - 9,144.2 um2
@@ -247,7 +243,7 @@ from the project's own checks on the grade's final layout.
      - 273.7 and 256.2 ps
      - 350 ps
    * - Static IR drop
-     - not measured
+     - 1.03% on VDD, 1.05% on VSS
      - 2% per rail
 
 Size
@@ -262,25 +258,25 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r28
+     - r31
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r28
+     - r31
    * - Cells at synthesis (``PREGS`` = 192)
      - 56,888, of which 8,521 registers
-     - r28
+     - r31
    * - Cells after layout
      - 66,672, of which 553 spares
-     - r28
+     - r31
    * - Cell area
      - 9,189.4 um2
-     - r28
+     - r31
    * - Utilization at the floorplan
      - 51.3%
-     - r28
+     - r31
    * - Utilization, final
      - 57.3%
-     - r28
+     - r31
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
@@ -296,9 +292,9 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from a clean checkout and the
-installed tools. In run r28 its layout stages and views took 338 s at eight
-threads (the stage times in ``build/flow/logs/times.txt``), after a
-synthesis of 204 s of processor time. The files lie under the build folder
+installed tools. In run r31 its layout stages and views took 343 s at eight
+threads, beside the grade's build (the stage times in
+``build/flow/logs/times.txt``), after a synthesis of about two minutes. The files lie under the build folder
 ``build/flow/`` as the table gives them, and ``make eco-views`` and ``make
 eco2-views`` write those of revisions 1 and 2 under ``build/eco/`` and
 ``build/eco2/`` with the same names. The abstract and the timing model are
@@ -310,8 +306,9 @@ view with the one it has just built, so each begins with a line naming its
 generator, and neither holds a date or a path. Two clean builds at the same
 thread count gave byte-identical DEF, SPEF, abstract and model (commits
 28b274b and 1636e7f, whose layout scripts are the same). The committed
-views are byte for byte those of run r28's build, and in r28 sign-off found
-those of all four configurations equal to the rebuilt ones.
+views are byte for byte those of run r31's build (and of r28's), and in
+r31 sign-off found those of all four configurations equal to the rebuilt
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +351,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r28) took the
+cells before DRC and LVS of the chip. The block's sign-off (r31) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -373,7 +370,7 @@ of the layout settings. It fails on a signal pin off its edge or layers, on
 a supply shape below M8, on an open layer among M1 to M7, on an
 obstruction on M8 or M9 and on a pin count that differs from the netlist.
 Its bad input (``make check-abstract-case``) has five such faults and is
-refused. In run r28 it found no fault in the abstract of any configuration.
+refused. In run r31 it found no fault in the abstract of any configuration.
 
 Timing model
 ------------
@@ -392,7 +389,7 @@ that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
 of the block's own arrival (build of commit 28b274b), and the comparison
-below finds it holding from 10 to 80 ps of clock transition (run r28).
+below finds it holding from 10 to 80 ps of clock transition (run r31).
 
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
 ``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
@@ -408,11 +405,11 @@ and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
 1 ps, or within the tolerance of a cause written in
 ``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
 pin of the model has a capacitance of its own (on ``ren_valid[0]`` the
-0.31 fF of wire from its output buffer to the pin in run r28), which the
+0.31 fF of wire from its output buffer to the pin in run r31), which the
 top's timer adds to the load at which it reads the tables. The comparison
 reads them the same way.
 
-.. list-table:: Model against block, largest difference, run r28 (78 entries in each configuration)
+.. list-table:: Model against block, largest difference, run r31 (78 entries in each configuration)
    :header-rows: 1
    :widths: 43 12 15 15 15
 
@@ -440,7 +437,7 @@ reads them the same way.
 No entry is off by more than 1 ps, so no cause is written. Every entry is
 listed in ``views/khella_du_ss_aged.compare.txt`` of each build. At the 10
 ps clock transition, for example, the base's model gives 535.3 ps late from
-``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r28).
+``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r31).
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -463,7 +460,7 @@ nearest the clock's mean arrival at that corner, which the file names as
 own corner, each file gave the same worst slacks as the mode file under
 ``constraints/`` with the grade in run r15 (FF hold +10.94 ps, SS setup
 +47.21 ps in the functional mode). That comparison was not made again in
-run r28. ``constraints/`` holds the mode files and ``grade.tcl``, which set
+run r31. ``constraints/`` holds the mode files and ``grade.tcl``, which set
 the right derates for any corner.
 
 
@@ -474,7 +471,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of the abstracts of run r28, which are the same in all four
+those of the abstracts of run r31, which are the same in all four
 configurations.
 
 .. list-table::
@@ -585,7 +582,7 @@ rename and scheduler partitions. ``cfg_clk`` runs the register port at 100
 MHz, asynchronous to ``clk``. In scan shift both clocks come from the
 tester at 10 ns.
 
-.. list-table:: Clock trees of the base, run r28
+.. list-table:: Clock trees of the base, run r31
    :header-rows: 1
    :widths: 52 24 24
 
@@ -615,8 +612,7 @@ The tree has 1,091 buffers (130.3 um2) over 1,471 clock nets, of which 378
 lie above the leaf buffers (the project's cell and clock reports).
 Revisions 1 and 2 have the same tree with eight more ``clk`` sinks. Their
 insertion delay at most is 269.3 ps in both. The mean arrival of ``clk``
-at SS was 232.0 ps in revision 1 in run r25, and r28 did not measure it,
-since the sign-off of revision 1 was killed before it wrote a report. The
+at SS is 231.8 ps in revision 1 and 231.9 ps in revision 2 (run r31). The
 clock report found no clock wire above the leaf buffers outside M5 to M7
 in any configuration. The base of release 1.3 failed that check in run r25
 with 0.096 um of M4 on ``clknet_2_2__f_clk``, which the routing fix of
@@ -667,7 +663,7 @@ go to every kit macro whose Liberty names no corner, which is
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
 lower (it is 320 ps in the SS register library). The written SDC files of
-run r28 carry exactly the values of their corner, with no difference in the
+run r31 carry exactly the values of their corner, with no difference in the
 30 settings that ``make views`` checks in any file of the four
 configurations. At FF, for example, they hold
 ``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
@@ -678,12 +674,11 @@ configurations. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r28 gave 25.45 mW on the sustained workload, of which 12.20 mW are
+Run r31 gave 25.45 mW on the sustained workload, of which 12.20 mW are
 the eight banks at their fixed figure of about 1.5 mW each. Revision 2 gave
 25.45 mW as well. The static drop of the base is 1.01% on VDD (7.06 mV)
 and 0.90% on VSS (6.28 mV), both at bank 1 of the queue, and revision 2
-gave the same drops. Revision 1 gave the same power and drops in run r25,
-and r28 did not measure them, since its sign-off was killed.
+gave the same drops. Revision 1 gave the same power and drops.
 
 That figure rests on an assumption about the feed that the integrator must
 meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
@@ -717,7 +712,7 @@ The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
 after the tree, so a chain's ends can lie away from the west scan pins.
-The chains also carry the 53 spare flops (section Spare cells). In run r28
+The chains also carry the 53 spare flops (section Spare cells). In run r31
 the project's scan shift check traced 8,568 flops in the base, 564 or 565
 on each ``clk`` chain and 99 on chain 15, and shifted every chain without a
 fault. Revisions 1 and 2 hold 8,576 flops, since revision 1 adds eight, and
@@ -757,7 +752,7 @@ alone, a register behind such a gate whose input happens to be known would
 look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
 towards counting a flop as reset, and such a flop can only make the check
 fail. The flops that the rule leaves out are printed by register. On this
-design they are these, the same in all four configurations of run r28:
+design they are these, the same in all four configurations of run r31:
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +787,7 @@ design they are these, the same in all four configurations of run r28:
 The spare flops hold no register of the RTL. A free one loads its tie
 cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets
 to 0, so the check expects all 53 at 0. On the final layout of the base in
-run r28 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
+run r31 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
 1, and the spares) after both loads and found no mismatch and no unknown
 value. The 1,859 flops in the table were left out. Revisions 1 and 2
 compared 6,717 flops with the same result. The whole check took 75 s on the
@@ -802,7 +797,7 @@ simulation. On a netlist copy in which the ``rst_n`` input of the bypass
 gate is moved to ``scan_mode``
 (``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so that the core
 domain never sees its reset in scan mode, the shift still passed and the
-capture failed with 6,142 mismatches, 467 of them unknown (run r28).
+capture failed with 6,142 mismatches, 467 of them unknown (run r31).
 
 
 Spare cells
@@ -851,7 +846,7 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
 
 All are LVT. Together they are 553 cells and 62.3 um2, 0.68% of the cell
 area, and the final layout of every configuration of release 1.3.1 holds
-all of them (run r28). The project's floorplan check with ``--spares``
+all of them (run r31). The project's floorplan check with ``--spares``
 measures how far, x plus y, every cell of the core lies from the spares of
 each kind, and every register-port cell from a ``cfg_flop`` (table at the
 end of this section). The spares are fixed in place, and the layout
@@ -871,7 +866,7 @@ touched in the database. Clear that mark on the spares that a fix uses.
 Revision 2 used 27 spares (4 flops, 5 ``NOR2``, 5 ``AO21``, 3 ``AO22``, 4
 ``OR2`` and 6 ``INV``) in eight groups from ``spare_0_0`` to ``spare_1_3``,
 near the register port and the share check, and rerouted 53 nets in the
-sign-off's count (run r28). The stage's own report in r28 is the same as in
+sign-off's count (run r31). The stage's own report in r31 is the same as in
 run r25 (``runs/r25/eco_r2_spares.txt``). The worst slack through a used
 spare was +343.0 ps for setup at SS and +25.8 ps for hold at FF in the
 stage's own timing. The specification (section Release 1.3) puts the cost
@@ -888,9 +883,9 @@ register bit per thread, takes four spares of a kind, and the farthest of
 them sets the length of its new wires. Besides the nearest spare of each
 kind, the floorplan check gives the largest distance from a cell to its
 fourth-nearest. The bases of runs r25 and r27 gave the same figures as
-that of run r28 in the table.
+that of run r31 in the table.
 
-.. list-table:: Farthest spare from a cell of the core, x plus y, run r28
+.. list-table:: Farthest spare from a cell of the core, x plus y, run r31
    :header-rows: 1
    :widths: 64 36
 

@@ -2377,10 +2377,12 @@ As built
 
 The first layout (record r30) took the plan as written: synthesis at
 1,111 ps, SLVT allowed to repair, recovery keeping 30 ps, no useful skew.
-It closed without a second means. In run r28 (commit 94e4795) the grade has
-+37.5 ps of setup at SS and +10.5 ps of hold at FF by the sign-off's own
-timing, 6.2% SLVT after layout, 9,144.2 um2 of cells, 901 hold cells, an
-insertion delay of 274 ps, 48 spare groups within 37.7 um, and an abstract
-equal to the base's past its first line. Its sign-off run was killed by the
-machine running out of memory after 18 checks had passed, so its power, IR
-drop, DRC, gate-level runs and mutants are not judged (record r28).
+It closed without a second means. In run r31 (commit c9bef6b) the grade has
++37.5 ps of setup at SS and +10.5 ps of hold at FF in its sign-off, 6.2%
+SLVT after layout, 9,144.2 um2 of cells, 901 hold cells, an insertion delay
+of 274 ps, 48 spare groups within 37.7 um, and an abstract equal to the
+base's past its first line. Its sign-off ended open only on the mutant
+check's tool row (25 of 30 caught), with 27.08 mW on the workload at 1.111
+ns against the goal of 27.6 mW and a static drop of 1.05% (record r31).
+Run r28 of commit 94e4795 had built the same layout, and its sign-off was
+cut short by the machine's memory (record r28).

@@ -9,38 +9,38 @@ at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64
 register-file macros. A second grade with the core clock at 900 MHz, in the same outline and pins, is
 built beside it.
 
-![Final layout of release 1.3.1 (run r28): cell density in blue, the eight banks in grey, the 50
+![Final layout of release 1.3.1 (run r31, the same picture as from r28): cell density in blue, the eight banks in grey, the 50
 spare groups in yellow, M9 straps in red and M8 straps in green, block pins marked by edge (north
 violet, east orange, south blue, west teal)](runs/khella_du_layout.png)
 
-**Release 1.3.1, commit 94e4795. Not signed off.** Release 1.3.1 corrects release 1.3: the routing
+**Release 1.3.1, commit c9bef6b. Not signed off.** Release 1.3.1 corrects release 1.3: the routing
 stages now route a clock net again wherever the router left its M5 to M7 range, so the base meets
 the specification's clock layer rule (record r27), and the base, revision 1 and revision 2 are built
-from one commit. The clean `make signoff` with `--record` of run r28 ends SIGNOFF OPEN for the base
-and revision 2, open only on the mutant check's tool cause and the goals of release 1.2 (power and
-cell area). The release runs are record r29.
+from one commit. The clean `make signoff` with `--record` of run r31 ends SIGNOFF OPEN for all
+three, open only on the mutant check's tool cause and the goals of release 1.2 (power and cell
+area). The release runs on the same build (record r32) fail on
+those two checks alone, so release 1.3.1 is not signed off.
 
-**Release 1.4, the 900 MHz grade, is not released.** The grade (section 900 MHz grade of the
-specification, review rows H1 to H8) closed at its first layout (record r30) and meets timing at
-1.111 ns in the sign-off's own timing (setup +37.5 ps at SS, hold +10.5 ps at FF, run r28), with
-the 800 MHz block's abstract and pins. Its sign-off run in r28 was killed by the machine running out
-of memory, after 18 checks had passed, so it has no verdict, and its power, IR drop, DRC and mutants
-are not judged.
+**Release 1.4, the 900 MHz grade, commit c9bef6b. Not signed off.** The grade (section 900 MHz grade
+of the specification, review rows H1 to H8, trial record r30) is built from the same commit, with the
+function of revision 2 and the 800 MHz block's abstract and pins. Run r31 ends SIGNOFF OPEN for it,
+open only on the mutant check's tool cause; it meets 1.111 ns (setup +37.5 ps at SS, hold +10.5 ps at
+FF) and its own goals. Its release run (record r32) fails on the mutant check alone.
 
 ## Targets and results
 
-Figures from run r28 for the base and revision 2 (r2) from `runs/signoff.csv`, and for the 900 MHz
-grade (g900) from its sign-off's timing sessions and the project's checks, since its run was killed
-before it wrote a report. Revision 1's figures are in record r28. Release 1.3's figure (r25)
+Figures from run r31 (commit c9bef6b) for the base and the 900 MHz grade (g900), from
+`runs/signoff.csv`, the sign-off reports and the project's own checks. Revisions 1 and 2 (r1, r2) are
+in record r31; they are named below where they differ from the base. Release 1.3's figure (r25)
 follows in parentheses where it changed.
 
-| Target (specification) | Limit | 800 MHz base (r28) | 900 MHz grade (r28) | Result |
+| Target (specification) | Limit | 800 MHz base (r31) | 900 MHz grade (r31) | Result |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns (g900 1.111 ns), 35 ps setup uncertainty | setup +43.7 ps; r2 +44.0 | setup +37.5 ps | met |
+| Core clock at SS 0.63 V 100 C, aged late derate 1.1235 | 1.25 ns (g900 1.111 ns), 35 ps setup uncertainty | setup +43.7 ps; r1, r2 +44.0 | setup +37.5 ps | met |
 | Hold, fresh at FF and aged at SS | 8 ps uncertainty | +10.8 ps FF, +28.0 ps SS; r2 +11.5, +27.3 | +10.5 ps FF, +21.5 ps SS | met |
 | Register-port clock, asynchronous | 10 ns | crossings 8 of 8, slack 42 of 42 | crossings 8 of 8, slack 42 of 42 | met |
-| Scan shift | 10 ns | setup +228.5 ps, hold +10.8 ps | slack 42 of 42 | met |
-| Port budgets by interface | decode 40% of the period ... completion 54.4% | port register skew 14.0 ps; sdc and constrained pass | sdc view check 0 differences | met (g900: sdc not judged) |
+| Scan shift | 10 ns | setup +228.5 ps, hold +10.8 ps | setup +235.0 ps, hold +10.5 ps | met |
+| Port budgets by interface | decode 40% of the period ... completion 54.4% | port register skew 14.0 ps; sdc 23 of 23, constrained 19 of 19 | port register skew 14.9 ps; sdc 23 of 23, constrained 19 of 19 | met |
 | Maximum transition, and fanout | 150 ps data, 80 ps clock; 32 loads | electrical 19 of 19 | electrical 19 of 19 | met |
 | Insertion delay (own clock report) | at most 350 ps | 269 ps, mean 249 ps | 274 ps, mean 256 ps | met |
 | Clock wire above the leaf buffers (own clock report) | M5 to M7 only, pin access aside | none in any configuration (r25: 0.1 um of M4 on the base) | none | met |
@@ -48,23 +48,23 @@ follows in parentheses where it changed.
 | Full scan, 16 chains (own scan check) | 15 on clk balanced, 1 on cfg_clk | 8,568 flops, 0 faults; capture 6,709 flops at their reset values; r1, r2 8,576 | 8,577 flops, 0 faults | met |
 | Control outputs known after reset (own check) | no unknown | 0 unknown samples on the RTL and every netlist | 0 | met |
 | Outline and utilization | about 1.3:1 at 53% | die 163.35 x 126.90 um, 57.3% final | same outline and pins (frozen 4 of 4 against the base) | met |
-| Static IR drop | 2% per rail | 1.01% | not judged | met (g900 open) |
+| Static IR drop | 2% per rail | 1.01% | 1.05% | met |
 | Cells | about 50,000 | 56,888 at synthesis (PREGS = 192), 66,672 after layout | 56,534 at synthesis, 66,053 after layout | over, see record r09 |
-| Throughput and latency | 4 and 4 per cycle; 7 edges | 4.000 and 4.000 per cycle; 5 edges by the specification's pipeline (section Pipeline) | bench 16 of 16 | met |
-| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers (5 draws, 133 of 221 windows, record r29), LVS 7 of 7 | LVS 7 of 7, DRC not judged | met (g900 open) |
-| Coverage | 90% of lines and branches | 99.68% and 99.15% | coverage 3 of 3 | met |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30; control 19 of 20 (r2 19 of 20, r25 18 of 20) | not judged | **missed** (tool) |
+| Throughput and latency | 4 and 4 per cycle; 7 edges | 4.000 and 4.000 per cycle; 5 edges by the specification's pipeline (section Pipeline) | 4.000 and 4.000 per cycle | met |
+| DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers (5 draws, 133 of 221 windows, record r32), LVS 7 of 7 | DRC 0 judged markers (45 windows), LVS 7 of 7 | met |
+| Coverage | 90% of lines and branches | 99.68% and 99.15% | 99.68% and 99.15% | met |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30; control 19 of 20 (r25 18 of 20 on r2) | 25 of 30; control 19 of 20 | **missed** (tool) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner | committed LEF and Liberty equal the rebuilt ones | equal, and the LEF equals the base's past line 1 | met |
 
 Goals (the project's own):
 
-| Goal | Release 1.3 (r25) | Release 1.3.1 and the grade (r28) | Result |
+| Goal | Release 1.3 (r25) | Release 1.3.1 and the grade (r31) | Result |
 |---|---|---|---|
-| Power on the workload at most 25.3 mW (800 MHz) | 25.45 mW | 25.45 mW base and r2 | **missed** (record r24) |
-| Cell area after layout at most 8,631.3 um2 (800 MHz) | 9,189.4 um2 | 9,189.4 um2 base, 9,195.1 um2 r2 | **missed** (records r21, r24) |
+| Power on the workload at most 25.3 mW (800 MHz) | 25.45 mW | 25.45 mW base, r1 and r2 | **missed** (record r24) |
+| Cell area after layout at most 8,631.3 um2 (800 MHz) | 9,189.4 um2 | 9,189.4 um2 base, 9,195.1 um2 r1 and r2 | **missed** (records r21, r24) |
 | Hold cells at most 1,742 (own cell report) | 691 | 691; g900 901 | met |
-| Grade: power at most 27.6 mW | | not judged (run killed) | open |
-| Grade: cell area at most 9,650 um2 (own cell report) | | 9,144.2 um2 | met |
+| Grade: power at most 27.6 mW | | 27.08 mW | met |
+| Grade: cell area at most 9,650 um2 | | 9,144.2 um2 | met |
 | Spares: at most 1.5% of the cell area, reach at most 40 um (own floorplan check) | 553 cells, reach 28.2 to 30.4 um | same on the base; g900 530 cells in 48 groups, reach 35.9 to 37.7 um | met |
 | Revision 2: no cell added, removed, resized or moved, at most 100 nets rerouted | 53 nets | 0 cells changed, 53 nets, frozen 7 of 7 | met |
 
