@@ -84,7 +84,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 design and bench checks of revisions 1 and 2 on their patched copies, synthesis and the layout
 through detailed placement with the spares, the equivalence check of the placed netlist against the
 RTL, the early sign-off run on the placed DEF and the floorplan check with the spare plan. It took
-26 minutes at four threads on a clean clone of ef5a2dc with an empty HOME. It leaves to `make
+23 minutes at the Makefile's eight threads on a clean clone of e196fdc with an empty HOME, its first
+8 minutes beside the grade's release run of record r32. It leaves to `make
 signoff` routing, the ECOs, the 900 MHz grade, the views, the project's checks on the routed
 databases and every sign-off check that needs a routed layout (timing, power, IR drop, DRC, LVS,
 gate-level runs, frozen, equivalence of the final netlists).
