@@ -68,6 +68,11 @@ Goals (the project's own):
 | Spares: at most 1.5% of the cell area, reach at most 40 um (own floorplan check) | 553 cells, reach 28.2 to 30.4 um | same on the base; g900 530 cells in 48 groups, reach 35.9 to 37.7 um | met |
 | Revision 2: no cell added, removed, resized or moved, at most 100 nets rerouted | 53 nets | 0 cells changed, 53 nets, frozen 7 of 7 | met |
 
+The mutant misses are `tool:` rows of `signoff/pending`: the sign-off's mutant check stops each
+survivor's proof at a fixed CPU limit with no verdict (records r14 and r31), and no own check stands
+in, since one would repeat the sign-off's own proof. The goal misses are rows there too, with their
+figures and causes.
+
 ## Building and testing
 
 Tools needed: the four tools named in `tools/README.rst` (synthesis, layout, simulation,
