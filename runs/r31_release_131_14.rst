@@ -184,6 +184,9 @@ the base the 800 MHz layout of release 1.3.1.
    * - of which banks / clock / registers / logic / leakage, mW
      - 12.197 / 2.761 / 4.451 / 6.041 / 0.038
      - 12.302 / 3.098 / 4.953 / 6.732 / 0.081
+   * - leakage of the cells at SS 100 C, banks aside (``scripts/leakage_ss.tcl``), mW
+     - 0.331
+     - 0.559
    * - cell area, um2
      - 9,189.4
      - 9,144.2
@@ -243,8 +246,11 @@ Cells by class after layout (own cell report), cells and flavours:
      - 3,610, 530, 640, 220
 
 The power figures are at TT, the sign-off's power corner, where the grade's
-cells leak 0.081 mW against the base's 0.038; no run here measured leakage
-at SS 100 C. The rows of power by group are the sign-off's own split
+cells leak 0.081 mW against the base's 0.038. At SS and 100 C,
+``scripts/leakage_ss.tcl`` on the two final DEFs of this build (run after
+the sign-off; the script is committed with this figure) gives 0.331 mW for the base's cells
+and 0.559 mW for the grade's, 0.228 mW more for its 4,074 SLVT cells; the
+specification's estimate of 0.59 mW was for all 8,112 candidate swaps. The rows of power by group are the sign-off's own split
 (macro, clock, sequential, combinational) and its leakage total. The
 grade's clock power is 12% above the base's, close to the ratio of the
 frequencies. Its ``rtl`` check passed with the note that one of 27,347
@@ -278,5 +284,5 @@ at most 274 ps), the cell report (SLVT at most 6.2%, hold cells at most
 base: nearest 28.2 to 30.4 um, fourth-nearest 39.0 (NOR2, 100 spares) and
 53.9 to 56.1 um; on the grade 35.9 to 37.7 um and 43.6 to 59.5 um.
 
-Not run: the mutant analyses to a verdict (the tool rows), leakage at SS,
-and nothing judged crosstalk.
+Not run: the mutant analyses to a verdict (the tool rows), and nothing
+judged crosstalk.
