@@ -294,8 +294,9 @@ Hand-off views
 ``make views`` builds every view of the base from a clean checkout and the
 installed tools. In run r31 its layout stages and views took 343 s at eight
 threads, beside the grade's build (the stage times in
-``build/flow/logs/times.txt``), after a synthesis of about two minutes. The files lie under the build folder
-``build/flow/`` as the table gives them, and ``make eco-views`` and ``make
+``build/flow/logs/times.txt``), after a synthesis of about two minutes.
+The files lie under the build folder ``build/flow/`` as the table gives
+them, and ``make eco-views`` and ``make
 eco2-views`` write those of revisions 1 and 2 under ``build/eco/`` and
 ``build/eco2/`` with the same names. The abstract and the timing model are
 also committed, the base's under ``views/`` at the top of the repository
