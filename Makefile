@@ -46,7 +46,9 @@ CLK_PERIOD_PS ?=
 FLOW_GRADE ?=
 # A grade's pins come from the 800 MHz block's committed abstract
 PIN_REFERENCE ?=
-GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE))
+# A derivative in another outline names its settings file, flow/outline_NAME.tcl
+FLOW_OUTLINE ?=
+GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE) $(FLOW_OUTLINE))
 ifneq ($(CLK_PERIOD_PS),)
 export CLK_PERIOD_PS
 endif
@@ -55,6 +57,9 @@ export FLOW_GRADE
 endif
 ifneq ($(PIN_REFERENCE),)
 export PIN_REFERENCE
+endif
+ifneq ($(FLOW_OUTLINE),)
+export FLOW_OUTLINE
 endif
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
@@ -96,8 +101,8 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,synth)
 # Layout stages: name, script, previous stage
 export FLOW_BUILD := $(BUILD)
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
-FLOW_COMMON := flow/config.tcl flow/load.tcl $(PNR_HOOKS) constraints/flow.sdc constraints/func.sdc constraints/grade.tcl \
-    $(MACRO_LIBS)
+FLOW_COMMON := flow/config.tcl $(if $(FLOW_OUTLINE),flow/outline_$(FLOW_OUTLINE).tcl) flow/load.tcl $(PNR_HOOKS) \
+    constraints/flow.sdc constraints/func.sdc constraints/grade.tcl $(MACRO_LIBS)
 
 define stage
 $(eval $(call inputs,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3),$(GRADE_WORDS)))
@@ -275,3 +280,4 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 
 include eco/eco.mk
 include g900.mk
+include tall.mk

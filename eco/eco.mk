@@ -7,7 +7,7 @@ ECO_BASE := build/flow
 BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
 
 # A sub-make with BUILD set to the ECO's folder uses the Makefile's view rules alone.
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD) build/g900),)
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD) build/g900 build/tall),)
 
 # The GDS and the hand-off views of the ECO database come from the base's own rules, run on the
 # ECO's build folder with its final database taken as built. That sub-make sees no change of the

@@ -150,3 +150,9 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "g900"} {
     set dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL] {DFF*_SL SDF*_SL}]
     set recover_margin 30
 }
+
+# Portrait derivative
+# Settings that differ with the outline stand in flow/outline_NAME.tcl, read after these.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+    source [file join [file dirname [info script]] outline_$::env(FLOW_OUTLINE).tcl]
+}

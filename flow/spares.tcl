@@ -64,6 +64,20 @@ proc row_at {x y width} {
             set best_distance $distance
         }
     }
+    # A bin's centre can lie so near a macro halo or the core edge that no row spans the group
+    # there. The group then moves into the nearest row that is wide enough.
+    if {$best eq ""} {
+        foreach row [$::block getRows] {
+            set box [$row getBBox]
+            if {[$box xMax] - [$box xMin] < $width} continue
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)
+                + max(0, [$box xMin] - $x, $x + $width - [$box xMax])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $row
+                set best_distance $distance
+            }
+        }
+    }
     if {$best eq ""} {
         error "no row takes a spare group at ([expr {$x / double($::units)}], [expr {$y / double($::units)}])"
     }

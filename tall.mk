@@ -1,0 +1,43 @@
+# Portrait derivative: revision 2's function at 800 MHz in the base's outline turned upright
+# (126.90 x 163.35 um of die), under build/tall. The same scripts build it, with the outline's own
+# settings from flow/outline_tall.tcl; pins, banks, grid and spares are placed anew for it.
+
+TALL_BUILD := build/tall
+TALL_RTL = $(addprefix $(ECO2_BUILD)/src/,$(RTL))
+TALL_SUBMAKE = $(MAKE) BUILD=$(TALL_BUILD) RTL="$(TALL_RTL)" FLOW_OUTLINE=tall \
+    VIEWS_MAKE_TARGET=tall-views VIEWS_COPY_TARGET=tall-views-update VIEWS_COPY_FOLDER=$(COMMITTED_VIEWS)/tall
+
+ifneq ($(BUILD),$(TALL_BUILD))
+
+.PHONY: tall-synth tall-place tall-cts tall-global-route tall tall-views tall-views-update tall-checks
+
+tall-synth: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) synth
+
+tall-place: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) place
+
+tall-cts: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) cts
+
+tall-global-route: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) global_route
+
+tall: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) gds
+
+tall-views: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) views
+
+# The derivative's abstract and model are committed under views/tall/
+tall-views-update: tall-views
+	@mkdir -p $(COMMITTED_VIEWS)/tall
+	cp $(TALL_BUILD)/views/$(TOP).lef $(TALL_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/tall/
+
+# The project's own checks on the derivative: floorplan in its outline, chains and spares, scan
+# shift and capture, unknowns after reset, the clock tree and the cell mix
+tall-checks: $(ECO2_BUILD)/design.json
+	DESIGN_FILE=$(ECO2_BUILD)/design.json $(TALL_SUBMAKE) --keep-going CHECKS=$(TALL_BUILD)/checks \
+	    check-floorplan check-scan-order check-spares checks
+
+endif
