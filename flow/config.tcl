@@ -39,6 +39,7 @@ set pins_north {dec_* fetch_*}
 set pins_east {ren_* iq_*}
 set pins_south {cmp_* ret_* evt_*}
 set pins_west {cfg_* clk rst_n scan_*}
+set pin_corner_avoidance 4
 
 # Taps
 set tap_distance 25

@@ -65,7 +65,7 @@ if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
     set_io_pin_constraint -region bottom:* -pin_names [port_names $pins_south]
     set_io_pin_constraint -region left:* -pin_names [port_names [lsearch -all -inline -not -regexp $pins_west {^cfg_clk$|^clk$}]]
 
-    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 4
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_corner_avoidance
 }
 
 save_stage 2_3_pins
