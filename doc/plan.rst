@@ -726,26 +726,26 @@ pins of one interface alternate between the two layers of their edge.
      - ``dec_``, ``fetch_``
      - 309
      - M5, M7
-     - 5,395
-     - 5.7%
+     - 5,955
+     - 5.2%
    * - East
      - ``ren_``, ``iq_``
      - 374
      - M4, M6
-     - 4,156
-     - 9.0%
+     - 4,625
+     - 8.1%
    * - South
      - ``cmp_``, ``ret_``, ``evt_``
      - 326
      - M5, M7
-     - 5,395
-     - 6.0%
+     - 5,955
+     - 5.5%
    * - West
      - ``cfg_``, clocks, resets, scan
      - 113
      - M4, M6
-     - 4,156
-     - 2.7%
+     - 4,625
+     - 2.4%
 
 Pin counts are at ``PREGS`` = 256. At 320 the tags grow to 9 bits, which
 adds 8 pins on the east edge and 8 on the south edge (1,138 in all). The
@@ -2386,3 +2386,306 @@ check's tool row (25 of 30 caught), with 27.08 mW on the workload at 1.111
 ns against the goal of 27.6 mW and a static drop of 1.05% (record r31).
 Run r28 of commit 94e4795 had built the same layout, and its sign-off was
 cut short by the machine's memory (record r28).
+
+Portrait derivative
+===================
+
+A later core has an upright slot for this block, about 1.3:1 in height over
+width. The derivative for that slot is the 800 MHz block with the die of
+the base turned by a quarter, 126.90 um wide and 163.35 um high (20,729
+um2, against the goal of at most 20,730 um2). Every interface keeps its
+side: decode and fetch on the north edge, rename/map and the issue-queue
+credits on the east, completion, retire and the miss and branch events on
+the south, and the register port, clocks, resets and scan pins on the west.
+It has the function of the latest revision, which is the RTL and testbench
+with the patches of revisions 1 and 2 applied to a copy, as the 900 MHz
+grade has. Its ports, clocks, modes, constraints and limits are those of the
+800 MHz block (``signoff/khella_du_tall.limits.toml``). No line of the RTL,
+the testbench or the two patches changes, and the base, its revisions and
+the grade stay as built.
+
+The same scripts build it. ``make tall`` runs the flow with ``FLOW_OUTLINE``
+set to ``tall``, which reads ``flow/outline_tall.tcl`` after the common
+settings, under ``build/tall``. Outline, pins, banks, grid and spares are
+placed anew from the same rules. The sign-off configuration freezes the
+ports against the base's final database. Pins and outline are not frozen,
+because the derivative goes into another slot and the chip takes its own
+abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Goal
+     - Limit
+     - Derivation
+   * - power on the workload
+     - at most 25.96 mW
+     - the base's 25.449 mW (run r31) and 2% for the longer wires between
+       the edges
+   * - cell area after layout
+     - at most 9,373 um2
+     - the base's 9,189.4 um2 (run r31) and 2%
+   * - hold cells (own cell report)
+     - at most 1,742
+     - as for the base
+   * - spares (own floorplan check)
+     - one group per 20 um bin of placed logic, at most 1.5% of cell
+       area, reach at most 40 um
+     - the base's spare plan on the derivative's own placement
+   * - floorplan (own floorplan check)
+     - width, height and ratio of the outline, starting utilization, pin
+       sides, bank orientation and keep-outs, scan chains
+     - as for the base, with the outline of ``flow/outline_tall.tcl``
+
+The figures below were worked out before any trial layout. Those marked
+scratch come from the derivative's flow run of commit 7fa128f up to
+detailed placement (``make tall-place``), timed at SS with the aged derate
+on estimated wires and ideal clocks, against the base's detailed placement
+of run r31 (commit c9bef6b) timed the same way. They are estimates: the
+clock tree, the repairs after it and sign-off's extraction all move them.
+
+Outline
+-------
+
+The core is 122.58 by 159.03 um inside the 2.16 um margin, which is 2,270
+sites of 0.054 um by 589 rows of 0.27 um, and it has the base's area
+(19,494 um2). The synthesized netlist of revision 2 with its flops counted
+as scan flops takes 8,151.4 um2 of cells and 1,872.6 um2 of banks, so the
+starting utilization is 51.4%, within the 2.5 points of 53% that the
+floorplan check allows, as for the base. The ratio of height over width is
+1.297 for the core and 1.287 for the die.
+
+Pins
+----
+
+The north and south edges now take their interfaces on 126.90 um instead
+of 163.35 um, and the east and west edges have 163.35 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 12 14 14 16
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+     - Tracks
+     - Tracks used
+     - Mean pitch (um)
+   * - North
+     - ``dec_``, ``fetch_``
+     - 309
+     - M5, M7
+     - 4,625
+     - 6.7%
+     - 0.33
+   * - East
+     - ``ren_``, ``iq_``
+     - 374
+     - M4, M6
+     - 5,955
+     - 6.3%
+     - 0.37
+   * - South
+     - ``cmp_``, ``ret_``, ``evt_``
+     - 326
+     - M5, M7
+     - 4,625
+     - 7.0%
+     - 0.32
+   * - West
+     - ``cfg_``, clocks, resets, scan
+     - 113
+     - M4, M6
+     - 5,955
+     - 1.9%
+     - 1.23
+
+Tracks are the edge length over the pitch of each of its two layers (0.048
+um on M4 and M5, 0.064 um on M6 and M7). The mean pitch is the edge less
+the 12 um kept clear at each corner, over the pins. Pins of one layer must
+stand at least one track apart, so each edge could take more than ten
+times the pins that it has. The pin placer groups each interface near its logic, as
+for the base. In the scratch run the decode pins lie from x = 44 to 83 um
+at 0.13 um on average, with the fetch pins west of them (23 to 45 um). On
+the south edge the ``ret_`` pins lie from 46 to 83 um and the ``cmp_`` pins
+from 52 to 95 um, among them, and the ``evt_`` pins spread from 12 to 93
+um. On the east edge the ``ren_`` pins run from 12 to 141 um, with the
+``iq_`` pins near y = 109 um, and on the west edge ``clk`` is at the middle
+(y = 81.7 um), with ``rst_n`` and the scan pins below it and the ``cfg_``
+pins along the whole edge. The order along each edge is the placer's and
+is given by the derivative's abstract.
+
+Pins keep 12 um from each corner, where the base keeps 4 um. A port buffer
+stands beside its pin, and in the corners of this outline the placer
+leaves the spare bins empty. In the first scratch run a scan input buffer
+at the south-west corner lay 45.4 um from the nearest spare group, over the
+40 um reach. With 12 um the worst reach is 38.2 um.
+
+Banks
+-----
+
+The four queue banks stay in a row along the north edge and the four ROB
+banks along the south edge, upright, in mirrored pairs whose pins face a
+16.64 um channel, each bank in the 9 um gap between a VDD and a VSS pad
+column. The rule that places them is unchanged. The VSS bump columns inside
+the 126.90 um die are at x = 0, 50 and 100 um. A pair needs 33.36 um, so
+only the columns at 50 and 100 um can carry one, and the banks take the
+same x positions as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Band
+     - y (um)
+     - First pair
+     - Second pair
+     - Channels
+   * - Queue (north)
+     - 131.76 to 159.76
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
+   * - ROB (south)
+     - 2.16 to 30.16
+     - 33.32 to 66.68
+     - 83.32 to 116.68
+     - 41.68 to 58.32, 91.68 to 108.32
+
+The west band edge lies 31.16 um and the east band edge 8.06 um from the
+core edges. The east strip beside the last bank of each band is 7.06 um
+wide outside the halo, and the spare group of its bin moves into the
+nearest row wide enough (``flow/spares.tcl``).
+The bands stand 101.60 um apart, against 64.88 um in the base, so every
+path between them is 36.7 um longer. The queue band's top edge is 1.43 um
+below the core edge, within the 2.2 um that the floorplan check allows.
+
+Each bank keeps an M9 strap of each rail over the two ends of its supply
+pins. The ROB band meets the bumps as in the base: the VDD pads at y = 25
+um cover its top 13 um and the VSS pads at y = 0 its bottom 6 um. In the
+queue band the VSS pads at y = 150 um cover 16 um of the banks (142 to
+158), and the VDD pads at y = 125 um only their lowest 1.24 um, since the
+next VDD row (y = 175 um) lies outside the die.
+
+Timing
+------
+
+These are the worst setup paths of each class that crosses the die, at 1.25
+ns with the aged derate, in the scratch placements. Distance is the
+Manhattan distance between the start and end points of that path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Class
+     - Base slack (ps)
+     - Base distance (um)
+     - Derivative slack (ps)
+     - Derivative distance (um)
+   * - decode ports into the queue
+     - 565.8
+     - 42.9
+     - 588.6
+     - 26.4
+   * - queue banks to dispatch
+     - 873.9
+     - 132.5
+     - 897.2
+     - 91.2
+   * - dispatch to the ``ren_`` ports
+     - 235.2
+     - 149.2
+     - 247.7
+     - 97.9
+   * - into the ROB banks
+     - 71.6
+     - 114.4
+     - 34.3
+     - 125.1
+   * - ``cmp_`` ports into ROB status
+     - 421.6
+     - 11.5
+     - 405.0
+     - 27.1
+   * - ROB banks to retire
+     - 339.8
+     - 110.6
+     - 375.2
+     - 169.3
+   * - retire to the ``ret_`` ports
+     - 472.3
+     - 28.9
+     - 499.6
+     - 17.4
+   * - ``evt_`` ports in
+     - 422.6
+     - 86.8
+     - 360.0
+     - 78.6
+   * - free lists out
+     - 25.6
+     - 34.6
+     - 19.7
+     - 36.8
+   * - thread selector (worst of the block)
+     - 18.7
+     - 14.5
+     - 9.6
+     - 10.0
+   * - share accounting
+     - 16.7
+     - 13.1
+     - 12.3
+     - 5.6
+
+The crossing paths keep hundreds of picoseconds, because a port budget or
+a macro's clock-to-output leaves them a short logic depth, so the 36.7 um
+between the bands does not bind them. The one that loses most is the ROB
+read address (``flush_drained_q`` through retire's pick into ``raddr_in``
+of a ROB bank), 37 ps less over 11 um more, since the pick logic now lies
+farther from the south band. After the tree its slack also moves with the
+banks' clock arrival against that of the flops. The worst paths of the block stay
+local: the thread selector's one-cycle loop and the share check, 10 um or
+less long, lose 4 to 9 ps to a placement that packs them differently. The
+base's placement had +16.7 ps here and it closed at +43.7 ps in sign-off
+(run r31), so we expect the derivative to close with its first layout, at
+about +35 ps. If it does not, the paths show where.
+
+Clock
+-----
+
+The root stays at the middle of the west edge (y = 81.7 um), and the trunks
+run on M5 to M7. The die is 36.45 um narrower and 36.45 um taller, so the
+farthest sink lies about 125 um east and 79.5 um north or south of the
+root, 204 um away, against 161 um and 61 um (222 um) in the base. The tree
+therefore spends a little less wire, more of it on the vertical layers M5
+and M7. The base's insertion delay was 269 ps at SS with the late derate
+(run r31), so we expect 260 to 270 ps against the limit of 350 ps.
+
+Power grid and IR drop
+----------------------
+
+The grid and the bump map are unchanged, and the power grid script writes
+the feed points of the new outline (``build/tall/power_sources.toml``),
+which the derivative's sign-off configuration carries. Each bank is still
+counted at 1.5 mW (2.1 mA). The queue banks now draw VDD along their M9
+strap from the pad at y = 125 um, which covers only their lowest 1.24 um,
+over up to 26.8 um, against 22 um in the base. On the budget of section
+Drop budget, the M9 segment to a bank grows from 3.4 to about 4.1 mV, and a
+bank's path from about 7 to 7.7 mV, against a budget of 8 mV. The cells
+above the top row of VDD pads (y = 133 to 161 um) draw over at most 28 um of
+M9, about 0.6 mV. The base measured 1.01% (run r31), so we expect about
+1.1% against the limit of 2%.
+
+Spares
+------
+
+The 20 um bins of the spare plan start at the core's corner, so the
+derivative's core has 7 columns (the last 2.58 um wide) and 8 rows. In the
+scratch run 43 bins held enough logic for a group: 477 cells and 54.1 um2,
+0.6% of the cell area, against 48 groups in the base. The worst reach is
+38.2 um, at an output port buffer, and the fourth-nearest
+distance is reported as for the base.
