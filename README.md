@@ -25,7 +25,10 @@ those two checks alone, so release 1.3.1 is not signed off.
 of the specification, review rows H1 to H8, trial record r30) is built from the same commit, with the
 function of revision 2 and the 800 MHz block's abstract and pins. Run r31 ends SIGNOFF OPEN for it,
 open only on the mutant check's tool cause; it meets 1.111 ns (setup +37.5 ps at SS, hold +10.5 ps at
-FF) and its own goals. Its release run (record r32) fails on the mutant check alone.
+FF) and its own goals. Its release run (record r32) fails on the mutant check alone. One weakness
+stands beside its pass: the sign-off's rtl check of the grade (netlist against RTL) passed with one of 27,347
+compare points (`u_share.pool_2[2][3]`) resting on 20,000 random cycles rather than a proof (record
+r31).
 
 ## Targets and results
 
