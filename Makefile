@@ -262,18 +262,31 @@ SIGNOFF_THREADS ?= 4
 # Four runs side by side took the 47 GB build machine out of memory (record r28), so at most three
 # run at once and the fourth starts when one ends.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900 khella_du_tall
+.PHONY: signoff leakage $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 # A failed own check does not hold back the sign-off runs; the target fails at the end.
-signoff: views eco eco-views eco2 eco2-views g900-views
+signoff: views eco eco-views eco2 eco2-views g900-views tall-views
 	@status=0; \
 	$(MAKE) --keep-going check-floorplan check-scan-order check-spares checks checks-bad-inputs || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
 	$(MAKE) --keep-going eco2-checks || status=1; \
 	$(MAKE) --keep-going g900-checks || status=1; \
+	$(MAKE) --keep-going tall-checks || status=1; \
+	$(MAKE) leakage || status=1; \
 	$(MAKE) --keep-going -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
 	exit $$status
+
+# Leakage of each final layout's cells at SS 100 C, which the sign-off's power check at TT does not
+# give, into each build's reports/leakage_ss.txt
+LEAKAGE_BUILDS := build/flow build/eco build/eco2 build/g900 build/tall
+leakage:
+	@for build in $(LEAKAGE_BUILDS); do \
+	    mkdir -p $$build/reports; \
+	    LEAK_DEF=$$build/6_final.def openroad -no_init -exit scripts/leakage_ss.tcl > $$build/reports/leakage_ss.txt 2>&1 \
+	        || { tail -5 $$build/reports/leakage_ss.txt; exit 1; }; \
+	    grep '^LEAKAGE_SS_MW' $$build/reports/leakage_ss.txt || exit 1; \
+	done
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$*

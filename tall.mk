@@ -9,7 +9,7 @@ TALL_SUBMAKE = $(MAKE) BUILD=$(TALL_BUILD) RTL="$(TALL_RTL)" FLOW_OUTLINE=tall \
 
 ifneq ($(BUILD),$(TALL_BUILD))
 
-.PHONY: tall-synth tall-place tall-cts tall-global-route tall tall-views tall-views-update tall-checks
+.PHONY: tall-synth tall-place tall-cts tall-global-route tall tall-views tall-views-update tall-feed-update tall-checks
 
 tall-synth: $(ECO2_BUILD)/design.json
 	$(TALL_SUBMAKE) synth
@@ -33,6 +33,14 @@ tall-views: $(ECO2_BUILD)/design.json
 tall-views-update: tall-views
 	@mkdir -p $(COMMITTED_VIEWS)/tall
 	cp $(TALL_BUILD)/views/$(TOP).lef $(TALL_BUILD)/views/$(TOP)_ss_aged.lib $(COMMITTED_VIEWS)/tall/
+
+# The derivative's power feed for its sign-off, from the power grid stage of its own outline
+tall-feed-update: $(ECO2_BUILD)/design.json
+	$(TALL_SUBMAKE) floorplan
+	{ echo '# Khella-DU power feed in the upright outline of the portrait derivative'; \
+	  echo '# Written by flow/power_grid.tcl for that outline ($(TALL_BUILD)/power_sources.toml) and copied'; \
+	  echo '# here by make tall-feed-update.'; \
+	  cat $(TALL_BUILD)/power_sources.toml; } > signoff/khella_du_tall.feed.toml
 
 # The project's own checks on the derivative: floorplan in its outline, chains and spares, scan
 # shift and capture, unknowns after reset, the clock tree and the cell mix

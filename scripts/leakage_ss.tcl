@@ -2,11 +2,9 @@
 # power check, run at TT, does not give. Leakage needs no activity, so no SDC or workload is read.
 # The banks' view is the project's copy without power tables, so they count zero here.
 #
-# Usage, from the project's root with the variables that the Makefile exports for a build:
-#   LEAK_DEF=build/g900/6_final.def MACRO_LIBS=build/g900/views/fakeregfile_64x64.lib \
-#   TECH_LEF=... CELL_LEFS=... MACRO_LEFS=... SLOW_LIBS=... openroad -no_init -exit scripts/leakage_ss.tcl
-# It prints report_power's table, whose Total row's Leakage column is the figure, in W, and fails
-# if the table has no such row.
+# make leakage runs it on each final layout with the variables that the Makefile exports. It prints
+# report_power's table, whose Total row's Leakage column is the figure, in W, and fails if the table
+# has no such row.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

@@ -1,5 +1,5 @@
 # Khella-DU sign-off configuration (the implementation's part; the limits are the specification's)
-include = ["signoff/khella_du.limits.toml", "signoff/khella_du.common.toml", "signoff/khella_du.800.toml"]
+include = ["signoff/khella_du.limits.toml", "signoff/khella_du.common.toml", "signoff/khella_du.feed.toml", "signoff/khella_du.800.toml"]
 design = "design.json"
 patience = 3
 

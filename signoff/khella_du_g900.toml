@@ -1,6 +1,6 @@
 # Khella-DU 900 MHz grade: revision 2's function hardened anew with the core clock at 1.111 ns
 # (the limits are the specification's)
-include = ["signoff/khella_du_g900.limits.toml", "signoff/khella_du.common.toml"]
+include = ["signoff/khella_du_g900.limits.toml", "signoff/khella_du.common.toml", "signoff/khella_du.feed.toml"]
 design = "build/eco2/design.json"
 patience = 3
 

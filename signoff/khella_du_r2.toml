@@ -1,6 +1,6 @@
 # Khella-DU revision 2: no_l2_flush from spare cells, a metal-only ECO on revision 1's routed
 # database (the limits are the specification's)
-include = ["signoff/khella_du.limits.toml", "signoff/khella_du.common.toml", "signoff/khella_du.800.toml"]
+include = ["signoff/khella_du.limits.toml", "signoff/khella_du.common.toml", "signoff/khella_du.feed.toml", "signoff/khella_du.800.toml"]
 design = "build/eco2/design.json"
 patience = 3
 
