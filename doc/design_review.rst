@@ -20,8 +20,11 @@ requirements, the specification and those sections, before the patch of
 revision 2 and the layout runs of release 1.3. H1 to H8 come from a review
 of the 900 MHz grade (section 900 MHz grade of the specification) by a
 reviewer who saw only the requirements, the specification with that section,
-the limits and the constraints, before the trial layouts of the grade. No
-requirement was eased.
+the limits and the constraints, before the trial layouts of the grade. V1
+to V8 come from a review of the portrait derivative (section Portrait
+derivative of the specification) by a reviewer who saw only the
+requirements, the specification with that section and the limits, before
+the trial layouts of the derivative. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -642,3 +645,78 @@ been run and what they gave.
        40 um reach, the fourth-nearest distance reported; the integration
        notes say metal fixes are drawn for each grade.
      - own floorplan check with ``--spares`` (grade)
+   * - V1
+     - The queue banks draw VDD along M9 from a pad that covers only their
+       lowest 1.24 um, over 26.76 um against 21.96 um in the base. With the
+       load spread along the bank the drop goes with the square of that
+       run, 3.4 x 1.485 = 5.0 mV, over the segment's 4 mV, and the bank
+       path 8.6 mV against 8 mV (about 1.24% of the supply).
+     - medium
+     - No limit is missed (14 mV). The section states 5.0 and 8.6 mV and
+       gives the bank path 9 mV; the band stays against the north edge,
+       where the decode and queue flops need it, and the drop is read at
+       the north ends of the queue banks in the first layout.
+     - ``ir`` (derivative)
+   * - V2
+     - Above the top VDD pad row (y = 133 um) the straps are fed from one
+       end over 28.19 um, so the M9 drop to those cells is 0.6 x
+       (28.19 / 17)^2 = 1.65 mV, over the segment's 1 mV.
+     - medium
+     - The section states 1.65 mV; the cell path comes to about 2.95 mV,
+       within its 3.2 mV, with the M8 and rail segments under budget.
+     - ``ir`` (derivative)
+   * - V3
+     - The 20 um spare bins leave a 2.58 um column along the east edge,
+       which never reaches the 10% fill for a group, so a cell in the
+       north-east or south-east corner can lie 2.58 + 20 + 10 + 10 =
+       42.58 um from a group, over the 40 um reach. The scratch run's
+       38.2 um was luck.
+     - medium
+     - The derivative cuts its core into 7 x 8 equal bins of 17.51 x
+       19.88 um (``spare_bins`` in ``flow/outline_tall.tcl``), which
+       bounds the corner case at 38.6 um; the base and grade keep 20 um
+       bins.
+     - own floorplan check with ``--spares`` (derivative)
+   * - V4
+     - The timing table contradicts its text: the ``evt_`` inputs lose
+       62.6 ps, more than the ROB read address, "into the ROB banks" keeps
+       +34.3 ps rather than hundreds, and would come to about +27 ps after
+       the tree, and the selector is not the base's worst path.
+     - medium
+     - The text names the ``evt_`` loss and the ROB read address as a path
+       to watch after the tree beside the selector and the share check,
+       and labels the worst path per column.
+     - ``slack`` (derivative)
+   * - V5
+     - The base's figures cite run r31, which elsewhere gives the grade's
+       figures, so it is unclear which placement the Base columns come
+       from.
+     - low
+     - The section states that r31 built the base of release 1.3.1 with
+       r25's figures, and that the Base columns are that base's own
+       detailed placement.
+     - none needed
+   * - V6
+     - The bank places and grid assume the new slot's bumps at the old
+       offset (VSS at x = 0, 50, 100 um from the block's corner). A 25 um
+       shift would put each bank under the wrong rail.
+     - low
+     - The integration notes state the bump phase as a requirement on the
+       chip for the derivative as for the base.
+     - integration notes
+   * - V7
+     - The decode pins lie from x = 44 to 83 um in the scratch run, so the
+       outer banks have no decode lanes above them, against the base's
+       stated rule.
+     - low
+     - The pin placer places the decode pins by wire length in the base
+       too (44 to 89 um in run r31); the section says the order is the
+       placer's and the decode input timing holds (+588.6 ps).
+     - ``slack`` (derivative)
+   * - V8
+     - The derivative's goals (25.96 mW, 9,373 um2) are looser than release
+       1.2's (25.3 mW, 8,631.3 um2) without saying so.
+     - low
+     - The section states that they replace release 1.2's goals for this
+       outline, as the grade's do for the grade.
+     - ``goals`` (derivative)

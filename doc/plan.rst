@@ -2435,14 +2435,19 @@ abstract.
      - the base's spare plan on the derivative's own placement
    * - floorplan (own floorplan check)
      - width, height and ratio of the outline, starting utilization, pin
-       sides, bank orientation and keep-outs, scan chains
+       sides and pitch, bank orientation and keep-outs, scan chains
      - as for the base, with the outline of ``flow/outline_tall.tcl``
+
+These goals replace release 1.2's (25.3 mW and 8,631.3 um2) for this
+outline, as the grade's goals do for the grade. Run r31 is the sign-off of
+release 1.3.1, whose base gave the figures of release 1.3 (run r25) again.
 
 The figures below were worked out before any trial layout. Those marked
 scratch come from the derivative's flow run of commit 7fa128f up to
 detailed placement (``make tall-place``), timed at SS with the aged derate
-on estimated wires and ideal clocks, against the base's detailed placement
-of run r31 (commit c9bef6b) timed the same way. They are estimates: the
+on estimated wires and ideal clocks, against the 800 MHz base's own
+detailed placement in the build of run r31 (commit c9bef6b), timed the same
+way. They are estimates: the
 clock tree, the repairs after it and sign-off's extraction all move them.
 
 Outline
@@ -2507,8 +2512,9 @@ um on M4 and M5, 0.064 um on M6 and M7). The mean pitch is the edge less
 the 12 um kept clear at each corner, over the pins. Pins of one layer must
 stand at least one track apart, so each edge could take more than ten
 times the pins that it has. The pin placer groups each interface near its logic, as
-for the base. In the scratch run the decode pins lie from x = 44 to 83 um
-at 0.13 um on average, with the fetch pins west of them (23 to 45 um). On
+for the base, by wire length rather than one decode lane above each bank
+(the base's decode pins lie from x = 44 to 89 um). In the scratch run the
+decode pins lie from x = 44 to 83 um at 0.13 um on average, with the fetch pins west of them (23 to 45 um). On
 the south edge the ``ret_`` pins lie from 46 to 83 um and the ``cmp_`` pins
 from 52 to 95 um, among them, and the ``evt_`` pins spread from 12 to 93
 um. On the east edge the ``ren_`` pins run from 12 to 141 um, with the
@@ -2630,24 +2636,29 @@ Manhattan distance between the start and end points of that path.
      - 34.6
      - 19.7
      - 36.8
-   * - thread selector (worst of the block)
+   * - thread selector (the derivative's worst)
      - 18.7
      - 14.5
      - 9.6
      - 10.0
-   * - share accounting
+   * - share accounting (the base's worst)
      - 16.7
      - 13.1
      - 12.3
      - 5.6
 
-The crossing paths keep hundreds of picoseconds, because a port budget or
+Most crossing paths keep hundreds of picoseconds, because a port budget or
 a macro's clock-to-output leaves them a short logic depth, so the 36.7 um
-between the bands does not bind them. The one that loses most is the ROB
+between the bands does not bind them. The ``evt_`` inputs lose 63 ps and
+keep 360 ps, as their flops now lie up to 79 um from their pins. The ROB
 read address (``flush_drained_q`` through retire's pick into ``raddr_in``
-of a ROB bank), 37 ps less over 11 um more, since the pick logic now lies
-farther from the south band. After the tree its slack also moves with the
-banks' clock arrival against that of the flops. The worst paths of the block stay
+of a ROB bank) keeps only 34.3 ps, 37 ps less over 11 um more, since the
+pick logic now lies farther from the south band. After the tree its slack
+also moves with the banks' clock arrival against that of the flops. In the
+routed base it had about +64 ps at 1.25 ns (-75.0 ps at 1.111 ns in the
+timing table of section 900 MHz grade), 7.6 ps less than here, so we
+expect about +27 ps, and we watch it after the tree beside the selector and
+the share check. The worst paths of the block stay
 local: the thread selector's one-cycle loop and the share check, 10 um or
 less long, lose 4 to 9 ps to a placement that packs them differently. The
 base's placement had +16.7 ps here and it closed at +43.7 ps in sign-off
@@ -2674,18 +2685,26 @@ which the derivative's sign-off configuration carries. Each bank is still
 counted at 1.5 mW (2.1 mA). The queue banks now draw VDD along their M9
 strap from the pad at y = 125 um, which covers only their lowest 1.24 um,
 over up to 26.8 um, against 22 um in the base. On the budget of section
-Drop budget, the M9 segment to a bank grows from 3.4 to about 4.1 mV, and a
-bank's path from about 7 to 7.7 mV, against a budget of 8 mV. The cells
-above the top row of VDD pads (y = 133 to 161 um) draw over at most 28 um of
-M9, about 0.6 mV. The base measured 1.01% (run r31), so we expect about
-1.1% against the limit of 2%.
+Drop budget, and with the bank's load spread along the strap, the M9
+segment to a bank grows with the square of that run, from 3.4 to about 5.0
+mV, and a bank's path from about 7 to 8.6 mV. We give the bank path 9 mV
+here, within the 14 mV of the limit, and read the drop at the north ends of
+the queue banks in the first layout. The cells above the top row of VDD
+pads (y = 133 to 161 um) are fed from one end over up to 28.2 um of M9,
+about 1.65 mV against 0.6 mV midway between pad rows, so a cell's path
+comes to about 2.95 mV, within its 3.2 mV. The base measured 1.01% (run
+r31), so we expect about 1.25% against the limit of 2%.
 
 Spares
 ------
 
-The 20 um bins of the spare plan start at the core's corner, so the
-derivative's core has 7 columns (the last 2.58 um wide) and 8 rows. In the
-scratch run 43 bins held enough logic for a group: 477 cells and 54.1 um2,
-0.6% of the cell area, against 48 groups in the base. The worst reach is
-38.2 um, at an output port buffer, and the fourth-nearest
-distance is reported as for the base.
+The 20 um bins of the spare plan start at the core's corner, so on the
+derivative's core they would leave a column 2.58 um wide along the east
+edge. It never reaches the 10% fill that earns a group, and a cell in an
+east corner could then lie 2.58 + 20 + 10 + 10 = 42.6 um from the nearest
+group (finding V3). The derivative therefore cuts its core into 7 by 8
+equal bins of 17.51 by 19.88 um, which bounds that case at 38.6 um. At most
+56 groups of about 1.25 um2 take 70 um2, 0.8% of the cell area. In the
+scratch run with 20 um bins, 43 bins held enough logic for a group (477
+cells, 54.1 um2) and the worst reach was 38.2 um, at an output port buffer.
+The fourth-nearest distance is reported as for the base.

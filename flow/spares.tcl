@@ -7,7 +7,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set bin [expr {round($spare_bin * $units)}]
+set bin_x [expr {round($spare_bin * $units)}]
+set bin_y $bin_x
+# An outline may instead cut its core into equal bins, columns by rows.
+if {[info exists spare_bins]} {
+    lassign $spare_bins columns rows
+    set bin_x [expr {([$core xMax] - [$core xMin] + $columns - 1) / $columns}]
+    set bin_y [expr {([$core yMax] - [$core yMin] + $rows - 1) / $rows}]
+}
 
 # A register of the port's clock, directly or behind one of its clock gates
 proc port_clocked {inst} {
@@ -38,7 +45,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+    set key [list [expr {($x - [$core xMin]) / $bin_x}] [expr {($y - [$core yMin]) / $bin_y}]]
     if {[port_clocked $inst]} {
         dict incr port_flops $key
     }
@@ -158,10 +165,10 @@ puts $listing [format "%-10s %10s %10s %9s %6s" group x_um y_um area_um2 cells]
 
 foreach key [lsort -dictionary [dict keys $sums]] {
     lassign $key column row
-    set left [expr {max([$core xMin] + $column * $bin, [$core xMin])}]
-    set right [expr {min([$core xMin] + ($column + 1) * $bin, [$core xMax])}]
-    set lower [expr {max([$core yMin] + $row * $bin, [$core yMin])}]
-    set upper [expr {min([$core yMin] + ($row + 1) * $bin, [$core yMax])}]
+    set left [expr {max([$core xMin] + $column * $bin_x, [$core xMin])}]
+    set right [expr {min([$core xMin] + ($column + 1) * $bin_x, [$core xMax])}]
+    set lower [expr {max([$core yMin] + $row * $bin_y, [$core yMin])}]
+    set upper [expr {min([$core yMin] + ($row + 1) * $bin_y, [$core yMax])}]
     set bin_area [expr {double($right - $left) * ($upper - $lower)}]
     set area [dict get $sums $key area]
     if {$area < $spare_bin_fill * $bin_area} continue
