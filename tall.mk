@@ -9,7 +9,7 @@ TALL_SUBMAKE = $(MAKE) BUILD=$(TALL_BUILD) RTL="$(TALL_RTL)" FLOW_OUTLINE=tall \
 
 ifneq ($(BUILD),$(TALL_BUILD))
 
-.PHONY: tall-synth tall-place tall-cts tall-global-route tall tall-views tall-views-update tall-feed-update tall-checks
+.PHONY: tall-synth tall-place tall-cts tall-global-route tall tall-views tall-views-update tall-feed-update tall-picture tall-checks
 
 tall-synth: $(ECO2_BUILD)/design.json
 	$(TALL_SUBMAKE) synth
@@ -41,6 +41,11 @@ tall-feed-update: $(ECO2_BUILD)/design.json
 	  echo '# Written by flow/power_grid.tcl for that outline ($(TALL_BUILD)/power_sources.toml) and copied'; \
 	  echo '# here by make tall-feed-update.'; \
 	  cat $(TALL_BUILD)/power_sources.toml; } > signoff/khella_du_tall.feed.toml
+
+# The derivative's layout picture, committed beside its run records
+tall-picture: $(TALL_BUILD)/6_final.def flow/floorplan_picture.py
+	openroad -python -no_init flow/floorplan_picture.py $< runs/khella_du_tall_layout.png \
+	    > $(TALL_BUILD)/logs/picture_tall.log 2>&1 || { tail -5 $(TALL_BUILD)/logs/picture_tall.log; exit 1; }
 
 # The project's own checks on the derivative: floorplan in its outline, chains and spares, scan
 # shift and capture, unknowns after reset, the clock tree and the cell mix

@@ -62,7 +62,7 @@ BAD_CASES := tests/cases
 # cannot be made, the case exits 0, so that it shows as passed and the target fails.
 SCAN_BYPASS_CUT = { SCAN_INPUT=$(SCAN_DEF) SCAN_NETLIST=$(CHECKS)/bad/scan_reset.v openroad -exit -no_init \
     -threads 4 $(BAD_CASES)/scan_shift_sim/cut_reset_bypass.tcl || exit 0; }
-checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
+checks-bad-inputs: $(SCAN_DEF) $(BUILD)/2_4_scan.def $(MACRO_LIBS)
 	@mkdir -p $(CHECKS)/bad
 	@for case in \
 	    "scan_cut|$(SCAN_SIM_ENV) scripts/scan_shift_sim $(SCAN_DEF) --patch $(BAD_CASES)/scan_shift_sim/cut_chain.patch --work $(CHECKS)/bad/scan_cut" \
@@ -76,6 +76,8 @@ checks-bad-inputs: $(SCAN_DEF) $(MACRO_LIBS)
 	    "cell_hold|scripts/cell_report $(BAD_CASES)/cell_report/hold_heavy.def --limits $(BAD_CASES)/cell_report/few_hold.limits" \
 	    "floorplan_spares|scripts/check_floorplan $(BAD_CASES)/check_floorplan/spares_layout.def --spares $(BAD_CASES)/check_floorplan/spares_reference.def" \
 	    "floorplan_fourth_reach|scripts/check_floorplan $(BAD_CASES)/check_floorplan/three_groups.def --spares $(BAD_CASES)/check_floorplan/three_groups.def" \
+	    "floorplan_pin_pitch|scripts/check_floorplan $(BAD_CASES)/check_floorplan/close_pins.def" \
+	    "floorplan_outline|FLOW_OUTLINE=tall scripts/check_floorplan $(SCAN_DEF) --floorplan $(BUILD)/2_4_scan.def" \
 	    "abstract_pins|tclsh flow/abstract_check.tcl $(BAD_CASES)/abstract_check/wrong_edges.lef" \
 	    "sdc_grade|tclsh flow/sdc_grade_check.tcl $(BAD_CASES)/sdc_grade/khella_du.func.ff.sdc" \
 	    "model_arcs|tclsh $(BAD_CASES)/model_compare/unaged_arc.tcl $(BUILD)/views/$(TOP)_ss_aged.lib $(CHECKS)/bad/unaged_arc.lib || exit 0; MODEL_LIB=$(CHECKS)/bad/unaged_arc.lib MODEL_REPORT=$(CHECKS)/bad/unaged_arc.compare.txt $(PNR_RUN) flow/model_compare.tcl"; do \
