@@ -264,8 +264,21 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CONFIGS := khella_du khella_du_r1 khella_du_r2 khella_du_g900 khella_du_tall
 .PHONY: signoff leakage $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+# The own checks run beside the sign-off runs, into build/own_checks.log, which is shown at the end.
 # A failed own check does not hold back the sign-off runs; the target fails at the end.
+OWN_CHECKS_LOG := build/own_checks.log
 signoff: views eco eco-views eco2 eco2-views g900-views tall-views
+	@status=0; \
+	$(MAKE) own-checks > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
+	$(MAKE) --keep-going -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
+	wait $$checks || status=1; \
+	cat $(OWN_CHECKS_LOG); \
+	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
+	exit $$status
+
+# The project's own checks on every configuration, and the leakage figures
+.PHONY: own-checks
+own-checks:
 	@status=0; \
 	$(MAKE) --keep-going check-floorplan check-scan-order check-spares checks checks-bad-inputs || status=1; \
 	$(MAKE) --keep-going eco-checks || status=1; \
@@ -273,8 +286,7 @@ signoff: views eco eco-views eco2 eco2-views g900-views tall-views
 	$(MAKE) --keep-going g900-checks || status=1; \
 	$(MAKE) --keep-going tall-checks || status=1; \
 	$(MAKE) leakage || status=1; \
-	$(MAKE) --keep-going -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "own-checks: an own check failed, see above"; fi; \
 	exit $$status
 
 # Leakage of each final layout's cells at SS 100 C, which the sign-off's power check at TT does not
