@@ -385,3 +385,15 @@ for the stage's own constraints.
      - 66,672 (grade 66,053)
      - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144)
      - ``r32_release_bars_131_14.rst``
+   * - r33
+     - 72414ce (stages of 0fc5f64)
+     - first layout of the portrait derivative, routed; sign-off of the
+       layout checks and the project's own checks
+     - +47.8
+     - 0
+     - +10.6
+     - 0 (613 edges over adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 65,311
+     - 9,065 (cells, sign-off)
+     - ``r33_tall_trial.rst``
