@@ -64,7 +64,7 @@ endif
 
 .PHONY: all synth floorplan place cts global_route route final gds views picture-final readme-picture clean FORCE
 all: views check-floorplan check-scan-order checks eco eco-views eco-checks eco2 eco2-views eco2-checks \
-    g900-views g900-checks
+    g900-views g900-checks tall-views tall-checks
 
 # Content stamps: a stage reruns when the hash of its inputs changes, not their dates
 stamp = $(BUILD)/inputs/$(1).sha
