@@ -10,17 +10,20 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r31 is the sign-off of
-releases 1.3.1 and 1.4, whose views are the ones committed now (section
-Releases). It is a clean build of commit c9bef6b in a fresh clone, with
-``make signoff SIGNOFF_ARGS=--record`` over all four configurations: the
-base and revisions 1 and 2 of release 1.3.1, and the 900 MHz grade of
-release 1.4 (section The 900 MHz grade). Its build wrote views byte for
-byte equal to those of run r28, the earlier build of these configurations
-at commit 94e4795, whose sign-off runs were cut short by the machine's
-memory and then by a stop of the machine (records r28 and r29). Figures of
-r31 are the base's unless a revision or the grade is named. A figure of
-any other run or build names it.
+Figures below name the run that made them. Run r34 is the sign-off of
+release 1.5, which built all five configurations from commit 3f332fd. Its
+views are the ones committed now (section Releases), and its build of the
+base, both revisions and the grade equals run r31's byte for byte, so the
+figures of r31 below are also r34's. Run r31 is the sign-off of releases
+1.3.1 and 1.4. It is a clean build of commit c9bef6b in a fresh clone, with
+``make signoff SIGNOFF_ARGS=--record`` over all four configurations of
+that time: the base and revisions 1 and 2 of release 1.3.1, and the 900
+MHz grade of release 1.4 (section The 900 MHz grade). Its build wrote
+views byte for byte equal to those of run r28, the earlier build of these
+configurations at commit 94e4795, whose sign-off runs were cut short by the
+machine's memory and then by a stop of the machine (records r28 and r29).
+Figures of r31 are the base's unless a revision or the grade is named. A
+figure of any other run or build names it.
 
 
 Releases
@@ -84,6 +87,14 @@ Releases
      - the 900 MHz grade, a layout of its own with the function of
        revision 2 and the abstract of 1.3.1 (section The 900 MHz grade,
        run r31)
+   * - 1.5
+     - 3f332fd
+     - 2
+     - ``build/tall/`` and ``views/tall/``
+     - the portrait derivative, a layout of its own with the function of
+       revision 2 in an upright outline, with its own abstract and model
+       (section The portrait derivative, run r34); the other four
+       configurations as in 1.3.1 and 1.4
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -115,12 +126,20 @@ layout of the base and, from release 1.1 on, the ECOs on it:
      - base under ``build/flow/``, revision 1 under ``build/eco/``,
        revision 2 under ``build/eco2/`` and the grade under
        ``build/g900/``, all from this one commit (run r31)
+   * - 1.5
+     - ``git checkout 3f332fd && make && make tall-views``
+     - the four configurations of 1.3.1 and 1.4, byte for byte as built
+       at c9bef6b, and the derivative under ``build/tall/``, all from this
+       one commit (run r34), and from the next commit on ``make`` alone
+       builds all five
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22, r25 and r31 give. Release 1.3's revision 2 was built
-again at 563ee3c after a change of its stage, so its base and revision 1
-come from b7eb4d0. Releases 1.3.1 and 1.4 build all four configurations
-from one commit.
+records r16, r18, r22, r25, r31 and r34 give. Release 1.3's revision 2 was
+built again at 563ee3c after a change of its stage, so its base and
+revision 1 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four
+configurations from one commit, and release 1.5 all five. Its build of the
+four older configurations wrote the committed abstracts and models of 1.3.1
+and 1.4 again byte for byte.
 
 Release 1.3 has the pins and abstract of 1.2 in each configuration (line
 for line past the first, which names the make target), and new timing
@@ -245,6 +264,83 @@ grade's final layout.
    * - Static IR drop
      - 1.03% on VDD, 1.05% on VSS
      - 2% per rail
+
+The portrait derivative
+=======================
+
+From release 1.5 the 800 MHz block also comes in an upright outline, for a
+core whose slot for it stands about 1.3:1 in height over width. The die is
+126.90 um wide and 163.35 um high, which is the base's die with its sides
+exchanged (core 122.58 by 159.03 um). It is a layout of its own, built
+from revision 2's RTL (so ``ID.revision`` reads 2) by the same scripts with
+the settings of ``flow/outline_tall.tcl`` (specification, section Portrait
+derivative). The chip takes it as follows:
+
+* The ports are those of the 800 MHz block, name for name and direction
+  for direction, and the derivative's sign-off freezes them against the
+  base's final database. Every interface keeps its edge: decode and fetch
+  on the north, rename/map and the issue-queue credits on the east,
+  completion, retire and the events on the south, the register port,
+  clocks, resets and scan pins on the west.
+* The abstract is its own, ``views/tall/khella_du.lef``. The pin placer
+  set each pin on its edge anew, 12 um or more from the corners, so pin
+  positions and the order along each edge differ from the base's and must
+  be read from that file. The top's floorplan and routing to the block
+  follow it.
+* The constraints and timing budgets are the 800 MHz block's: the same
+  port budgets, clocks, modes and SDC, written for the derivative's tree
+  under ``build/tall/views/`` (each mode at SS and FF).
+* The timing model is its own, ``views/tall/khella_du_ss_aged.lib``, from
+  the derivative's routed database.
+* The bumps of the new slot must stand at the same phase to the
+  derivative's lower left corner as in the old slot: VDD pads centred at x
+  and y = 25, 75 and 125 um, VSS pads at x = 0, 50 and 100 um and y = 0,
+  50, 100 and 150 um. The bank pairs and the M9 straps follow that map.
+
+Its worst static drop is on VSS at the east edge (1.47% at (124.3, 140.4)
+um), where the last VSS pad column ends 16 um short of the core's edge, so
+a chip that loses more than usual above the block there has less margin
+than over the base.
+
+``make tall-views`` builds the derivative under ``build/tall/``, and
+``make tall-views-update`` copies its abstract and model to
+``views/tall/``. The spare groups follow its own placement (49 groups of
+543 cells in run r34), so a metal fix is drawn on its own database.
+
+.. list-table:: The portrait derivative, run r34
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Derivative
+     - Limit
+   * - Setup at SS and FF, functional mode
+     - +47.8 and +417.6 ps
+     - 0 ps
+   * - Hold at SS and FF, functional mode
+     - +25.1 and +10.6 ps
+     - 0 ps
+   * - Power on the workload at 1.25 ns
+     - 24.84 mW, of which 12.14 mW the banks
+     - 25.96 mW (goal)
+   * - Cell area (sign-off)
+     - 9,064.5 um2
+     - 9,373 um2 (goal)
+   * - Hold cells (project's cell report)
+     - 612
+     - 1,742
+   * - Insertion delay of ``clk`` at SS, late, most and mean (project's
+       clock report)
+     - 254 and 236 ps
+     - 350 ps
+   * - Static IR drop
+     - 1.13% on VDD, 1.47% on VSS
+     - 2% per rail
+   * - Mean pin pitch, north, east, south, west (project's floorplan
+       check)
+     - 0.195, 0.346, 0.254 and 1.244 um
+     - a track of the pin layer
+
 
 Size
 ====

@@ -2708,3 +2708,18 @@ equal bins of 17.51 by 19.88 um, which bounds that case at 38.6 um. At most
 scratch run with 20 um bins, 43 bins held enough logic for a group (477
 cells, 54.1 um2) and the worst reach was 38.2 um, at an output port buffer.
 The fourth-nearest distance is reported as for the base.
+
+As built
+--------
+
+The first layout (record r33) took this plan as written and closed
+without a second means. The release build of run r34 (commit 3f332fd) is
+byte for byte that layout. It has +47.8 ps of setup at SS and +10.6 ps of
+hold at FF in its sign-off, 24.84 mW on the workload, 9,064.5 um2 of cells,
+612 hold cells, an insertion delay of 254 ps, 49 spare groups within 37.4
+um, and 516,699 um of routed wire against the base's 546,562 um. The
+narrower die shortened the wire and the tree, so the derivative draws 0.6
+mW less than the base. The static drop is 1.13% on VDD at the north end of
+a queue bank, as finding V1 expected, and 1.47% on VSS at an output buffer
+of the east edge, beyond the last VSS pad column, which the plan had not
+foreseen (record r33).
