@@ -397,3 +397,17 @@ for the stage's own constraints.
      - 65,311
      - 9,065 (cells, sign-off)
      - ``r33_tall_trial.rst``
+   * - r34
+     - 3f332fd, fresh clone
+     - sign-off of release 1.5 (base, revisions 1 and 2, the 900 MHz
+       grade and the portrait derivative): clean build of all five and
+       ``make signoff`` with ``--record``
+     - +43.7 (grade +37.5 at 1.111 ns, derivative +47.8)
+     - 0
+     - +10.8 (grade +10.5, derivative +10.6)
+     - 0
+     - 0
+     - 66,672 (grade 66,053, derivative 65,311)
+     - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144; derivative
+       9,065)
+     - ``r34_release_15.rst``

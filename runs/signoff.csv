@@ -71,3 +71,21 @@ khella_du_r2,setup_slack_ns,0.043988
 khella_du_r2,synth_cells,56966
 khella_du_r2,timed_endpoints,37164
 khella_du_r2,wire_length_um,548151
+khella_du_tall,bench_dispatch_per_cycle,4
+khella_du_tall,bench_retire_per_cycle,4
+khella_du_tall,bench_rob_drain_retire_per_cycle,3.909
+khella_du_tall,bench_tag_round_trip_cycles,13
+khella_du_tall,bench_two_thread_dispatch_per_cycle,3.981
+khella_du_tall,cell_area_um2,9064.5
+khella_du_tall,core_area_um2,19493.9
+khella_du_tall,die_area_um2,20729.1
+khella_du_tall,excepted_endpoints,14388
+khella_du_tall,exceptions,20
+khella_du_tall,hold_slack_ns,0.010591
+khella_du_tall,max_delays_ns,1.25
+khella_du_tall,period_ns,1.25
+khella_du_tall,power_mw,24.8408
+khella_du_tall,setup_slack_ns,0.047789
+khella_du_tall,synth_cells,56966
+khella_du_tall,timed_endpoints,37172
+khella_du_tall,wire_length_um,516699
