@@ -411,3 +411,15 @@ for the stage's own constraints.
      - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144; derivative
        9,065)
      - ``r34_release_15.rst``
+   * - r35
+     - 3f332fd build of r34
+     - release bars of 1.5 (base and derivative reported; the other three
+       as their runs end, in the record)
+     - +43.7 (derivative +47.8)
+     - 0
+     - +10.8 (derivative +10.6)
+     - 0
+     - 0
+     - 66,672 (derivative 65,311)
+     - 9,189 (cells, sign-off; derivative 9,065)
+     - ``r35_release_bars_15.rst``
