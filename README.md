@@ -9,7 +9,7 @@ at the slow corner (SS, 0.63 V, 100 C) with a 10-year aging grade, with eight 64
 register-file macros. A second grade with the core clock at 900 MHz, in the same outline and pins, and a
 derivative at 800 MHz in an upright outline are built beside it.
 
-![Final layout of release 1.3.1 (run r31, the same picture as from r28): cell density in blue, the eight banks in grey, the 50
+![Final layout of the base of release 1.3.1 (run r31, the same picture as from r28 and r34): cell density in blue, the eight banks in grey, the 50
 spare groups in yellow, M9 straps in red and M8 straps in green, block pins marked by edge (north
 violet, east orange, south blue, west teal)](runs/khella_du_layout.png)
 
@@ -36,9 +36,9 @@ of the specification, review rows H1 to H8, trial record r30) is built from the 
 function of revision 2 and the 800 MHz block's abstract and pins. Run r31 ends SIGNOFF OPEN for it,
 open only on the mutant check's tool cause; it meets 1.111 ns (setup +37.5 ps at SS, hold +10.5 ps at
 FF) and its own goals. Its release run (record r32) fails on the mutant check alone. One weakness
-stands beside its pass: the sign-off's rtl check of the grade (netlist against RTL) passed with one of 27,347
-compare points (`u_share.pool_2[2][3]`) resting on 20,000 random cycles rather than a proof (record
-r31).
+stands beside its pass: the sign-off's rtl check of the grade (netlist against RTL) passed with one
+of 27,347 compare points (`u_share.pool_2[2][3]`) resting on 20,000 random cycles rather than a
+proof (records r31 and r34). The derivative's rtl check gave no such note (record r34).
 
 ## Targets and results
 
