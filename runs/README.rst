@@ -413,8 +413,8 @@ for the stage's own constraints.
      - ``r34_release_15.rst``
    * - r35
      - 3f332fd build of r34
-     - release bars of 1.5 (base and derivative reported; the other three
-       as their runs end, in the record)
+     - release bars of 1.5 for the base, both revisions and the derivative
+       (the grade's run not ended when recorded)
      - +43.7 (derivative +47.8)
      - 0
      - +10.8 (derivative +10.6)
