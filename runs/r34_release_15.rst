@@ -187,3 +187,15 @@ causes and the paths class by class.
 
 Not run: crosstalk, which no check judges, and DRC on windows beyond the
 45 that each run drew.
+
+Spare share
+===========
+
+The floorplan check did not yet judge the spares' share of the cell area,
+which the cell report gave only as a figure. After r34 it gained a ``spare
+share`` check against 1.5% (commit after 4a6d8ef), which ran by hand on
+r34's final layouts: 62.3 of 9,189.4 um2 on the base (0.68%), 59.5 of
+9,144.2 um2 on the grade (0.65%) and 61.5 of 9,064.5 um2 on the
+derivative (0.68%), all passing, with the same cell area as sign-off's.
+Its bad input, ``tests/cases/check_floorplan/three_groups.def``, fails it
+at 38.65%. The revisions use the base's spares and were not run.

@@ -83,7 +83,7 @@ Goals (the project's own):
 | Grade: cell area at most 9,650 um2 | | 9,144.2 um2 | met |
 | Derivative: power at most 25.96 mW | | 24.84 mW (r34) | met |
 | Derivative: cell area at most 9,373 um2 | | 9,064.5 um2 (r34) | met |
-| Spares: at most 1.5% of the cell area, reach at most 40 um (own floorplan check) | 553 cells, reach 28.2 to 30.4 um | same on the base; g900 530 cells in 48 groups, reach 35.9 to 37.7 um; derivative 543 cells in 49 groups, reach 35.1 to 37.4 um (r34) | met |
+| Spares: at most 1.5% of the cell area, reach at most 40 um (own floorplan check) | 553 cells, reach 28.2 to 30.4 um | same on the base; g900 530 cells in 48 groups, reach 35.9 to 37.7 um; derivative 543 cells in 49 groups, reach 35.1 to 37.4 um (r34); share 0.68%, 0.65% (g900), 0.68% (derivative), judged after r34 (record r34) | met |
 | Revision 2: no cell added, removed, resized or moved, at most 100 nets rerouted | 53 nets | 0 cells changed, 53 nets, frozen 7 of 7 | met |
 
 The mutant misses are `tool:` rows of `signoff/pending`: the sign-off's mutant check stops each
