@@ -193,7 +193,7 @@ Spare share
 
 The floorplan check did not yet judge the spares' share of the cell area,
 which the cell report gave only as a figure. After r34 it gained a ``spare
-share`` check against 1.5% (commit after 4a6d8ef), which ran by hand on
+share`` check against 1.5% (commit 5be3b2f), which ran by hand on
 r34's final layouts: 62.3 of 9,189.4 um2 on the base (0.68%), 59.5 of
 9,144.2 um2 on the grade (0.65%) and 61.5 of 9,064.5 um2 on the
 derivative (0.68%), all passing, with the same cell area as sign-off's.
