@@ -413,13 +413,13 @@ for the stage's own constraints.
      - ``r34_release_15.rst``
    * - r35
      - 3f332fd build of r34
-     - release bars of 1.5 for the base, both revisions and the derivative
-       (the grade's run not ended when recorded)
-     - +43.7 (derivative +47.8)
+     - release bars of 1.5, all five configurations
+     - +43.7 (grade +37.5, derivative +47.8)
      - 0
-     - +10.8 (derivative +10.6)
+     - +10.8 (grade +10.5, derivative +10.6)
      - 0
      - 0
-     - 66,672 (derivative 65,311)
-     - 9,189 (cells, sign-off; derivative 9,065)
+     - 66,672 (grade 66,053, derivative 65,311)
+     - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144; derivative
+       9,065)
      - ``r35_release_bars_15.rst``

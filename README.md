@@ -27,10 +27,9 @@ block with revision 2's function in a die of 126.90 by 163.35 um, with its own p
 the same ports, constraints and limits. It closed at its first layout. Run r34, a clean `make signoff`
 of all five configurations from commit 3f332fd, ends SIGNOFF OPEN for it, open only on the mutant
 check's tool cause, with its goals met; the other four configurations rebuilt byte for byte as in
-releases 1.3.1 and 1.4. The release runs on the same build (record r35) of the base, both revisions
-and the derivative fail on the pending rows alone (the mutant check, and for the 800 MHz three in
-the old outline the goals of release 1.2); the grade's release run had not ended when the record
-was written. Its layout picture is `runs/khella_du_tall_layout.png`.
+releases 1.3.1 and 1.4. The release runs of all five on the same build (record r35) fail on the
+pending rows alone (the mutant check, and for the 800 MHz three in the old outline the goals of
+release 1.2). Its layout picture is `runs/khella_du_tall_layout.png`.
 
 **Release 1.4, the 900 MHz grade, commit c9bef6b. Not signed off.** The grade (section 900 MHz grade
 of the specification, review rows H1 to H8, trial record r30) is built from the same commit, with the
