@@ -68,7 +68,7 @@ it changed.
 | Throughput and latency | 4 and 4 per cycle; 7 edges | 4.000 and 4.000 per cycle; 5 edges by the specification's pipeline (section Pipeline) | 4.000 and 4.000 per cycle | 4.000 and 4.000 per cycle | met |
 | DRC, LVS | no marker beyond a stock block's | DRC 0 judged markers (5 draws, 133 of 221 windows, record r32), LVS 7 of 7 | DRC 0 judged markers (45 windows), LVS 7 of 7 | DRC 0 judged markers (45 windows), LVS 7 of 7 | met |
 | Coverage | 90% of lines and branches | 99.68% and 99.15% | 99.68% and 99.15% | 99.68% and 99.15% | met |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30; control 19 of 20 (r34: r1 and r2 18 of 20) | 25 of 30; control 19 of 20 | 25 of 30; control 18 of 20 | **missed** (tool) |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30; control 19 of 20 (r34: r1 and r2 18 of 20) | 25 of 30; control 19 of 20 (r34 18 of 20) | 25 of 30; control 18 of 20 | **missed** (tool) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner | committed LEF and Liberty equal the rebuilt ones | equal, and the LEF equals the base's past line 1 | committed LEF and Liberty (views/tall/) equal the rebuilt ones | met |
 
 Goals (the project's own):
