@@ -74,13 +74,19 @@ port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_ou
 port_budget $port_clock {scan_in[15] scan_out[15]} 4000
 
 # Resets
-# rst_n reaches the asynchronous clear of its reset synchronizers, and the registers only
-# through the test-mode bypass, which scan_mode cuts here.
+# rst_n reaches the asynchronous clears of its two reset synchronizers, u_core_reset_sync on clk
+# and u_core_up_sync on cfg_clk. Through their clear-to-output arcs it reaches, as data, the
+# synchronous resets of the registers that the core reset holds cleared for as long as it lasts,
+# and the enables of their clock gates: every reset register of the core on clk, and the link
+# registers of the register port on cfg_clk. It reaches no register that the core reset leaves
+# alone. Its path through the test-mode bypass is cut here by scan_mode.
 # Bound its wire to one core period and drop the hold check of an asynchronous edge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n reaches only its own reset synchronizer on cfg_clk, bounded like rst_n.
+# cfg_rst_n reaches the asynchronous clear of its reset synchronizer on cfg_clk and, through its
+# clear-to-output arc, only the synchronous resets of the register port's handshake registers,
+# which that reset holds cleared, and the enable of their read-data clock gate. Bounded like rst_n.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports cfg_rst_n]

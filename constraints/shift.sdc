@@ -60,9 +60,13 @@ if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
 }
 
 # Resets
-# In scan_mode the reset synchronizers pass rst_n and cfg_rst_n straight to the synchronous
-# resets of every register. The tester changes them only between shift and capture, so their
-# wires keep the functional bound of one core period and have no hold check.
+# rst_n and cfg_rst_n reach the asynchronous clears of their reset synchronizers, which scan
+# leaves off the chains. In scan_mode the synchronizers pass each port straight on, and it reaches
+# the synchronous resets of the registers that its reset clears, and the enables of their clock
+# gates: rst_n those of the core on clk and the register port's link registers on cfg_clk,
+# cfg_rst_n the register port's handshake registers. It reaches no register that its reset leaves
+# alone. The tester changes them only between shift and capture, so their wires keep the
+# functional bound of one core period and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to any edge.
 set_false_path -hold -from [get_ports rst_n]

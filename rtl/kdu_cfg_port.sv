@@ -4,6 +4,9 @@
 // an answer level with held read data, each through a synchronizer. The link is reset only
 // with the core, so a register-port reset never breaks it: an access already on its way
 // finishes on the core and its answer is dropped, and the next one waits for the link.
+// core_up asserts at once when rst_n falls, so it resets the link registers and nothing else:
+// the handshake registers, which only the register-port reset clears, see a core reset only
+// through the link registers, on a cfg_clk edge.
 module kdu_cfg_port
   import kdu_pkg::*;
 (
@@ -100,8 +103,8 @@ module kdu_cfg_port
   logic        finish;
 
   assign wanted = (port_state == PORT_IDLE && req_in) || (port_state == PORT_WAIT && !owned);
-  assign link_start = link_state == LINK_IDLE && wanted && core_up && !answer_seen;
-  assign deliver = link_state == LINK_REQUEST && owned && core_up && answer_seen;
+  assign link_start = link_state == LINK_IDLE && wanted && !answer_seen;
+  assign deliver = link_state == LINK_REQUEST && owned && answer_seen;
   assign finish = port_state == PORT_DONE && !req_in;
 
   always_ff @(posedge cfg_clk) begin
@@ -217,7 +220,6 @@ module kdu_cfg_port
   core_state_t core_state;
   logic [2:0]  answer_wait;
   logic        capture;
-  logic        core_in_reset;
   logic        armed;
 
   // No reset here either, so that the core sees the request drop while it is in reset
@@ -229,13 +231,10 @@ module kdu_cfg_port
   );
 
   // A core that leaves reset before the register port has seen the reset could still
-  // find the old request up. It serves nothing until it has seen the request low.
+  // find the old request up. It serves nothing until it has seen the request low after
+  // the reset.
   always_ff @(posedge clk) begin
-    core_in_reset <= !rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n && !core_in_reset) begin
+    if (!rst_n) begin
       armed <= 1'b0;
     end else if (!request_seen) begin
       armed <= 1'b1;

@@ -40,13 +40,13 @@ reason = "held in the core from before the answer rises until the request falls;
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset port, asserted at once and released through its own synchronizers on clk and on cfg_clk"
+reason = "core reset port: it reaches the asynchronous clears of its synchronizers on clk and on cfg_clk and, through their outputs, only the synchronous resets of the registers that the core reset holds cleared (every reset register of the core, and the register port's link registers), so it asserts at once and is released through the synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 modes = ["func"]
-reason = "register-port reset port, asserted at once and released through its synchronizer on cfg_clk"
+reason = "register-port reset port: it reaches the asynchronous clear of its synchronizer on cfg_clk and, through its output, only the synchronous resets of the handshake registers that this reset holds cleared, so it asserts at once and is released through the synchronizer"
 
 # In scan_mode each synchronizer passes its reset port straight to the registers it resets, so
 # the tester drives every synchronous reset directly and holds it steady through shift.
