@@ -1152,10 +1152,16 @@ The register-port domain keeps running. An access that is under way when
 
 * If ``cfg_ack`` is already high, it stays high, with its read data, until
   ``cfg_req`` falls, and then falls as usual.
-* If ``cfg_req`` is high and ``cfg_ack`` is still low, ``cfg_ack`` does not
-  rise while the core is in reset. The access is performed once after the
-  core leaves reset. A write lands on the reset values, and a read returns
-  the value after reset.
+* If ``cfg_req`` is high and ``cfg_ack`` is still low, the register port
+  sees the reset at the first rising edge of ``cfg_clk`` after ``rst_n``
+  falls, or at the second when ``rst_n`` falls within a setup time before
+  the first. If the core has already answered the access by then, ``cfg_ack``
+  rises at that edge, with the read data of the access. The access was
+  performed once, before the reset, so a write is then undone by the reset
+  and a read returns the value from before it.
+* Otherwise ``cfg_ack`` does not rise while the core is in reset. The access
+  is performed once after the core leaves reset. A write lands on the reset
+  values, and a read returns the value after reset.
 * A request that rises while the core is in reset waits and is served once
   after it.
 

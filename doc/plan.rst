@@ -434,11 +434,18 @@ Each is asserted asynchronously and released through a ``kdu_reset_sync`` on
 its clock, and all other logic resets synchronously, since no ASAP7 scan
 flop has an asynchronous reset. The register-port domain also sees ``rst_n``
 through a second reset synchronizer on ``cfg_clk``, which asserts at once.
-No answer that is still crossing from the core can raise ``cfg_ack`` after
-the core reset has begun. The four-phase state, ``cfg_ack`` and the read
-data are held in the register-port domain, which takes the core's answer
-only once it is stable (finding R4). The core's read-data holding register
-is not reset and stays stable while the answer crosses.
+Its output resets only the link registers, which carry the request to the
+core and take its answer. The four-phase state, ``cfg_ack`` and the read
+data are held in the register-port domain and reset only with ``cfg_rst_n``.
+They see a core reset only through the link registers, one ``cfg_clk`` edge
+after the link is cleared, so a reset that falls close to an edge cannot
+split them. No answer that is still crossing from the core can raise
+``cfg_ack`` after the link has been cleared, and the register-port domain
+takes the core's answer only once it is stable (finding R4). The core's
+read-data holding register is not reset and stays stable while the answer
+crosses. On the core side the request is served only after the core has
+seen it low since its reset, which covers a core reset shorter than a
+``cfg_clk`` cycle.
 
 
 Size and outline
