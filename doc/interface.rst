@@ -542,7 +542,8 @@ cycle *y* from these counts:
 
 * the front count of each thread, which adds the fetch reports of cycles up
   to *y* - 1 and subtracts the micro-ops dispatched by decisions up to
-  *y* - 1, saturating at 0 and 255,
+  *y* - 1. Each cycle's fold adds that cycle's reports and subtracts its
+  dispatched micro-ops, then clamps the result once to 0 to 255,
 * the in-flight count of each thread, which adds the micro-ops dispatched
   by decisions up to *y* - 1 and subtracts the slots that left the ROB in
   retire groups loaded onto ``ret_`` up to cycle *y* (including drained
@@ -596,8 +597,7 @@ integer destinations after reset get tags 128, 129, 130 and so on.
 
 ROB tags follow the thread's order. A group first takes the free slots of
 its thread's tail row, in slot order, and then continues at slot 0 of a new
-row. Which free row is taken is not part of this interface (the block takes
-the lowest-numbered free row as it sees it). A thread holds no row after
+row. Which free row is taken is not part of this interface. A thread holds no row after
 reset, and its first group starts at slot 0.
 
 The discard rule. If a flush of thread *t* is on the port in cycle *T*, a
@@ -645,8 +645,9 @@ Retire
 Retire picks one thread per cycle and shows its group two cycles later. A
 thread can be picked in cycle *p* when its oldest slot is done and written,
 the thread is not held, its oldest slot is not a squashed slot that is still
-waiting for ``evt_flush_drained``, and the thread was not flushed in cycle
-*p* - 1. Among those, the pick goes round-robin, starting after the thread
+waiting for ``evt_flush_drained``, the thread was not flushed in cycle
+*p* - 1, and its pick in cycle *p* - 1, if any, did not end on a slot with a
+nonzero code. Among those, the pick goes round-robin, starting after the thread
 picked last (thread 0 comes first after reset). A slot counts as written
 from cycle *r* + 3, where *r* is the cycle in which its group was on
 ``ren_``.
@@ -680,7 +681,9 @@ the port, oldest slot in lane 0.
 
 For a valid lane, ``ret_pc_offset``, ``ret_arch`` (class and register,
 where class 3 reads as 0 because the block treats it as none), ``ret_tag``, ``ret_old_tag`` and ``ret_exc`` describe the slot.
-Both tags are 0 for a slot without destination. Because drained lanes are
+Both tags are 0 for a slot without destination. For a lane without
+destination (class 0 or 3), ``ret_arch`` holds class 0 and the micro-op's
+bits 61:57. Because drained lanes are
 not valid, ``ret_valid`` need not be a prefix (for example ``1100`` after
 two drained slots). A group made only of drained slots shows ``ret_valid`` =
 0000. Lanes that are not valid have no meaning.
@@ -782,9 +785,12 @@ Which slots a flush squashes:
   tag squashes by age and the hold stays.
 * In fault hold, a flush by tag squashes by age and the hold stays.
 * Outside a hold, a flush by tag that names a live slot of the thread
-  squashes the younger slots. One that names no live slot of the thread
-  (for example a slot that has already retired) squashes every slot of the
-  thread.
+  squashes the younger slots. A squashed slot that has not drained counts
+  as live. One that names no live slot of the thread (for example a slot
+  that has already retired) squashes every slot of the thread.
+* In either hold, a flush by tag that names no live slot, other than the
+  held branch's tag in mispredict hold, squashes every slot of the thread,
+  and the hold stays.
 
 Slots that retired earlier are not undone. A ROB tag is reused once its row
 is free again, and a flush by tag must therefore name a slot that has not
@@ -825,8 +831,11 @@ first flush point of the thread since ``evt_l2_miss[t]`` was last sampled
 low, and (revision 2) the thread's ``no_l2_flush`` reads 0 in cycle *y*.
 
 So the request rises at most once per miss episode, at the episode's first
-flush point. The counts and the pool are those of the share check, in the
-Khella-DU specification, section Resources and shares. A cap of 0 counts as
+flush point. The counts, caps, reservations and pool are those of the share
+check (Khella-DU specification, section Resources and shares), with two
+differences. The counts see every release two cycles before the share check
+does (table in section Resource counts seen by dispatch), and a register
+write counts from the cycle after its access edge. A cap of 0 counts as
 reached.
 
 ``no_l2_flush`` (revision 2) reads 0 in cycle *y* when no write that set it
@@ -897,13 +906,19 @@ little late. The table gives the first decision that sees each change.
    * - ROB row emptied by the group on ``ret_`` in cycle *x*, in the free
        mask
      - *x*, or *x* + 1 when the row's last slot left with a nonzero code
+       (a drained slot counts as code 0)
    * - the same row, in the thread's row use and the pool
      - *x* + 3, or *x* + 4 when the row's last slot left with a nonzero
-       code
+       code (a drained slot counts as code 0)
+   * - ROB row of a held branch, after the flush in cycle *T* that ends the
+       hold
+     - in the free mask, *T* + 3. In the thread's row use and the pool,
+       *T* + 6
    * - entries of groups killed or discarded by a flush in cycle *T*
      - *T* + 4
    * - register write (see Register port)
-     - any decision made after ``cfg_ack`` rises
+     - the decision of the fourth cycle after the access edge, before
+       ``cfg_ack`` rises
 
 A decision picks one thread round-robin, starting after the thread it picked
 last (thread 0 comes first after reset), among threads that are enabled,
@@ -936,8 +951,10 @@ while the core is out of reset. ``cfg_rdata`` has no meaning while
 
 The request crosses into ``clk`` through a synchronizer, and the access is
 performed at one ``clk`` edge. A read returns the register as it stood at
-that edge. A write takes effect at that edge, which is before ``cfg_ack``
-starts back. All decisions made after ``cfg_ack`` rises see it, and so do
+that edge. A write takes effect at that edge in the registers, in reads and
+in the flush request. The share check of dispatch uses it from the decision
+of the fourth cycle after that edge, which is before ``cfg_ack`` starts
+back. All decisions made after ``cfg_ack`` rises see it, and so do
 all groups on ``ren_`` from three cycles after that. Groups already past
 their decision are not checked again, and nothing already allocated is taken
 back.
@@ -1173,8 +1190,10 @@ first fetch picks are on the port in cycle *F* + 1. They see no events and
 the reset ``THREAD_CFG``, and events of cycle *F* act first on the picks of
 cycle *F* + 2. A register access whose
 ``cfg_req`` rises in the first ``cfg_clk`` cycle after ``rst_n`` has risen
-is served exactly once, after the core leaves reset, and may take a few
-``cfg_clk`` cycles longer than usual.
+is served exactly once, after the core leaves reset, and ``cfg_ack`` rises
+within 8 ``cfg_clk`` cycles of the later of ``cfg_req`` rising and
+``rst_n`` rising. The same bound holds for an access that was waiting when
+``rst_n`` rose.
 
 Register-port reset
 -------------------
@@ -1189,8 +1208,8 @@ is lost. The requester is expected to be reset with ``cfg_rst_n``.
 The register-port logic leaves reset two ``cfg_clk`` edges after
 ``cfg_rst_n`` is first sampled high. A ``cfg_req`` that rises in the first
 cycle after that is served exactly once. If the core side is still returning
-to idle from an interrupted access, the new access waits for it and may take
-a few cycles longer than usual.
+to idle from an interrupted access, the new access waits for it and is still
+acknowledged within 8 ``cfg_clk`` cycles.
 
 
 Scan
@@ -1210,7 +1229,8 @@ The six reset-synchronizer flops are not on any chain, because the kit has
 no scan flop with an asynchronous clear. While ``scan_mode`` is 1 each
 synchronizer is bypassed, so ``rst_n`` resets the core domain and
 ``cfg_rst_n`` the register-port domain at the next clock edge, with no
-release delay. Both must be held high while shifting. A capture cycle with
+release delay. The registers load their first values at edge *R*, the first
+edge that samples ``rst_n`` high, so cycle *F* starts at *R*. Both must be held high while shifting. A capture cycle with
 either low loads the reset values of its domain, which is how the reset
 logic is tested.
 
@@ -1253,8 +1273,10 @@ Where requests meet
    * - completion for a slot before its ROB write
      - takes effect, and retire waits for the write
    * - register write while threads dispatch
-     - decisions up to the write's edge use the old value, later ones the
-       new value. Groups already decided are not checked again
+     - decisions up to the third cycle after the write's access edge use
+       the old value, later ones the new value, and every decision after
+       ``cfg_ack`` rises uses the new value. Groups already decided are not
+       checked again
    * - cap written below current use
      - nothing is taken back. The thread allocates none of that resource
        until its use plus the need fits under the cap
@@ -1265,7 +1287,9 @@ Where requests meet
      - ``pool_free`` is held at 0 until the excess has drained. A thread
        still takes that resource up to its own reservation
    * - register read of a use or free count during traffic
-     - the value at the access edge
+     - the block's own count at the access edge. The use counts in
+       ``USE_A`` and ``USE_B`` see a release two cycles before the share
+       check does, and ``FREE`` sees a freed tag one cycle before it
    * - thread disabled with micro-ops in flight
      - those retire as usual. Its queued micro-ops wait, and fetch and
        dispatch skip it

@@ -314,8 +314,9 @@ ROB order, completion and retire
 ================================
 
 A thread's ROB entries form a sequence of slots. A group first fills the
-free slots of its thread's tail row and then spills into a new row, which is
-the lowest-numbered row of the 64-bit free mask. Short groups therefore
+free slots of its thread's tail row and then spills into a new row, the
+spare that the ROB keeps ready (the lowest-numbered free row when the
+previous spare was taken). Short groups therefore
 waste no entries (finding R10). Rows are chained per thread by a next-row
 pointer, and each thread keeps a head (row and slot) and a tail. Each row
 keeps its thread and a 7-bit sequence number from a per-thread counter, so
@@ -344,7 +345,8 @@ oldest slot is done, written and free to leave, round-robin from the thread
 after the last one picked, and reads the four slots. The group is the
 longest prefix of slots that are done and written, and it ends after a slot
 with a nonzero code. The head advances at the pick edge, which lets the same
-thread be picked again in the next cycle.
+thread be picked again in the next cycle unless its group ended on a nonzero
+code.
 
 A committed slot (code 0, or code 1 for a mispredicted branch) frees its old
 tag. A faulting slot (codes 2 to 15) leaves on the retire port with its
