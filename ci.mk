@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/khella_du.toml
 # Steps run in this order, and a failed step does not stop the steps that do not need its
 # result, so one run reports every failure.
 ci:
-	$(MAKE) --keep-going ci-function ci-eco ci-eco2 place equiv ci-early check-floorplan
+	$(MAKE) --keep-going ci-function ci-eco ci-eco2 place reset-reach equiv ci-early check-floorplan
 
 # Testbench, coverage and mutants on the RTL
 ci-function:

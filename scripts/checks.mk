@@ -1,5 +1,5 @@
-# Project checks beyond sign-off: scan shift, unknowns after reset, retire's pick clock, the clock
-# tree and cell mix
+# Project checks beyond sign-off: scan shift, unknowns after reset, the logic that a reset's
+# asynchronous assertion reaches, retire's pick clock, the clock tree and cell mix
 
 CHECKS := build/checks
 CHECK_LIMITS ?= scripts/checks.limits
@@ -21,8 +21,8 @@ endif
 run_check = mkdir -p $(CHECKS); { $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?; \
     cat $(CHECKS)/$(1).log; exit $$status
 
-.PHONY: checks scan-sim xcheck xcheck-netlist gate-check clock-report cell-report checks-bad-inputs
-checks: scan-sim xcheck xcheck-netlist gate-check clock-report cell-report
+.PHONY: checks scan-sim xcheck xcheck-netlist reset-reach gate-check clock-report cell-report checks-bad-inputs
+checks: scan-sim xcheck xcheck-netlist reset-reach gate-check clock-report cell-report
 
 # The scan check simulates the netlist, and the RTL for the reset values of its capture
 SCAN_SIM_ENV = SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' SIM_START_UNKNOWN='$(SIM_START_UNKNOWN)' \
@@ -38,6 +38,10 @@ xcheck:
 xcheck-netlist: $(SYNTH_DIR)/$(TOP).v
 	@$(call run_check,xcheck_netlist,SIM_FOUR_STATE_NETLIST='$(SIM_FOUR_STATE_NETLIST)' \
 	    scripts/xcheck --netlist $(SYNTH_DIR)/$(TOP).v --work $(CHECKS)/xcheck_netlist)
+
+# Functional mode, so scan_mode and scan_en are held at 0
+reset-reach: $(SYNTH_DIR)/$(TOP).v $(MACRO_LIBS)
+	@$(call run_check,reset_reach,scripts/reset_reach $(SYNTH_DIR)/$(TOP).v $(SYNTH_LIBS) $(MACRO_LIBS))
 
 # RTL only, since the check binds into retire by its internal names. DESIGN_FILE picks an ECO's copy.
 gate-check:
@@ -72,6 +76,7 @@ checks-bad-inputs: $(SCAN_DEF) $(BUILD)/2_4_scan.def $(MACRO_LIBS)
 	    "gate_mutant92|SIM_FOUR_STATE='$(SIM_FOUR_STATE)' scripts/gate_check --variant $(BAD_CASES)/gate_check/kdu_retire.sv --work $(CHECKS)/bad/gate_check" \
 	    "clock_trunk|CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_trunk openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
 	    "clock_limits|CLOCK_LIMITS=$(BAD_CASES)/clock_report/tight.limits CLOCK_LAYOUT=$(BAD_CASES)/clock_report/trunk_on_m3.def CLOCK_SDC=$(BAD_CASES)/clock_report/trunk_on_m3.sdc CLOCK_WORK=$(CHECKS)/bad/clock_limits openroad -exit -no_init -threads 4 scripts/clock_report.tcl" \
+	    "reset_reach_core_up|scripts/reset_reach $(BAD_CASES)/reset_reach/core_up_into_ack.v $(SYNTH_LIBS) | tee $(CHECKS)/bad/reset_reach.txt; grep -q '^FAIL u_ack_reg .*D not constant' $(CHECKS)/bad/reset_reach.txt || exit 0; exit 1" \
 	    "cell_slvt|scripts/cell_report $(BAD_CASES)/cell_report/slvt_heavy.v --limits $(CHECK_LIMITS)" \
 	    "cell_hold|scripts/cell_report $(BAD_CASES)/cell_report/hold_heavy.def --limits $(BAD_CASES)/cell_report/few_hold.limits" \
 	    "floorplan_spares|scripts/check_floorplan $(BAD_CASES)/check_floorplan/spares_layout.def --spares $(BAD_CASES)/check_floorplan/spares_reference.def" \
