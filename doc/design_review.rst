@@ -70,9 +70,13 @@ been run and what they gave.
        access is served again after reset.
      - medium
      - The handshake state, ``cfg_ack`` and the read data live in the
-       register-port domain, which takes only a stable answer. An
-       interrupted access takes effect once, after the core leaves reset.
-     - ``+test=reset``
+       register-port domain, which takes only a stable answer and sees the
+       core reset only through the link registers. An access whose answer
+       had crossed back is acknowledged at the first ``cfg_clk`` edge of the
+       reset with its data, and any other interrupted access takes effect
+       once, after the core leaves reset. No handshake register takes the
+       reset's asynchronous assertion.
+     - ``+test=reset``, ``+test=reset_ack``, ``make reset-reach``
    * - R5
      - Issue-queue reservations of 30, 30, 2 and 2 leave an empty pool. A
        thread with a reservation of 2 and a group of four fails the check

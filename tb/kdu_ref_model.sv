@@ -361,6 +361,14 @@ package kdu_ref_pkg;
       reg_amb_until[a] = NEVER;
     endfunction
 
+    // A write performed before a core reset, which then restored the default
+    function void reg_write_undone(int a, int data);
+      if (!reg_writable(a)) return;
+      reg_write_lost(a, data);
+      reg_val[a] = reg_default(a);
+      reg_resolve(a, reg_val[a]);
+    endfunction
+
     // A read after an interrupted write tells whether the write landed
     function void reg_resolve(int a, int value);
       if (!reg_writable(a)) return;

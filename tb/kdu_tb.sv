@@ -210,13 +210,19 @@ module kdu_tb;
   int last_bundle_cycle;
 
   // Core reset sequencing: outputs are 0 from the edge after rst_n falls, and the block
-  // and the block leaves reset at the third edge after rst_n rises
+  // leaves reset at the third edge after rst_n rises
   int rst_fall_cycle;
   int core_first;
   bit core_assert_req;
   bit core_release_req;
   int reset_edges;
   real rst_fall_ns;
+
+  // The same reset in rising cfg_clk edges. The register port sees a fall at edge rst_fall_edge + 1.
+  int cfg_edge;
+  int rst_fall_edge;
+  int rst_rise_edge;
+  bit rst_fall_new;
 
   function automatic bit core_quiet_outputs(int x);
     return x > rst_fall_cycle && x < core_first;
@@ -583,7 +589,10 @@ module kdu_tb;
     clk_started <= 1;
   end
 
-  always @(posedge cfg_clk) cfg_clk_started <= 1;
+  always @(posedge cfg_clk) begin
+    cfg_edge <= cfg_edge + 1;
+    cfg_clk_started <= 1;
+  end
 
   always @(negedge clk) begin
     if (!finished && clk_started) core_cycle();
@@ -754,11 +763,14 @@ module kdu_tb;
       rst_n = 0;
       rst_fall_cycle = x;
       rst_fall_ns = $realtime;
+      rst_fall_edge = cfg_edge;
+      rst_fall_new = 1;
       core_first = 32'h3fff_ffff;
       model.core_reset_assert();
     end else if (core_release_req) begin
       core_release_req = 0;
       rst_n = 1;
+      rst_rise_edge = cfg_edge;
       core_first = x + reset_edges;
       model.core_reset_release(x + reset_edges);
     end
@@ -796,6 +808,24 @@ module kdu_tb;
   int cfg_read_value;
   int cfg_answer_limit;
   bit cfg_trace;
+
+  // Register-port timing in rising cfg_clk edges, judged against deadlines at the nominal clock ratio
+  bit cfg_nominal;
+  int cfg_answer_floor;
+  int cfg_req_edge;
+  int cfg_drop_edge;
+  int cfg_release_edge;
+  bit cfg_reset_hit;
+  bit cfg_pending_at_fall;
+  bit cfg_late;
+  int cfg_serial;
+  int cfg_req_edge_log [64];
+  int cfg_ack_edge_log [64];
+  int longest_answer;
+  int longest_answer_core_reset;
+  int longest_answer_port_reset;
+  int longest_drop;
+  int answers_at_fall;
 
   localparam int MODE_NONE = 0;
   localparam int MODE_MODEL = 1;
@@ -845,7 +875,7 @@ module kdu_tb;
     if (!finished && cfg_clk_started) cfg_cycle_step();
   end
 
-  function automatic void cfg_check_read(int addr, int mode, int expect_value, logic [31:0] data);
+  function automatic void cfg_check_read(int addr, int mode, int expect_value, logic [31:0] data, bit before_reset);
     int value;
     int alt;
     cfg_read_value = data;
@@ -867,24 +897,59 @@ module kdu_tb;
       return;
     end
     void'(model.reg_expect(addr, value, alt));
-    // An acknowledge that rose before a core reset fell carries the value from before the reset
-    if (rst_fall_ns > cfg_start_ns && rst_fall_ns >= $realtime - cfg_period_ns / 2.0) begin
+    if (before_reset) begin
       value = cfg_pre_value;
       alt = cfg_pre_alt;
     end
     if (data != value && !(alt >= 0 && data == alt)) begin
       if (alt >= 0) model.fail($sformatf("register 0x%02h read %h, expected %h or %h", addr, data, value, alt));
       else model.fail($sformatf("register 0x%02h read %h, expected %h", addr, data, value));
-    end else begin
+    end else if (!before_reset) begin
       model.reg_resolve(addr, data);
     end
     cfg_reads_checked++;
+  endfunction
+
+  // Edge by which cfg_ack must have risen. While the core is in reset there is none, and the count
+  // restarts when rst_n rises.
+  function automatic int answer_deadline();
+    int from;
+    from = cfg_req_edge;
+    if (cfg_reset_hit) begin
+      if (rst_n == 0) return NEVER;
+      if (rst_rise_edge > from) from = rst_rise_edge;
+    end
+    if (cfg_after_reset && cfg_release_edge > from) from = cfg_release_edge;
+    return from + cfg_answer_limit;
+  endfunction
+
+  // Longest answers, by what the access met
+  function automatic void note_answer();
+    int from;
+    if (cfg_pending_at_fall && cfg_edge == rst_fall_edge + 1) begin
+      answers_at_fall++;
+    end else if (cfg_reset_hit && !(cfg_pending_at_fall && cfg_edge <= rst_fall_edge)) begin
+      from = (rst_rise_edge > cfg_req_edge) ? rst_rise_edge : cfg_req_edge;
+      if (cfg_edge - from > longest_answer_core_reset) longest_answer_core_reset = cfg_edge - from;
+    end else if (cfg_after_reset) begin
+      from = (cfg_release_edge > cfg_req_edge) ? cfg_release_edge : cfg_req_edge;
+      if (cfg_edge - from > longest_answer_port_reset) longest_answer_port_reset = cfg_edge - from;
+    end else if (cfg_edge - cfg_req_edge > longest_answer) begin
+      longest_answer = cfg_edge - cfg_req_edge;
+    end
   endfunction
 
   function automatic void cfg_cycle_step();
     bit in_cfg_reset;
     cfg_cycle++;
     in_cfg_reset = cfg_cycle > cfg_fall_cycle && cfg_cycle < cfg_first;
+
+    // State of the handshake when rst_n fell, which no step has changed since
+    if (rst_fall_new) begin
+      rst_fall_new = 0;
+      cfg_pending_at_fall = cfg_state == CFG_WAIT_ACK;
+      if (cfg_pending_at_fall) cfg_reset_hit = 1;
+    end
 
     // Handshake rules
     if (in_cfg_reset) begin
@@ -894,8 +959,21 @@ module kdu_tb;
       if (cfg_ack && !cfg_ack_prev && !cfg_req_prev) model.fail("cfg_ack rose without cfg_req");
       if (!cfg_ack && cfg_ack_prev && cfg_req_prev) model.fail("cfg_ack fell while cfg_req was high");
       if (cfg_ack && cfg_ack_prev && cfg_rdata != cfg_rdata_prev) model.fail("cfg_rdata changed while cfg_ack was high");
-      // cfg_ack rose at the rising edge half a period ago
-      if (cfg_ack && !cfg_ack_prev && core_in_reset_at($realtime - cfg_period_ns / 2.0)) model.fail("cfg_ack rose while the core is in reset");
+      // cfg_ack rose at the rising edge half a period ago. An answer that had reached the port when
+      // rst_n fell is acknowledged at the next edge, which at the nominal ratio is no earlier than the
+      // usual fifth edge after cfg_req rose.
+      if (cfg_ack && !cfg_ack_prev) begin
+        if (cfg_edge == rst_fall_edge + 1) begin
+          if (!cfg_pending_at_fall) begin
+            model.fail("cfg_ack rose at the first cfg_clk edge after rst_n fell, with no access waiting when it fell");
+          end else if (cfg_edge < cfg_req_edge + cfg_answer_floor) begin
+            model.fail($sformatf("cfg_ack rose at the first cfg_clk edge after rst_n fell, %0d edges after cfg_req, too early for an answer",
+                                 cfg_edge - cfg_req_edge));
+          end
+        end else if (core_in_reset_at($realtime - cfg_period_ns / 2.0)) begin
+          model.fail("cfg_ack rose while the core is in reset");
+        end
+      end
     end
     cfg_ack_prev = cfg_ack;
     cfg_rdata_prev = cfg_rdata;
@@ -939,6 +1017,13 @@ module kdu_tb;
             cfg_addr = 8'(ca_addr[0]);
             cfg_wdata = ca_data[0];
             cfg_core_reset_seen = core_in_reset_now();
+            cfg_reset_hit = core_in_reset_now() || cfg_edge - rst_rise_edge < 8;
+            cfg_pending_at_fall = 0;
+            cfg_late = 0;
+            cfg_req_edge = cfg_edge;
+            cfg_serial++;
+            cfg_req_edge_log[cfg_serial % 64] = cfg_edge;
+            cfg_ack_edge_log[cfg_serial % 64] = -1;
             cfg_start_ns = $realtime;
             void'(model.reg_expect(ca_addr[0], cfg_pre_value, cfg_pre_alt));
             if (ca_write[0]) model.reg_write_start(ca_addr[0], ca_data[0]);
@@ -952,20 +1037,34 @@ module kdu_tb;
           cfg_wait++;
           if (core_in_reset_now()) cfg_wait = 0;
           if (cfg_ack) begin
+            bit before_reset;
             if (cfg_trace) $display("cfg %0d: ack for 0x%02h, rdata %h (core cycle %0d)", cfg_cycle, ca_addr[0], cfg_rdata, cycle);
+            // Performed before the core reset, which undoes a write
+            before_reset = cfg_pending_at_fall && cfg_edge <= rst_fall_edge + 1;
+            cfg_ack_edge_log[cfg_serial % 64] = cfg_edge;
+            note_answer();
             if (ca_write[0]) begin
               if (cfg_rdata != 0) model.fail($sformatf("cfg_rdata is %h during a write acknowledge", cfg_rdata));
-              if (core_in_reset_now()) model.reg_write_lost(ca_addr[0], ca_data[0]);
+              if (before_reset) model.reg_write_undone(ca_addr[0], ca_data[0]);
+              else if (core_in_reset_now()) model.reg_write_lost(ca_addr[0], ca_data[0]);
               else model.reg_write_done(ca_addr[0], ca_data[0]);
             end else begin
-              cfg_check_read(ca_addr[0], ca_mode[0], ca_expect[0], cfg_rdata);
+              cfg_check_read(ca_addr[0], ca_mode[0], ca_expect[0], cfg_rdata, before_reset);
             end
             cfg_req = 0;
             cfg_write = 1'(rand32());
             cfg_addr = 8'(rand32());
             cfg_wdata = rand32();
+            cfg_drop_edge = cfg_edge;
+            cfg_late = 0;
             cfg_state = CFG_WAIT_DROP;
             cfg_wait = 0;
+          end else if (cfg_nominal) begin
+            if (!cfg_late && cfg_edge >= answer_deadline()) begin
+              model.fail($sformatf("no cfg_ack for the access to 0x%02h within %0d cfg_clk cycles of cfg_req%s rising", ca_addr[0],
+                                   cfg_answer_limit, cfg_reset_hit ? " or rst_n" : ""));
+              cfg_late = 1;
+            end
           end else if (cfg_wait > cfg_answer_limit + ((cfg_core_reset_seen || cfg_after_reset) ? 8 : 0)) begin
             model.fail($sformatf("no cfg_ack for the access to 0x%02h within %0d cfg_clk cycles", ca_addr[0], cfg_answer_limit));
             cfg_wait = 0;
@@ -975,6 +1074,7 @@ module kdu_tb;
           cfg_wait++;
           if (core_in_reset_now()) cfg_wait = 0;
           if (!cfg_ack) begin
+            if (cfg_edge - cfg_drop_edge > longest_drop) longest_drop = cfg_edge - cfg_drop_edge;
             cfg_after_reset = 0;
             void'(ca_write.pop_front());
             void'(ca_addr.pop_front());
@@ -982,6 +1082,11 @@ module kdu_tb;
             void'(ca_mode.pop_front());
             void'(ca_expect.pop_front());
             cfg_state = CFG_IDLE;
+          end else if (cfg_nominal) begin
+            if (!cfg_late && cfg_edge >= cfg_drop_edge + cfg_answer_limit) begin
+              model.fail($sformatf("cfg_ack stayed high %0d cfg_clk cycles after cfg_req fell", cfg_answer_limit));
+              cfg_late = 1;
+            end
           end else if (cfg_wait > cfg_answer_limit + ((cfg_core_reset_seen || cfg_after_reset) ? 8 : 0)) begin
             model.fail($sformatf("cfg_ack stayed high %0d cfg_clk cycles after cfg_req fell", cfg_answer_limit));
             cfg_wait = 0;
@@ -1000,6 +1105,7 @@ module kdu_tb;
       cfg_release_req = 0;
       cfg_rst_n = 1;
       cfg_first = cfg_cycle + reset_edges;
+      cfg_release_edge = cfg_edge;
       cfg_after_reset = 1;
     end
   endfunction
@@ -1108,6 +1214,10 @@ module kdu_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
+    $display("register port: longest answer %0d cfg_clk edges, %0d after a core reset, %0d after a register-port reset,",
+             longest_answer, longest_answer_core_reset, longest_answer_port_reset);
+    $display("register port: cfg_ack low %0d edges after cfg_req, %0d answers at the first edge after rst_n fell", longest_drop,
+             answers_at_fall);
     $display("dispatched %0d, retired %0d, groups %0d, flushes %0d, killed groups %0d, discarded groups %0d",
              model.stat_disp, model.stat_ret, model.stat_groups, model.stat_flushes, model.stat_kills, model.stat_discards);
     $display("faults %0d, mispredicted branches %0d, holds %0d, flush requests %0d, register reads checked %0d, fetch cycles checked %0d",
@@ -2024,6 +2134,83 @@ module kdu_tb;
     read_all_registers();
   endtask
 
+  // Core reset as a register access is answered
+
+  task automatic test_reset_ack();
+    int answer;
+    int serial;
+    $display("covers: R4 (core reset in the cfg_clk cycle before cfg_ack rises for a write and a read, cfg_ack at the first");
+    $display("covers: cfg_clk edge after rst_n falls with the read data from before the reset, the write undone), rst_n");
+    $display("covers: falling with cfg_ack already up and one and two cycles before the answer (no cfg_ack in reset, the access");
+    $display("covers: served once after it), short and long core resets, the next access answered within 8 cfg_clk cycles");
+    directed_quiet();
+    if (!cfg_nominal) begin
+      model.fail("test reset_ack needs cfg_clk at four or more core clock periods");
+      return;
+    end
+
+    // Usual answer time
+    cfg_access(0, REG_ID, 0, MODE_NONE, 0);
+    cfg_wait_all();
+    answer = cfg_ack_edge_log[cfg_serial % 64] - cfg_req_edge_log[cfg_serial % 64];
+    if (answer != cfg_answer_floor) model.fail($sformatf("a read of ID took %0d cfg_clk edges, expected %0d", answer, cfg_answer_floor));
+
+    // rst_n falls lead cycles before the usual answer edge, after the answer for lead 0
+    for (int write = 0; write < 2; write++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int long_reset = 0; long_reset < 2; long_reset++) begin
+          int a;
+          int first_value;
+          int second_value;
+          int fall;
+          int ack;
+          int next_ack;
+          int next_from;
+          bit answered;
+          a = REG_INT + lead;
+          first_value = ((16 + 8 * lead + long_reset) << 16) | (3 + lead);
+          second_value = ((40 + lead) << 16) | (10 + long_reset);
+          answered = lead <= 1;
+          cfg_write_reg(a, first_value);
+          cfg_wait_all();
+
+          // The access, and the next one right behind it
+          if (write) cfg_write_reg(a, second_value);
+          else cfg_access(0, a, 0, MODE_VALUE, answered ? first_value : model.reg_default(a));
+          cfg_access(0, a, 0, MODE_VALUE, (write && !answered) ? second_value : model.reg_default(a));
+          wait (cfg_req === 1'b1);
+          serial = cfg_serial;
+          while (cfg_edge < cfg_req_edge + answer - lead) begin
+            @(posedge cfg_clk);
+            #0.05;
+          end
+          core_reset(long_reset ? 48 : 4);
+          fall = rst_fall_edge;
+          cfg_wait_all();
+
+          ack = cfg_ack_edge_log[serial % 64];
+          next_ack = cfg_ack_edge_log[(serial + 1) % 64];
+          next_from = cfg_req_edge_log[(serial + 1) % 64];
+          if (rst_rise_edge > next_from) next_from = rst_rise_edge;
+          $display("reset_ack: %s, rst_n low after edge %0d for %0d cycles, cfg_ack at edge %0d, next access answered in %0d edges",
+                   write ? "write" : "read", fall - cfg_req_edge_log[serial % 64], long_reset ? 48 : 4, ack - cfg_req_edge_log[serial % 64],
+                   next_ack - next_from);
+          if (answered && ack != cfg_req_edge_log[serial % 64] + answer) begin
+            model.fail($sformatf("cfg_ack for the %s rose at edge %0d, expected the first edge after rst_n fell (%0d)", write ? "write" : "read",
+                                 ack - cfg_req_edge_log[serial % 64], answer));
+          end
+          if (!answered && ack <= fall + 1) begin
+            model.fail($sformatf("cfg_ack for the %s rose at the first edge after rst_n fell, before its answer", write ? "write" : "read"));
+          end
+          if (next_ack < 0 || next_ack - next_from > 8) begin
+            model.fail($sformatf("the access after the reset was answered %0d edges after cfg_req or rst_n rose", next_ack - next_from));
+          end
+        end
+      end
+    end
+    restore_defaults();
+  endtask
+
   // Register map
 
   task automatic test_regs();
@@ -2066,6 +2253,7 @@ module kdu_tb;
       "flush": test_flush();
       "branch": test_branch();
       "rob": test_rob();
+      "reset_ack": test_reset_ack();
       "shares": test_shares();
       "reset": test_reset();
       "regs": test_regs();
@@ -2108,8 +2296,11 @@ module kdu_tb;
     aux_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
     model = new(PREGS);
     cfg_read_value = 0;
-    // Each phase is answered within 8 cfg_clk cycles at the nominal clock ratio
-    cfg_answer_limit = (cfg_period_ns >= 4.0 * period_ns) ? 8 : 40;
+    // Each phase is answered within 8 cfg_clk cycles at the nominal clock ratio, and an answer takes
+    // 5 edges there. With a faster cfg_clk neither figure holds, and looser ones stand in.
+    cfg_nominal = cfg_period_ns >= 4.0 * period_ns;
+    cfg_answer_limit = cfg_nominal ? 8 : 40;
+    cfg_answer_floor = cfg_nominal ? 5 : 2;
     model.max_errors = max_errors;
     model.verbose = $test$plusargs("verbose");
     model.event_slack = $test$plusargs("event_slack");
@@ -2136,6 +2327,19 @@ module kdu_tb;
     cfg_after_reset = 0;
     cfg_start_ns = 0.0;
     core_out_ns = 0.0;
+    rst_fall_edge = -1000;
+    rst_rise_edge = 0;
+    rst_fall_new = 0;
+    cfg_release_edge = 0;
+    cfg_reset_hit = 0;
+    cfg_pending_at_fall = 0;
+    cfg_late = 0;
+    cfg_serial = 0;
+    longest_answer = 0;
+    longest_answer_core_reset = 0;
+    longest_answer_port_reset = 0;
+    longest_drop = 0;
+    answers_at_fall = 0;
     for (int t = 0; t < 4; t++) pc_next[t] = 0;
     cq_head = 0;
     cq_tail = 0;
