@@ -110,7 +110,8 @@ proc add_gate {master name inputs} {
 }
 
 # A register's value in true polarity: an inverter already on its QN that serves no scan hop,
-# or a new one. SDFH has only QN.
+# or a new one. SDFH has only QN. A new one is INVx3, because the override values fan out to
+# masks across the selector, and INVx1 took those nets to the 150 ps limit.
 proc true_net {inst name} {
     set qn [pin_net $inst QN]
     foreach pin [$qn getITerms] {
@@ -119,7 +120,7 @@ proc true_net {inst name} {
             return [pin_net $load Y]
         }
     }
-    add_gate INVx1_ASAP7_75t_L $name [list A $qn]
+    add_gate INVx3_ASAP7_75t_L $name [list A $qn]
 }
 
 # Timing of the paths that the change touches, at both corners
@@ -203,7 +204,7 @@ foreach thread $threads {
     set chain_in [pin_net $enable QN]
     foreach {field bit} $fields {
         set name "u_cfg_regs.gen_thread\\\[$thread\\\].${field}_q\$_SDFF_PP0_"
-        set register [add_cell SDFHx1_ASAP7_75t_L $name]
+        set register [add_cell SDFHx2_ASAP7_75t_L $name]
         attach $register CLK [pin_net $enable CLK]
         attach $register SE [pin_net $enable SE]
         attach $register D $next($field)
@@ -266,13 +267,19 @@ foreach thread $threads {
 
 # Read-back
 # THREAD_CFG is address 0x00 to 0x03 and ID 0x7F, decoded from the core's held access address.
-# A write loads zero into the read data, so both decodes include a read.
+# A write loads zero into the read data, so both decodes include a read. The decodes take each
+# address bit through a buffer of their own, which keeps the flop's QN net, already loaded by the
+# base's decode, under the transition limit.
 proc address_qn {bit} {
-    pin_net [flop "u_cfg_port.access_address\[$bit\]"] QN
+    if {![info exists ::address_buffered($bit)]} {
+        set qn [pin_net [flop "u_cfg_port.access_address\[$bit\]"] QN]
+        set ::address_buffered($bit) [add_gate BUFx2_ASAP7_75t_L eco_r1_address_qn_$bit [list A $qn]]
+    }
+    return $::address_buffered($bit)
 }
 set reading [pin_net [flop u_cfg_port.capture_write] QN]
-set address_0 [true_net [flop {u_cfg_port.access_address[0]}] eco_r1_address_0]
-set address_1 [true_net [flop {u_cfg_port.access_address[1]}] eco_r1_address_1]
+set address_0 [add_gate INVx1_ASAP7_75t_L eco_r1_address_0 [list A [address_qn 0]]]
+set address_1 [add_gate INVx1_ASAP7_75t_L eco_r1_address_1 [list A [address_qn 1]]]
 
 set high_zero [add_gate AND5x1_ASAP7_75t_L eco_r1_cfg_high \
     [list A [address_qn 7] B [address_qn 6] C [address_qn 5] D [address_qn 4] E [address_qn 3]]]
