@@ -230,8 +230,11 @@ foreach thread $threads {
     # Mask on the request
     # The request's D is the inverted OR of the late share terms and armed inverted, so ORing the
     # bit into the armed term drops the request off the late path. The armed flop keeps its own
-    # input, so a dropped request still disarms the episode. Another form takes the mask at D.
+    # input, so a dropped request still disarms the episode. Where D is instead an AND of the late
+    # terms and armed through an inverter, an AND2 with the bit inverted goes into that input.
+    # Another form takes the mask at D.
     set armed_pin ""
+    set armed_true_pin ""
     if {[string match INV* [[$request_gate getMaster] getName]]} {
         set or_gate [driver_of [pin_net $request_gate A]]
         if {$or_gate ne "" && [string match OR* [[$or_gate getMaster] getName]]} {
@@ -241,10 +244,24 @@ foreach thread $threads {
                 }
             }
         }
+    } elseif {[string match AND* [[$request_gate getMaster] getName]]} {
+        foreach pin [$request_gate getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inverter [driver_of [$pin getNet]]
+            if {$inverter ne "" && [string match INV* [[$inverter getMaster] getName]]
+                && [pin_net $inverter A] eq $armed_inverted} {
+                set armed_true_pin $pin
+            }
+        }
     }
     if {$armed_pin ne ""} {
         set mask [take_spare or2 [list $or_gate $armed [driver_of $value($thread)]] flush_mask_$thread]
         rewire $armed_pin [use_gate $mask flush_mask_$thread [list A $armed_inverted B $value($thread)]]
+    } elseif {$armed_true_pin ne ""} {
+        puts "ECO: flush_req\[$thread\] takes its mask at the armed input of its AND"
+        set armed_true [$armed_true_pin getNet]
+        set mask [take_spare and2 [list $request_gate [driver_of $armed_true] $flop] flush_mask_$thread]
+        rewire $armed_true_pin [use_gate $mask flush_mask_$thread [list A $armed_true B $value_inverted]]
     } else {
         puts "ECO: flush_req\[$thread\] takes its mask at D"
         set mask [take_spare and2 [list $request $request_gate $flop] flush_mask_$thread]
