@@ -44,8 +44,9 @@ export PLATFORM_DIR THREADS PREGS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_
 # settings; both are empty for the 800 MHz block, which then builds as before
 CLK_PERIOD_PS ?=
 FLOW_GRADE ?=
-# A grade's pins come from the 800 MHz block's committed abstract
-PIN_REFERENCE ?=
+# Pins come from the committed abstract, so that a new layout of the block keeps the pins that
+# the chip was built around; a grade takes the 800 MHz block's, the derivative its own
+PIN_REFERENCE ?= views/khella_du.lef
 # A derivative in another outline names its settings file, flow/outline_NAME.tcl
 FLOW_OUTLINE ?=
 GRADE_WORDS := $(strip $(CLK_PERIOD_PS) $(FLOW_GRADE) $(FLOW_OUTLINE))

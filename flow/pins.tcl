@@ -16,9 +16,10 @@ proc port_names {patterns} {
     return $names
 }
 
-# A grade of the block is a drop-in for the 800 MHz block, so its pins are placed exactly where
-# that block's committed abstract has them (PIN_REFERENCE), not by the pin placer. The shapes are
-# written as they stand there, since a pin placed by its centre rounds odd widths off the edge.
+# Pins are placed exactly where a committed abstract has them (PIN_REFERENCE), so that a new layout
+# keeps the pins the chip was built around and a grade is a drop-in for the 800 MHz block. The
+# pin placer below runs only without one. The shapes are written as they stand there, since a
+# pin placed by its centre rounds odd widths off the edge.
 if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
     set channel [open $::env(PIN_REFERENCE)]
     set pin ""
