@@ -63,7 +63,6 @@
       "+test=shares",
       "+test=reset",
       "+test=reset +seed=2 +cfg_period_ns=0.9",
-      "+test=reset_ack",
       "+test=regs +cfg_period_ns=0.9",
       "+test=regs +seed=2"
     ]

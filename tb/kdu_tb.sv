@@ -2255,7 +2255,11 @@ module kdu_tb;
       "rob": test_rob();
       "reset_ack": test_reset_ack();
       "shares": test_shares();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        // Answer-edge cases, defined at the nominal clock ratio only
+        if (cfg_nominal) test_reset_ack();
+      end
       "regs": test_regs();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
