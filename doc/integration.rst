@@ -10,9 +10,14 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r34 is the sign-off of
-release 1.5, which built all five configurations from commit 3f332fd. Its
-views are the ones committed now (section Releases), and its build of the
+Figures below name the run that made them. Run r36 is the sign-off of
+release 1.6, which laid out all five configurations anew from commit 8fd8cbd
+after the register port's reset mend. Its abstracts and timing models are
+the ones committed now (section Releases). Where a figure below names r31
+or r34 and r36 gives none, it describes the layouts of releases 1.3.1 to
+1.5, and the layouts of 1.6 were not measured for it. Run r34 is the
+sign-off of release 1.5, which built all five configurations from commit
+3f332fd, and its build of the
 base, both revisions and the grade equals run r31's byte for byte, so the
 figures of r31 below are also r34's. Run r31 is the sign-off of releases
 1.3.1 and 1.4. It is a clean build of commit c9bef6b in a fresh clone, with
@@ -95,6 +100,15 @@ Releases
        revision 2 in an upright outline, with its own abstract and model
        (section The portrait derivative, run r34); the other four
        configurations as in 1.3.1 and 1.4
+   * - 1.6
+     - 8fd8cbd
+     - 0 (base), 1, 2 (revision 2, grade, derivative)
+     - all five folders, and ``views/`` with its subfolders
+     - the register port no longer lets a core reset that falls close to a
+       ``cfg_clk`` edge split its handshake (interface specification,
+       section Reset), and all five configurations are laid out anew with
+       the same pins, outline, banks and grid; spare groups placed anew by
+       the same rule; new timing models (runs r36, r37)
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -132,14 +146,23 @@ layout of the base and, from release 1.1 on, the ECOs on it:
        at c9bef6b, and the derivative under ``build/tall/``, all from this
        one commit (run r34), and from the next commit on ``make`` alone
        builds all five
+   * - 1.6
+     - ``git checkout 8fd8cbd && make``
+     - all five configurations from this one commit (run r36)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22, r25, r31 and r34 give. Release 1.3's revision 2 was
+records r16, r18, r22, r25, r31, r34 and r36 give. Release 1.3's revision 2 was
 built again at 563ee3c after a change of its stage, so its base and
 revision 1 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four
 configurations from one commit, and release 1.5 all five. Its build of the
 four older configurations wrote the committed abstracts and models of 1.3.1
 and 1.4 again byte for byte.
+
+Release 1.6 has the pins and abstract of 1.5 in every configuration, byte
+for byte, because each layout now places its pins from the committed
+abstract, and new timing models. An access that was under way when a core
+reset began can now be acknowledged at the first ``cfg_clk`` edge of the
+reset, with data from before it (interface specification, section Reset).
 
 Release 1.3 has the pins and abstract of 1.2 in each configuration (line
 for line past the first, which names the make target), and new timing
@@ -876,10 +899,11 @@ design they are these, the same in all four configurations of run r31:
      - written with each micro-op
    * - ``u_cfg_port``
      - ``core_read_data``, both stages of ``u_request_sync``,
-       ``u_answer_sync.sync_out``, ``armed``
-     - 36
-     - no reset by design. ``armed`` is cleared only in the first cycle of
-       a reset, as told by ``core_in_reset``, so it follows that flop's load
+       ``u_answer_sync.sync_out``
+     - 35
+     - no reset by design. Up to release 1.5 ``armed`` was here too, cleared
+       only in the first cycle of a reset; from release 1.6 the core reset
+       clears it
 
 The spare flops hold no register of the RTL. A free one loads its tie
 cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets

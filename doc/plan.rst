@@ -1602,12 +1602,16 @@ report gives beside the total.
 Revision 1 on the new base
 --------------------------
 
-The stage of revision 1 runs unchanged on the base of release 1.3, with its
-goals (no base cell moved, at most 70 added) and its frozen table. Its new
-cells are legalized only against free sites, so they can land farther from
-their targets than on a base without spares. The stage now writes each new
-cell's target, place and displacement and the worst slack at both corners
-of the paths through it.
+The stage of revision 1 runs on the base with spares, with its goals (no
+base cell moved, at most 70 added) and its frozen table. Its new cells are
+legalized only against free sites, so they can land farther from their
+targets than on a base without spares. The stage writes each new cell's
+target, place and displacement and the worst slack at both corners of the
+paths through it. It drives each override value with an ``INVx3``, uses
+``SDFHx2`` for the new flops and takes each address bit to the read-back
+decodes through a ``BUFx2`` of its own, so that none of the data pins it
+drives passes the 150 ps transition limit in the flow's extracted timing.
+On the base of release 1.6 it adds 51 cells (record r36).
 
 Revision 2: no L2 flush
 -----------------------
@@ -1657,7 +1661,10 @@ spares:
      - the bit in true polarity from QN (per thread), ORed into the
        ``armed`` term of the request's input. The request's D is the
        inverted OR of the late share terms and ``armed`` inverted, so the
-       mask stays off the share check's late path. Where the input has
+       mask stays off the share check's late path. Where D is instead an
+       AND of the late terms and ``armed`` through an inverter, as on the
+       base of release 1.6, an ``AND2`` of that inverter's
+       output and QN goes into the ``armed`` input. Where the input has
        another form, an ``AND2`` of the old D and QN takes the mask at D
      - 4 ``INVx2``, 4 ``OR2x2`` (or 4 ``AND2x2``)
    * - read-back
