@@ -10,25 +10,16 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r36 is the sign-off of
-release 1.6, which laid out all five configurations anew from commit 8fd8cbd
-after the register port's reset mend. Its abstracts and timing models are
-the ones committed now (section Releases). Where a figure below names r31
-or r34 and r36 gives none, it describes the layouts of releases 1.3.1 to
-1.5, and the layouts of 1.6 were not measured for it. Run r34 is the
-sign-off of release 1.5, which built all five configurations from commit
-3f332fd, and its build of the
-base, both revisions and the grade equals run r31's byte for byte, so the
-figures of r31 below are also r34's. Run r31 is the sign-off of releases
-1.3.1 and 1.4. It is a clean build of commit c9bef6b in a fresh clone, with
-``make signoff SIGNOFF_ARGS=--record`` over all four configurations of
-that time: the base and revisions 1 and 2 of release 1.3.1, and the 900
-MHz grade of release 1.4 (section The 900 MHz grade). Its build wrote
-views byte for byte equal to those of run r28, the earlier build of these
-configurations at commit 94e4795, whose sign-off runs were cut short by the
-machine's memory and then by a stop of the machine (records r28 and r29).
-Figures of r31 are the base's unless a revision or the grade is named. A
-figure of any other run or build names it.
+Figures below name the run that made them. Run r37 is the clean build and
+sign-off of release 1.6 from commit 3fee368, which has the design files of
+8fd8cbd, in a fresh clone with ``make signoff SIGNOFF_ARGS=--record`` over
+all five configurations. Run r36 was the first layout of the release, at
+8fd8cbd. The build of r37 wrote the committed abstracts and timing models
+byte for byte (section Releases). Figures of r37 are the base's unless a
+revision, the grade or the derivative is named. A few figures were
+measured only on the layouts of release 1.5 or earlier, which no longer
+exist, and were not measured again. Each of them names its run or build
+and says so. A figure of any other run or build names it.
 
 
 Releases
@@ -151,9 +142,9 @@ layout of the base and, from release 1.1 on, the ECOs on it:
      - all five configurations from this one commit (run r36)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22, r25, r31, r34 and r36 give. Release 1.3's revision 2 was
-built again at 563ee3c after a change of its stage, so its base and
-revision 1 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four
+records r16, r18, r22, r25, r31, r34, r36 and r37 give. Release 1.3's
+revision 2 was built again at 563ee3c after a change of its stage, so its
+base and revision 1 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four
 configurations from one commit, and release 1.5 all five. Its build of the
 four older configurations wrote the committed abstracts and models of 1.3.1
 and 1.4 again byte for byte.
@@ -242,20 +233,21 @@ grades, rounded up to 0.1 ps at 900 MHz:
 The register port keeps 40% of ``cfg_clk`` (4 ns), chain 15 stays on
 ``cfg_clk``, scan shift stays at 10 ns, and the bounds on the resets and
 the register-port crossing are one core period in each grade. The spare
-groups follow the grade's own placement (48 groups of 530 cells in run
-r31), so a metal fix is drawn for each grade on its own database.
+groups follow the grade's own placement (48 groups of 532 cells in run
+r37, four of them with a ``cfg_flop``), so a metal fix is drawn for each
+grade on its own database.
 
 ``make g900-views`` builds the grade under ``build/g900/``, and ``make
 g900-views-update`` copies its abstract and model to ``views/g900/``.
 
-The grade's sign-off in run r31 ended SIGNOFF OPEN with 29 checks passed
+The grade's sign-off in run r37 ended SIGNOFF OPEN with 29 checks passed
 and only ``mutants`` open: 25 of 30 mutants caught, 26 needed, a row of
 the sign-off's pending list whose cause is the mutant check's fixed CPU
 limit (record r31). Its own goals held. The figures below are that
 run's, the cell and clock figures from the project's own checks on the
 grade's final layout.
 
-.. list-table:: The 900 MHz grade, run r31
+.. list-table:: The 900 MHz grade, run r37
    :header-rows: 1
    :widths: 50 25 25
 
@@ -263,29 +255,29 @@ grade's final layout.
      - Grade
      - Limit
    * - Setup at SS and FF, functional mode
-     - +37.5 and +351.1 ps
+     - +36.4 and +339.1 ps
      - 0 ps
    * - Hold at SS and FF, functional mode
-     - +21.5 and +10.5 ps
+     - +22.8 and +10.6 ps
      - 0 ps
    * - Power on the workload at 1.111 ns
-     - 27.08 mW, of which 12.30 mW the banks
+     - 27.15 mW, of which 12.30 mW the banks
      - 27.6 mW (goal)
    * - Cell area (project's cell report)
-     - 9,144.2 um2
+     - 9,160.9 um2
      - 9,650 um2 (goal)
    * - SLVT cells after layout (project's cell report)
-     - 6.2% (4,074 cells), 6.7% at synthesis
+     - 13.0% (8,610 cells), 8.3% at synthesis
      - 32%
    * - Hold cells (project's cell report)
-     - 901
+     - 940
      - 1,742
    * - Insertion delay of ``clk`` at SS, late, most and mean (project's
        clock report)
-     - 273.7 and 256.2 ps
+     - 282.4 and 257.8 ps
      - 350 ps
    * - Static IR drop
-     - 1.03% on VDD, 1.05% on VSS
+     - 1.03% on VDD, 0.91% on VSS
      - 2% per rail
 
 The portrait derivative
@@ -320,17 +312,17 @@ derivative). The chip takes it as follows:
   and y = 25, 75 and 125 um, VSS pads at x = 0, 50 and 100 um and y = 0,
   50, 100 and 150 um. The bank pairs and the M9 straps follow that map.
 
-Its worst static drop is on VSS at the east edge (1.47% at (124.3, 140.4)
+Its worst static drop is on VSS at the east edge (1.59% at (124.5, 135.5)
 um), where the last VSS pad column ends 16 um short of the core's edge, so
 a chip that loses more than usual above the block there has less margin
 than over the base.
 
 ``make tall-views`` builds the derivative under ``build/tall/``, and
 ``make tall-views-update`` copies its abstract and model to
-``views/tall/``. The spare groups follow its own placement (49 groups of
-543 cells in run r34), so a metal fix is drawn on its own database.
+``views/tall/``. The spare groups follow its own placement (50 groups of
+552 cells in run r37), so a metal fix is drawn on its own database.
 
-.. list-table:: The portrait derivative, run r34
+.. list-table:: The portrait derivative, run r37
    :header-rows: 1
    :widths: 50 25 25
 
@@ -338,26 +330,26 @@ than over the base.
      - Derivative
      - Limit
    * - Setup at SS and FF, functional mode
-     - +47.8 and +417.6 ps
+     - +49.4 and +416.8 ps
      - 0 ps
    * - Hold at SS and FF, functional mode
-     - +25.1 and +10.6 ps
+     - +17.0 and +10.8 ps
      - 0 ps
    * - Power on the workload at 1.25 ns
-     - 24.84 mW, of which 12.14 mW the banks
+     - 25.18 mW, of which 12.17 mW the banks
      - 25.96 mW (goal)
    * - Cell area (sign-off)
-     - 9,064.5 um2
+     - 9,148.9 um2
      - 9,373 um2 (goal)
    * - Hold cells (project's cell report)
-     - 612
+     - 741
      - 1,742
    * - Insertion delay of ``clk`` at SS, late, most and mean (project's
        clock report)
-     - 254 and 236 ps
+     - 277.0 and 258.1 ps
      - 350 ps
    * - Static IR drop
-     - 1.13% on VDD, 1.47% on VSS
+     - 1.13% on VDD, 1.59% on VSS
      - 2% per rail
    * - Mean pin pitch, north, east, south, west (project's floorplan
        check)
@@ -377,30 +369,30 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r31
+     - r37
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r31
+     - r37
    * - Cells at synthesis (``PREGS`` = 192)
-     - 56,888, of which 8,521 registers
-     - r31
+     - 57,228, of which 8,520 registers
+     - r37
    * - Cells after layout
-     - 66,672, of which 553 spares
-     - r31
+     - 65,880, of which 530 spares
+     - r37
    * - Cell area
-     - 9,189.4 um2
-     - r31
+     - 9,149.8 um2
+     - r37
    * - Utilization at the floorplan
-     - 51.3%
-     - r31
+     - 51.6%
+     - r37
    * - Utilization, final
-     - 57.3%
-     - r31
+     - 57.1%
+     - r37
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
 
-Revisions 1 and 2 have 66,713 cells and 9,195.1 um2 after layout, since
+Revisions 1 and 2 have 65,930 cells and 9,156.5 um2 after layout, since
 revision 1 adds its cells and revision 2 only rewires spares. The outline was
 sized at RTL freeze and is fixed, so the banks and the grid stay on the
 bump map. The specification gives the count by unit. Signals use M1 to M7,
@@ -411,24 +403,24 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the base from a clean checkout and the
-installed tools. In run r31 its layout stages and views took 343 s at eight
-threads, beside the grade's build (the stage times in
-``build/flow/logs/times.txt``), after a synthesis of about two minutes.
-The files lie under the build folder ``build/flow/`` as the table gives
-them, and ``make eco-views`` and ``make
-eco2-views`` write those of revisions 1 and 2 under ``build/eco/`` and
-``build/eco2/`` with the same names. The abstract and the timing model are
-also committed, the base's under ``views/`` at the top of the repository
-and those of the revisions under ``views/r1/`` and ``views/r2/``, where
-``make views-update``, ``make eco-views-update`` and ``make
-eco2-views-update`` copy a fresh build. Sign-off can compare a committed
-view with the one it has just built, so each begins with a line naming its
-generator, and neither holds a date or a path. Two clean builds at the same
-thread count gave byte-identical DEF, SPEF, abstract and model (commits
-28b274b and 1636e7f, whose layout scripts are the same). The committed
-views are byte for byte those of run r31's build (and of r28's), and in
-r31 sign-off found those of all four configurations equal to the rebuilt
-ones.
+installed tools. In run r37 its layout stages and views took 129 s in all
+at eight threads, beside the grade's build (the stage times in
+``build/flow/logs/times.txt``), after a synthesis of 45 s. The files lie
+under the build folder ``build/flow/`` as the table gives them, and ``make
+eco-views`` and ``make eco2-views`` write those of revisions 1 and 2 under
+``build/eco/`` and ``build/eco2/`` with the same names. The abstract and
+the timing model are also committed, the base's under ``views/`` at the top
+of the repository and those of the revisions under ``views/r1/`` and
+``views/r2/``, where ``make views-update``, ``make eco-views-update`` and
+``make eco2-views-update`` copy a fresh build. Sign-off can compare a
+committed view with the one it has just built, so each begins with a line
+naming its generator, and neither holds a date or a path. Two clean builds
+at the same thread count gave byte-identical DEF, SPEF, abstract and model
+on layouts before release 1.0.1 (commits 28b274b and 1636e7f, whose layout
+scripts are the same), and DEF and SPEF were not compared again since. The
+abstracts and timing models of run r37's build equal the committed ones
+byte for byte in all five configurations, and its sign-off found each
+committed view equal to the rebuilt one.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +463,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r31) took the
+cells before DRC and LVS of the chip. The block's sign-off (r37) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -490,7 +482,8 @@ of the layout settings. It fails on a signal pin off its edge or layers, on
 a supply shape below M8, on an open layer among M1 to M7, on an
 obstruction on M8 or M9 and on a pin count that differs from the netlist.
 Its bad input (``make check-abstract-case``) has five such faults and is
-refused. In run r31 it found no fault in the abstract of any configuration.
+refused. In run r37 it found no fault in the abstract of any of the five
+configurations.
 
 Timing model
 ------------
@@ -508,12 +501,14 @@ output and each clock with and without the grade and scales those tables by
 that ratio. The ratio comes from zero input transition and the 10 fF load,
 but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
-of the block's own arrival (build of commit 28b274b), and the comparison
-below finds it holding from 10 to 80 ps of clock transition (run r31).
+of the block's own arrival on the build of commit 28b274b, before release
+1.0.1, which was not repeated on a later layout. The comparison below finds
+the ratio holding from 10 to 80 ps of clock transition (run r37).
 
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
-``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps (build
-of commit 1636e7f), so the grade was missing from them.
+``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps
+(build of commit 1636e7f, before release 1.0.1), so the grade was missing
+from them.
 
 ``make views`` compares the model with ``report_checks`` and
 ``report_clock_latency`` on the routed block, with the same SDC and derates.
@@ -524,40 +519,48 @@ and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
 10 fF and the insertion delay of both clocks. Every entry must agree within
 1 ps, or within the tolerance of a cause written in
 ``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
-pin of the model has a capacitance of its own (on ``ren_valid[0]`` the
-0.31 fF of wire from its output buffer to the pin in run r31), which the
-top's timer adds to the load at which it reads the tables. The comparison
-reads them the same way.
+pin of the model has a capacitance of its own (on ``ren_valid[0]`` the 1.43
+fF of wire from its output buffer to the pin in the base of run r37), which
+the top's timer adds to the load at which it reads the tables. The
+comparison reads them the same way.
 
-.. list-table:: Model against block, largest difference, run r31 (78 entries in each configuration)
+.. list-table:: Model against block, largest difference, run r37 (78 entries in each configuration)
    :header-rows: 1
-   :widths: 43 12 15 15 15
+   :widths: 30 10 12 12 12 12 12
 
    * - Arcs
      - Entries
      - Base
      - Revision 1
      - Revision 2
+     - Grade
+     - Derivative
    * - setup and hold of ``dec_valid``, ``cmp_valid[0]``, ``cfg_req``
      - 54
      - 0.03 ps
      - 0.03 ps
      - 0.03 ps
+     - 0.04 ps
+     - 0.04 ps
    * - clock to output of ``ren_valid[0]``, ``ret_valid[0]``, 10 fF
      - 12
-     - 0.24 ps
-     - 0.25 ps
-     - 0.24 ps
+     - 0.54 ps
+     - 0.54 ps
+     - 0.54 ps
+     - 0.71 ps
+     - 0.30 ps
    * - insertion delay of ``clk`` and ``cfg_clk``, early and late
      - 12
-     - 0.14 ps
-     - 0.14 ps
+     - 0.17 ps
+     - 0.16 ps
+     - 0.17 ps
+     - 0.12 ps
      - 0.15 ps
 
 No entry is off by more than 1 ps, so no cause is written. Every entry is
 listed in ``views/khella_du_ss_aged.compare.txt`` of each build. At the 10
-ps clock transition, for example, the base's model gives 535.3 ps late from
-``clk`` to ``ren_valid[0]`` and the block 535.1 ps (run r31).
+ps clock transition, for example, the base's model gives 599.1 ps late from
+``clk`` to ``ren_valid[0]`` and the block 598.7 ps (run r37).
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -579,9 +582,9 @@ nearest the clock's mean arrival at that corner, which the file names as
 ``-reference_pin``, so it applies to this netlist and its SPEF. Read at its
 own corner, each file gave the same worst slacks as the mode file under
 ``constraints/`` with the grade in run r15 (FF hold +10.94 ps, SS setup
-+47.21 ps in the functional mode). That comparison was not made again in
-run r31. ``constraints/`` holds the mode files and ``grade.tcl``, which set
-the right derates for any corner.
++47.21 ps in the functional mode). That was measured on a layout before
+release 1.0.1 and not again on a later one. ``constraints/`` holds the
+mode files and ``grade.tcl``, which set the right derates for any corner.
 
 
 Pins and port budgets
@@ -591,7 +594,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of the abstracts of run r31, which are the same in all four
+those of the abstracts of run r37, which are the same in all five
 configurations.
 
 .. list-table::
@@ -702,7 +705,7 @@ rename and scheduler partitions. ``cfg_clk`` runs the register port at 100
 MHz, asynchronous to ``clk``. In scan shift both clocks come from the
 tester at 10 ns.
 
-.. list-table:: Clock trees of the base, run r31
+.. list-table:: Clock trees of the base, run r37
    :header-rows: 1
    :widths: 52 24 24
 
@@ -710,33 +713,34 @@ tester at 10 ns.
      - ``clk``
      - ``cfg_clk``
    * - Sinks (project's clock report)
-     - 8,495
-     - 103
+     - 8,492
+     - 102
    * - Insertion delay at SS, late, most and mean (project's clock report)
-     - 269.3 and 248.9 ps
-     - 150.7 and 142.5 ps
+     - 269.1 and 249.0 ps
+     - 157.9 and 156.8 ps
    * - Model's tree arcs, early and late, at 10 ps clock transition
-     - 171.5 and 255.2 ps
-     - 104.8 and 146.8 ps
+     - 169.7 and 256.1 ps
+     - 122.9 and 154.4 ps
    * - The same at 80 ps clock transition
-     - 186.3 and 272.2 ps
-     - 121.2 and 166.1 ps
+     - 184.7 and 273.7 ps
+     - 139.2 and 173.7 ps
    * - Mean arrival at the registers at SS (sign-off)
-     - 231.8 ps
-     - 130.1 ps
+     - 231.2 ps
+     - 143.3 ps
    * - Largest skew of a port register from that mean at SS (sign-off)
-     - 14.0 ps (at most 62.5)
-     - 9.1 ps (at most 500)
+     - 20.4 ps (at most 62.5)
+     - 0.9 ps (at most 500)
 
-The tree has 1,091 buffers (130.3 um2) over 1,471 clock nets, of which 378
+The tree has 910 buffers (111.7 um2) over 1,290 clock nets, of which 322
 lie above the leaf buffers (the project's cell and clock reports).
 Revisions 1 and 2 have the same tree with eight more ``clk`` sinks. Their
-insertion delay at most is 269.3 ps in both. The mean arrival of ``clk``
-at SS is 231.8 ps in revision 1 and 231.9 ps in revision 2 (run r31). The
-clock report found no clock wire above the leaf buffers outside M5 to M7
-in any configuration. The base of release 1.3 failed that check in run r25
-with 0.096 um of M4 on ``clknet_2_2__f_clk``, which the routing fix of
-release 1.3.1 removed (record r27).
+insertion delay at most is 269.1 ps in revision 1 and 269.0 ps in
+revision 2, and the mean arrival of ``clk`` at SS is 231.4 ps and 231.3 ps
+(run r37). The clock report found no clock wire above the leaf buffers
+outside M5 to M7 in any of the five configurations.
+The base of release 1.3 failed that check in run r25 with 0.096 um of M4 on
+``clknet_2_2__f_clk``, which the routing fix of release 1.3.1 removed
+(record r27).
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block. Both clocks must run while their resets are
@@ -783,8 +787,8 @@ go to every kit macro whose Liberty names no corner, which is
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
 lower (it is 320 ps in the SS register library). The written SDC files of
-run r31 carry exactly the values of their corner, with no difference in the
-30 settings that ``make views`` checks in any file of the four
+run r37 carry exactly the values of their corner, with no difference in the
+30 settings that ``make views`` checks in any file of the five
 configurations. At FF, for example, they hold
 ``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
 ``-net_delay -late 1.05``, ``-early 0.95``, 1.177 and 0.90 on the banks,
@@ -794,11 +798,11 @@ configurations. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r31 gave 25.45 mW on the sustained workload, of which 12.20 mW are
-the eight banks at their fixed figure of about 1.5 mW each. Revision 2 gave
-25.45 mW as well. The static drop of the base is 1.01% on VDD (7.06 mV)
-and 0.90% on VSS (6.28 mV), both at bank 1 of the queue, and revision 2
-gave the same drops. Revision 1 gave the same power and drops.
+Run r37 gave 25.00 mW on the sustained workload, of which 12.28 mW are
+the eight banks at their fixed figure of about 1.5 mW each. Revisions 1
+and 2 gave 25.00 mW as well. The static drop of the base is 1.02% on VDD
+(7.16 mV) and 0.91% on VSS (6.36 mV), both at bank 1 of the queue, and
+both revisions gave the same drops.
 
 That figure rests on an assumption about the feed that the integrator must
 meet. The block is fed from the core's bumps, 16 um square at a 50 um pitch
@@ -832,14 +836,16 @@ The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
 after the tree, so a chain's ends can lie away from the west scan pins.
-The chains also carry the 53 spare flops (section Spare cells). In run r31
-the project's scan shift check traced 8,568 flops in the base, 564 or 565
-on each ``clk`` chain and 99 on chain 15, and shifted every chain without a
-fault. Revisions 1 and 2 hold 8,576 flops, since revision 1 adds eight, and
-passed the same way. The grade has chains of its own, 8,577 flops with its
-50 spare flops, 565 or 566 on each ``clk`` chain and 98 on chain 15, and
-passed as well. ``SDFH`` has only a QN output, so a chain inverts its data
-when it holds an odd number of flops.
+The chains also carry the spare flops (section Spare cells). In run r37
+the project's scan shift check traced 8,564 flops in the base, with its 50
+spare flops, 564 or 565 on each ``clk`` chain and 98 on chain 15, and
+shifted every chain without a fault. Revisions 1 and 2 hold 8,572 flops,
+since revision 1 adds eight to chain 13, and passed the same way. The grade
+and the derivative have chains of their own, each of 8,578 flops with 52
+spare flops and 565 or 566 flops on each ``clk`` chain, and chain 15 holds
+100 flops in the grade and 98 in the derivative. Both passed as well.
+``SDFH`` has only a QN output, so a chain inverts its data when it holds an
+odd number of flops.
 ``make scan-sim`` writes the length and inversion of each chain of a build
 to ``build/checks/scan_shift_sim/chains.txt``.
 
@@ -872,7 +878,7 @@ alone, a register behind such a gate whose input happens to be known would
 look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
 towards counting a flop as reset, and such a flop can only make the check
 fail. The flops that the rule leaves out are printed by register. On this
-design they are these, the same in all four configurations of run r31:
+design they are these, the same in all five configurations of run r37:
 
 .. list-table::
    :header-rows: 1
@@ -907,18 +913,20 @@ design they are these, the same in all four configurations of run r31:
 
 The spare flops hold no register of the RTL. A free one loads its tie
 cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets
-to 0, so the check expects all 53 at 0. On the final layout of the base in
-run r31 it compared 6,709 flops (the 6,656 reset in the RTL, 653 of them to
-1, and the spares) after both loads and found no mismatch and no unknown
-value. The 1,859 flops in the table were left out. Revisions 1 and 2
-compared 6,717 flops with the same result. The whole check took 75 s on the
-base. Its parts were timed only on the build of commit 67f3e3d, where the
-RTL runs took about 16 s of 66 s and the capture about 6 s of the netlist
-simulation. On a netlist copy in which the ``rst_n`` input of the bypass
-gate is moved to ``scan_mode``
-(``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so that the core
-domain never sees its reset in scan mode, the shift still passed and the
-capture failed with 6,142 mismatches, 467 of them unknown (run r31).
+to 0, so the check expects every spare flop at 0. On the final layout of
+the base in run r37 it compared 6,706 flops (the 6,656 reset in the RTL,
+652 of them to 1, and the 50 spares) after both loads and found no
+mismatch and no unknown value. The 1,858 flops in the table were left out.
+Revisions 1 and 2 compared 6,714 flops, and the grade and the derivative
+6,720 each, with the same result. The whole check took 55 s on the base.
+Its parts were timed only on the build of commit 67f3e3d, a layout before
+release 1.0.1, and not again since. There the RTL runs took about 16 s of
+66 s and the capture about 6 s of the netlist simulation. On a netlist
+copy in which the ``rst_n`` input of the bypass gate is moved to
+``scan_mode`` (``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so
+that the core domain never sees its reset in scan mode, the shift still
+passed and the capture failed with 6,104 mismatches, 467 of them unknown
+(run r37).
 
 
 Spare cells
@@ -928,8 +936,9 @@ From release 1.3 the base holds spare cells, so that later fixes of a few
 gates need only new metal and via masks. Revision 2 was made that way
 (``eco/r2_no_l2_flush.tcl``), and a fix of the chip team can follow it.
 
-The spares come in 50 groups, one in each 20 um bin of the core that holds
-at least 40 um2 of placed cells, at the centre of that bin's cell area.
+The spares come in groups, one in each 20 um bin of the core that holds
+at least 40 um2 of placed cells, at the centre of that bin's cell area
+(48 groups in the base).
 Each group is named ``spare_C_R`` after its bin's column and row from the
 core's lower left corner, and each cell ``spare_C_R_KIND``:
 
@@ -946,8 +955,8 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
        a ``clk`` scan chain, QN driving the next scan input
    * - ``cfg_flop``
      - ``SDFHx1_ASAP7_75t_L``
-     - as ``flop``, on ``cfg_clk`` and in chain 15; only in the three
-       groups whose bins hold register-port flops
+     - as ``flop``, on ``cfg_clk`` and in chain 15; only in the groups
+       whose bins hold register-port flops (two in the base)
    * - ``nor2_a``, ``nor2_b``
      - ``NOR2x1_ASAP7_75t_L``
      - inputs on the tie net, output open
@@ -965,14 +974,17 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
      - drives ``spare_C_R_tied``, which reaches every tied input of the
        group
 
-All are LVT. Together they are 553 cells and 62.3 um2, 0.68% of the cell
-area, and the final layout of every configuration of release 1.3.1 holds
-all of them (run r31). The project's floorplan check with ``--spares``
-measures how far, x plus y, every cell of the core lies from the spares of
-each kind, and every register-port cell from a ``cfg_flop`` (table at the
-end of this section). The spares are fixed in place, and the layout
-stages keep them from repair. The floorplan check fails on a spare that was
-resized, moved or removed, and on a reach over 40 um.
+All are LVT. In the base they are 530 cells and 59.5 um2, 0.65% of the
+cell area, and the final layouts of the base and both revisions hold all
+of them (run r37). The grade has 532 spare cells in 48 groups (60.2 um2,
+0.66%), four of them ``cfg_flop``, and the derivative 552 in 50 groups
+(62.0 um2, 0.68%), two of them ``cfg_flop``. The project's floorplan check
+with ``--spares`` measures how far, x plus y, every cell of the core lies
+from the spares of each kind, and every register-port cell from a
+``cfg_flop`` (table at the end of this section). The spares are fixed in
+place, and the layout stages keep them from repair. The floorplan check
+fails on a spare that was resized, moved or removed, and on a reach over
+40 um.
 
 To use a spare, take its input off the group's tie net and join it to the
 new net, and give its output a new net. A spare is free while every input
@@ -985,58 +997,75 @@ proves as an enable. The spare gates and tie nets are marked as not to be
 touched in the database. Clear that mark on the spares that a fix uses.
 
 Revision 2 used 27 spares (4 flops, 5 ``NOR2``, 5 ``AO21``, 3 ``AO22``, 4
-``OR2`` and 6 ``INV``) in eight groups from ``spare_0_0`` to ``spare_1_3``,
-near the register port and the share check, and rerouted 53 nets in the
-sign-off's count (run r31). The stage's own report in r31 is the same as in
-run r25 (``runs/r25/eco_r2_spares.txt``). The worst slack through a used
-spare was +343.0 ps for setup at SS and +25.8 ps for hold at FF in the
+``AND2`` and 6 ``INV``) in seven groups from ``spare_0_0`` to
+``spare_1_3``, near the register port and the share check, and rerouted
+52 nets in the sign-off's count (run r37). The stage's own report is
+``build/eco2/reports/eco2.spares.rpt``. The worst slack through a used
+spare was +389.4 ps for setup at SS and +31.3 ps for hold at FF in the
 stage's own timing. The specification (section Release 1.3) puts the cost
 of a new wire of 25 um at about 26 ps at SS with the aged derate, and that
-of a spare gate put into a path at 80 to 100 ps with its two wires. A new wire
-also loads the base net that it joins: the first form of revision 2 took
-four base nets over the 150 ps transition limit (up to 202 ps), and its
-stage now moves the spare inputs of such a net behind a spare buffer
-(record r25). A mask at the flush request's D missed setup by 28.5 ps
-(record r24).
+of a spare gate put into a path at 80 to 100 ps with its two wires. A new
+wire also loads the base net that it joins. On the layout of release 1.3
+the first form of revision 2 took four base nets over the 150 ps
+transition limit (up to 202 ps, record r25), and its stage now moves the
+spare inputs of such a net behind a spare buffer. A mask at the flush
+request's D missed setup by 28.5 ps on a layout before release 1.3
+(record r24). Neither was measured again on a later layout.
 
 A fix that makes the same change in each of the four threads, such as a
 register bit per thread, takes four spares of a kind, and the farthest of
 them sets the length of its new wires. Besides the nearest spare of each
 kind, the floorplan check gives the largest distance from a cell to its
-fourth-nearest. The bases of runs r25 and r27 gave the same figures as
-that of run r31 in the table.
+fourth-nearest.
 
-.. list-table:: Farthest spare from a cell of the core, x plus y, run r31
+.. list-table:: Farthest spare from a cell of the core, x plus y, run r37
    :header-rows: 1
-   :widths: 64 36
+   :widths: 46 18 18 18
 
    * - Spares that a fix takes
-     - Farthest (um)
+     - Base (um)
+     - Grade (um)
+     - Derivative (um)
    * - one of any ``clk`` kind
-     - 28.2 to 30.4
+     - 30.5 to 33.8
+     - 36.5 to 38.7
+     - 34.9 to 37.7
    * - four of a kind that each group holds once (``flop``, ``nand2``,
        ``and2``, ``or2``, ``ao21``, ``ao22``, ``inv``, ``buf``)
-     - 53.9 to 56.1
+     - 55.8 to 57.6
+     - 56.7 to 59.1
+     - 65.2 to 67.0
    * - four ``NOR2x1`` (``nor2_a`` and ``nor2_b``)
-     - 39.0
+     - 40.2
+     - 42.0
+     - 45.8
    * - one ``cfg_flop``, over the register port's cells
-     - 20.1
+     - 19.8
+     - 20.6
+     - 19.1
    * - four ``cfg_flop``
-     - none, the base has three
+     - none, two spares
+     - 62.8
+     - none, two spares
 
-Four spares of a kind that each group holds once come from four groups, and
-the farthest lies about 26 um beyond the nearest and past the 40 um bound.
-By the specification's figure of 26 ps for 25 um of new wire on a ``NOR2x1``
-at SS with the aged derate, that adds about 27 ps to each such wire. Four
-``NOR2x1`` come from two groups and stay within 39.0 um. A spare flop's QN
-wire of 54 um is close to the 60 um (12 fF) at which an ``SDFHx1`` breaks
-the 150 ps transition limit at SS (Khella-DU design review, case S3), so a
-register of four flops whose loads lie apart should keep a spare buffer in
-hand for each far QN. The flops of threads 2 and 3 in revision 2 came 61 and
-52 um at most from the cells they join (run r28). The worst cell in the
-table is in each case the input buffer of a scan port in a corner of the
-core, where a fix is unlikely. The base has three ``cfg_flop`` spares, and a
-register of four bits on ``cfg_clk`` therefore has no fix by metal alone.
+Four spares of a kind that each group holds once come from four groups. In
+the base the farthest lies 23 to 25 um beyond the nearest and past the 40
+um bound. By the specification's figure of 26 ps for 25 um of new wire on a
+``NOR2x1`` at SS with the aged derate, that adds about 24 to 26 ps to each
+such wire. Four ``NOR2x1`` come from two groups and reach up to 40.2 um in
+the base, just past the 40 um bound, and further in the grade and the
+derivative. A spare flop's QN wire of 56 um in the base or 57 um in the
+grade is close to the 60 um (12 fF) at which an ``SDFHx1`` breaks the 150
+ps transition limit at SS (Khella-DU design review, case S3), and the 67
+um of the derivative is past it. A register of four flops whose loads lie
+apart should therefore keep a spare buffer in hand for each far QN. The
+flops of threads 2 and 3 in revision 2 came 44 and 48 um at most from the
+cells they join (run r37). The worst cell of each ``clk`` row lies at the
+edge of the core, where a fix is unlikely: a port buffer in a corner for
+four spares (the input buffer of ``scan_in[0]`` in the base), and a port
+or clock buffer for one. The base and the derivative have two ``cfg_flop``
+spares, so a register of three or four bits on ``cfg_clk`` has no fix by
+metal alone there. The grade has four.
 
 
 What the core must guarantee
