@@ -92,7 +92,7 @@ Releases
        (section The portrait derivative, run r34); the other four
        configurations as in 1.3.1 and 1.4
    * - 1.6
-     - 8fd8cbd
+     - 3fee368
      - 0 (base), 1, 2 (revision 2, grade, derivative)
      - all five folders, and ``views/`` with its subfolders
      - the register port no longer lets a core reset that falls close to a
@@ -138,8 +138,9 @@ layout of the base and, from release 1.1 on, the ECOs on it:
        one commit (run r34), and from the next commit on ``make`` alone
        builds all five
    * - 1.6
-     - ``git checkout 8fd8cbd && make``
-     - all five configurations from this one commit (run r36)
+     - ``git checkout 3fee368 && make``
+     - all five configurations from this one commit (run r37), with the same
+       views and sign-off figures as 8fd8cbd (run r36)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
 records r16, r18, r22, r25, r31, r34, r36 and r37 give. Release 1.3's

@@ -423,3 +423,31 @@ for the stage's own constraints.
      - 9,189 (cells, sign-off; r1 and r2 9,195; grade 9,144; derivative
        9,065)
      - ``r35_release_bars_15.rst``
+   * - r36
+     - c0d178c to 8fd8cbd
+     - release 1.6: register-port reset mend, all five configurations laid
+       out anew, ``make signoff`` with ``--record`` (base and revisions
+       FAIL on stale pending rows of the power goal, grade and derivative
+       OPEN)
+     - +47.3 (grade +36.4 at 1.111 ns, derivative +49.4)
+     - 0
+     - +10.4 (revisions +6.7, grade +10.6, derivative +10.8)
+     - 0
+     - 0
+     - report not kept (r37's rebuild: 65,880)
+     - 9,150 (cells, sign-off; r1 and r2 9,157; grade 9,161; derivative
+       9,149)
+     - ``r36_release_16.rst``
+   * - r37
+     - 3fee368, fresh clone
+     - sign-off of release 1.6: clean build of all five and ``make
+       signoff`` with ``--record`` (all five OPEN)
+     - +47.3 (grade +36.4 at 1.111 ns, derivative +49.4)
+     - 0
+     - +10.4 (revisions +6.7, grade +10.6, derivative +10.8)
+     - 0
+     - 0
+     - 65,880 (grade 66,287, derivative 66,056)
+     - 9,150 (cells, sign-off; r1 and r2 9,157; grade 9,161; derivative
+       9,149)
+     - ``r37_release_16_signoff.rst``
