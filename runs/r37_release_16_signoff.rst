@@ -16,8 +16,9 @@ layouts:
 * ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=5 SIGNOFF_THREADS=3``
   (``signoff`` 1.6d). It found every layout and view built and ran the five
   sign-off runs side by side at 3 threads each, with the project's own
-  checks beside them. The machine used up to 41 GB of memory and 17 GB of
-  swap, and no process was killed. It took 63 minutes and ended with
+  checks beside them. Looked at twice during the run, the machine used 41
+  GB of memory with 13 GB of swap and 33 GB with 17 GB, and no process was
+  killed. It took 63 minutes and ended with
   status 0.
 
 The abstracts and timing models that the build wrote are byte for byte the
