@@ -172,11 +172,11 @@ ended with status 0).
      - 742
      - 940
      - 741
-   * - spare groups, cells, share of the cell area
+   * - spare groups, cells, share of the cell area (floorplan check)
      - 48, 530, 0.65%
      - 48, 530
-     - 532 cells, 0.65%
-     - 552 cells, 0.67%
+     - 48, 532, 0.66%
+     - 50, 552, 0.68%
    * - scan chains, flops, faults
      - 8,564, 0
      - 8,572, 0
@@ -208,6 +208,10 @@ Weak and not run
 ================
 
 * The race that release 1.6 mends is not simulated (record r36).
+* The derivative's ``rtl`` check (netlist against RTL) passed with one of
+  its 27,343 compare points (``u_share.pool_2[2][0]``) resting on 20,000
+  random cycles rather than a proof. The grade's gave no such note in this
+  run, where r31 and r34 had one on ``u_share.pool_2[2][3]``.
 * Revision 1's mutant pass rests on one proof that the check reached on
   revision 1 and not on revision 2.
 * Hold at FF of both revisions is +6.7 ps, against +10.4 ps on the base,

@@ -75,7 +75,9 @@ analysis proved one survivor equivalent there and not on revision 2 (record r37)
 miss is a row there too, with its figure and cause.
 
 Weak points: the reset race itself cannot be shown by a zero-delay simulation, so the reset reach
-check on the synthesized netlist stands for it (record r36); hold at FF of both revisions is
+check on the synthesized netlist stands for it (record r36); the derivative's netlist-against-RTL check passed with one
+of 27,343 compare points (`u_share.pool_2[2][0]`) resting on 20,000 random cycles rather than a
+proof (record r37); hold at FF of both revisions is
 +6.7 ps; the base and the derivative have two `cfg_clk` spare flops, so a register of more than two
 bits on `cfg_clk` has no metal-only fix there (integration notes, section Spare cells).
 
