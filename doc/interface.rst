@@ -916,7 +916,7 @@ little late. The table gives the first decision that sees each change.
        *T* + 6
    * - entries of groups killed or discarded by a flush in cycle *T*
      - *T* + 4
-   * - register write (see Register port)
+   * - ``*_SHARE`` register write (see Register port)
      - the decision of the fourth cycle after the access edge, before
        ``cfg_ack`` rises
 
@@ -954,8 +954,9 @@ performed at one ``clk`` edge. A read returns the register as it stood at
 that edge. A write takes effect at that edge in the registers, in reads and
 in the flush request. The share check of dispatch uses it from the decision
 of the fourth cycle after that edge, which is before ``cfg_ack`` starts
-back. All decisions made after ``cfg_ack`` rises see it, and so do
-all groups on ``ren_`` from three cycles after that. Groups already past
+back. A ``THREAD_CFG`` write reaches the decisions from the cycle that its
+access edge starts. All decisions made after ``cfg_ack`` rises see it, and
+so do all groups on ``ren_`` from three cycles after that. Groups already past
 their decision are not checked again, and nothing already allocated is taken
 back.
 
@@ -1172,13 +1173,14 @@ The register-port domain keeps running. An access that is under way when
 * If ``cfg_req`` is high and ``cfg_ack`` is still low, the register port
   sees the reset at the first rising edge of ``cfg_clk`` after ``rst_n``
   falls, or at the second when ``rst_n`` falls within a setup time before
-  the first. If the core has already answered the access by then, ``cfg_ack``
-  rises at that edge, with the read data of the access. The access was
+  the first. If ``cfg_ack`` would have risen at that edge without the
+  reset, it rises there, with the read data of the access. The access was
   performed once, before the reset, so a write is then undone by the reset
   and a read returns the value from before it.
-* Otherwise ``cfg_ack`` does not rise while the core is in reset. The access
-  is performed once after the core leaves reset. A write lands on the reset
-  values, and a read returns the value after reset.
+* Otherwise ``cfg_ack`` does not rise while the core is in reset, and the
+  access is performed once after the core leaves reset. A write lands on the
+  reset values, and a read returns the value after reset. If the core also
+  performed it before the reset, the reset undoes that.
 * A request that rises while the core is in reset waits and is served once
   after it.
 
@@ -1272,7 +1274,7 @@ Where requests meet
      - ignored
    * - completion for a slot before its ROB write
      - takes effect, and retire waits for the write
-   * - register write while threads dispatch
+   * - ``*_SHARE`` register write while threads dispatch
      - decisions up to the third cycle after the write's access edge use
        the old value, later ones the new value, and every decision after
        ``cfg_ack`` rises uses the new value. Groups already decided are not
@@ -1289,7 +1291,7 @@ Where requests meet
    * - register read of a use or free count during traffic
      - the block's own count at the access edge. The use counts in
        ``USE_A`` and ``USE_B`` see a release two cycles before the share
-       check does, and ``FREE`` sees a freed tag one cycle before it
+       check does, and ``FREE`` sees a freed tag when the share check does
    * - thread disabled with micro-ops in flight
      - those retire as usual. Its queued micro-ops wait, and fetch and
        dispatch skip it
