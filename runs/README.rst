@@ -451,3 +451,15 @@ for the stage's own constraints.
      - 9,150 (cells, sign-off; r1 and r2 9,157; grade 9,161; derivative
        9,149)
      - ``r37_release_16_signoff.rst``
+   * - r38
+     - b44b107 on the build of r37
+     - mutant check alone, tried again on base, revision 2, grade and
+       derivative (25 of 30 each, cause unchanged)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r38_mutant_retry.rst``
