@@ -69,8 +69,9 @@ Goals (the project's own):
 | Revision 2: no cell added, removed, resized or moved, at most 100 nets rerouted | 53 nets | 0 cells changed, 52 nets, frozen 7 of 7 | met |
 
 The mutant misses are `tool:` rows of `signoff/pending`: the sign-off's mutant check stops each
-survivor's proof at a fixed CPU limit with no verdict (records r14 and r31), and no own check stands
-in, since one would repeat the sign-off's own proof. Revision 1 passes only because the check's
+survivor's proof at a fixed CPU limit with no verdict (records r14 and r31; run r38 on commit
+b44b107 ran the check alone again and gave the same 25 of 30), and no own check stands in, since
+one would repeat the sign-off's own proof. Revision 1 passes only because the check's
 analysis proved one survivor equivalent there and not on revision 2 (record r37). The cell area
 miss is a row there too, with its figure and cause.
 
