@@ -49,4 +49,6 @@ surviving. For every survivor in every run the equivalence proof, under its
 20 s CPU limit, left an empty log, and the spread analysis, under its 29 s
 limit, left progress lines and no verdict, or on revision 2's survivor 29
 an empty log. The verdict of each run is SIGNOFF PARTIAL with the mutant
-check open. The cause in the pending rows stands unchanged.
+check open. The cause in the pending rows stands unchanged. The check's
+lines of each report are in ``runs/r38/``, written by
+``scripts/signoff_summary``.
