@@ -99,7 +99,7 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_reach 40.0
 
 # Clock tree
-# The trunk starts with a strong buffer at the west pin, and leaf clusters stay small enough
+# The trunk starts with a strong buffer at the west pin, and register clusters stay small enough
 # for the 80 ps clock transition. The skew bound keeps the port registers near the mean arrival.
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -110,6 +110,12 @@ set cts_cluster_size 20
 set cts_cluster_diameter 24
 set cts_max_skew 40
 set cts_ndr half
+# Transition target of the clock buffers at the slow corner, on the built tree before routing.
+# The tree builder gives each bank clock pin (25 fF) a leaf of its own with the same BUFx4, which
+# reached 84 to 86 ps there; a buffer over the target takes the next stronger one of the list.
+# The 10 ps below the specification's 80 ps cover the step from the placement estimate to the
+# extracted layout, and from the flow's extraction to another's.
+set cts_slew_target 70
 
 # Timing repair
 # Bars add up, so SLVT stays barred for logic as well, and the SLVT cells of the layout come from
