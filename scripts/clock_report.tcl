@@ -1,4 +1,4 @@
-# Clock insertion delay and clock routing by layer
+# Clock insertion delay, transition on the clock paths and clock routing by layer
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -195,6 +195,57 @@ while {[llength $pending]} {
     dict set clock_nets $net $level
 }
 
+# Transition on the clock paths, at SS
+# Every pin of the clock nets found above, drivers and sinks alike, from the clock ports through
+# the tree to the register and bank clock pins. The limit is the specification's clock-path
+# transition, which the SDC sets for the timer as well.
+set slew_report [open $work/clock_slew.rpt w]
+puts $slew_report "# pin, worst transition in ps (SS), over = above clock_slew_ps"
+# A pin that the timer does not find or gives no transition for counts as over the limit.
+set slews {}
+set unknown {}
+foreach net [dict keys $clock_nets] {
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        set slew [expr {[llength $pin] ? [get_property $pin slew_max] : ""}]
+        if {$slew eq ""} {
+            lappend unknown $name
+            continue
+        }
+        lappend slews [list $name $slew]
+    }
+}
+set slews [lsort -real -decreasing -index 1 $slews]
+set over 0
+foreach entry $slews {
+    lassign $entry name slew
+    set flag ""
+    if {$slew > $limit(clock_slew_ps)} {
+        incr over
+        set flag " over"
+    }
+    puts $slew_report "$name [format %.2f $slew]$flag"
+}
+foreach name $unknown {
+    puts $slew_report "$name unknown over"
+}
+close $slew_report
+set over [expr {$over + [llength $unknown]}]
+if {[llength $unknown]} {
+    puts "Clock pins without a transition from the timer: [llength $unknown], first [lindex $unknown 0]"
+}
+if {![llength $slews]} {
+    puts "Clock nets: no pin with a transition"
+    check clock_slew_ps none $limit(clock_slew_ps) 0
+} else {
+    lassign [lindex $slews 0] worst_pin worst_slew
+    puts [format "Clock transition: %d pins, worst %.2f ps at %s, %d over %s ps" \
+        [llength $slews] $worst_slew $worst_pin $over $limit(clock_slew_ps)]
+    check clock_slew_ps "[format %.2f $worst_slew] at $worst_pin, $over over" $limit(clock_slew_ps) \
+        [expr {$over == 0}]
+}
+
 # Wire segments of a net: {layer x1 y1 x2 y2}
 # Patches (rectangles the router adds at pins and vias) carry no length and are left out.
 set decoder [odb::dbWireDecoder]
@@ -334,7 +385,7 @@ if {$wired == 0} {
         $limit(clock_wire_outside_um) [expr {$outside_length <= $limit(clock_wire_outside_um)}]
 }
 
-puts "Reports: $work/clock_latency.rpt, $work/clock_layers.rpt"
+puts "Reports: $work/clock_latency.rpt, $work/clock_slew.rpt, $work/clock_layers.rpt"
 if {$failures} {
     exit 1
 }
