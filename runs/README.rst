@@ -463,3 +463,17 @@ for the stage's own constraints.
      - not run
      - not run
      - ``r38_mutant_retry.rst``
+   * - r39
+     - 4745a06, new build machine
+     - release 1.6.1: the tree step sizes the 16 bank clock leaves for the
+       80 ps clock transition; clean build of all five and ``make
+       signoff`` with ``--record`` (all five OPEN)
+     - +48.3 (grade +37.3 at 1.111 ns, derivative +42.8)
+     - 0
+     - +9.9 (revisions +9.9, grade +11.2, derivative +10.8)
+     - 0
+     - 0
+     - 65,879 (grade 66,547, derivative 65,767)
+     - 9,144 (cells, sign-off; r1 and r2 9,150; grade 9,179; derivative
+       9,144)
+     - ``r39_clock_transition.rst``
