@@ -24,7 +24,8 @@ the limits and the constraints, before the trial layouts of the grade. V1
 to V8 come from a review of the portrait derivative (section Portrait
 derivative of the specification) by a reviewer who saw only the
 requirements, the specification with that section and the limits, before
-the trial layouts of the derivative. No requirement was eased.
+the trial layouts of the derivative. B1 was found on the layouts of
+release 1.6 after their sign-off. No requirement was eased.
 
 The last column names the testbench run (by its ``+test=`` selector) or the
 sign-off check that covers the row. The run table records which of them have
@@ -724,3 +725,14 @@ been run and what they gave.
      - The section states that they replace release 1.2's goals for this
        outline, as the grade's do for the grade.
      - ``goals`` (derivative)
+   * - B1
+     - Each bank clock pin (25 fF) gets a leaf of its own with the cluster
+       buffer, a ``BUFx4``, which drives it at 83.7 ps at SS, over the 80
+       ps clock-path limit, at 16 pins in every configuration (run r39, on
+       release 1.6's layouts).
+     - high
+     - The tree step moves each clock buffer above 70 ps on its placement
+       estimate to the next stronger buffer of the tree's list, so the 16
+       bank leaves become ``BUFx6f`` (section Clocking of the
+       specification). Every clock pin is judged at SS against 80 ps.
+     - project's clock report (``clock_slew_ps``), run r39

@@ -1002,7 +1002,14 @@ late derate. The tree therefore has 311 ps of library delay to spend. The
 clock enters at the west centre and runs on M5 to M7 down to the leaf
 buffers. The 80 ps limit on clock transitions keeps each leaf buffer to
 about 18 sinks, which gives about 470 leaf buffers under three levels of
-branching.
+branching. Each bank clock pin (``rclk``, ``wclk``) is 25 fF on its own and
+gets a leaf of its own. The cluster buffer, a ``BUFx4``, drives it at 83.7
+ps at SS on the extracted layout of 3fee368 (run r39), so the tree step
+moves each clock buffer above 70 ps on its placement estimate to the next
+stronger buffer of the tree's list; the 16 bank leaves become ``BUFx6f``
+at 57 to 59 ps on that estimate (run r39, commit 4745a06). The 10 ps below
+the limit cover the step from the estimate to extraction and the spread
+between extractors.
 
 .. list-table::
    :header-rows: 1
