@@ -10,16 +10,16 @@ interface specification, and its structure, floorplan and clocking in the
 Khella-DU specification. These notes cover what the top needs to place,
 time, feed and test it.
 
-Figures below name the run that made them. Run r37 is the clean build and
-sign-off of release 1.6 from commit 3fee368, which has the design files of
-8fd8cbd, in a fresh clone with ``make signoff SIGNOFF_ARGS=--record`` over
-all five configurations. Run r36 was the first layout of the release, at
-8fd8cbd. The build of r37 wrote the committed abstracts and timing models
-byte for byte (section Releases). Figures of r37 are the base's unless a
-revision, the grade or the derivative is named. A few figures were
-measured only on the layouts of release 1.5 or earlier, which no longer
-exist, and were not measured again. Each of them names its run or build
-and says so. A figure of any other run or build names it.
+Figures below name the run that made them. Run r39 is the clean build and
+sign-off of release 1.6.1 from commit 4745a06 on a new build machine, with
+``make signoff SIGNOFF_ARGS=--record`` over all five configurations. Its
+build wrote the committed abstracts byte for byte and new timing models,
+which commit 20ae388 holds (section Releases). Figures of r39 are the
+base's unless a revision, the grade or the derivative is named. Run r37 was
+the sign-off of release 1.6 from commit 3fee368. A few figures were
+measured only on the layouts of release 1.6 or earlier and were not
+measured again. Each of them names its run or build and says so. A figure
+of any other run or build names it.
 
 
 Releases
@@ -100,6 +100,14 @@ Releases
        section Reset), and all five configurations are laid out anew with
        the same pins, outline, banks and grid; spare groups placed anew by
        the same rule; new timing models (runs r36, r37)
+   * - 1.6.1
+     - 4745a06
+     - 0 (base), 1, 2 (revision 2, grade, derivative)
+     - all five folders, and ``views/`` with its subfolders
+     - the bank clock pins are driven within the 80 ps clock transition at
+       SS, and all five configurations are laid out anew with the same
+       pins, outline, banks, grid and spare plan; new timing models (run
+       r39)
 
 Each release is rebuilt from its commit with ``make``, which runs the
 layout of the base and, from release 1.1 on, the ECOs on it:
@@ -141,9 +149,12 @@ layout of the base and, from release 1.1 on, the ECOs on it:
      - ``git checkout 3fee368 && make``
      - all five configurations from this one commit (run r37), with the same
        views and sign-off figures as 8fd8cbd (run r36)
+   * - 1.6.1
+     - ``git checkout 4745a06 && make``
+     - all five configurations from this one commit (run r39)
 
 ``make signoff`` on the same commit adds the sign-off runs, which the
-records r16, r18, r22, r25, r31, r34, r36 and r37 give. Release 1.3's
+records r16, r18, r22, r25, r31, r34, r36, r37 and r39 give. Release 1.3's
 revision 2 was built again at 563ee3c after a change of its stage, so its
 base and revision 1 come from b7eb4d0. Releases 1.3.1 and 1.4 build all four
 configurations from one commit, and release 1.5 all five. Its build of the
@@ -155,6 +166,10 @@ for byte, because each layout now places its pins from the committed
 abstract, and new timing models. An access that was under way when a core
 reset began can now be acknowledged at the first ``cfg_clk`` edge of the
 reset, with data from before it (interface specification, section Reset).
+
+Release 1.6.1 has the pins and abstract of 1.6 in every configuration,
+byte for byte, and new timing models, which a chip built with 1.6 must read
+in their place. Its function is that of 1.6.
 
 Release 1.3 has the pins and abstract of 1.2 in each configuration (line
 for line past the first, which names the make target), and new timing
@@ -235,20 +250,20 @@ The register port keeps 40% of ``cfg_clk`` (4 ns), chain 15 stays on
 ``cfg_clk``, scan shift stays at 10 ns, and the bounds on the resets and
 the register-port crossing are one core period in each grade. The spare
 groups follow the grade's own placement (48 groups of 532 cells in run
-r37, four of them with a ``cfg_flop``), so a metal fix is drawn for each
+r39, four of them with a ``cfg_flop``), so a metal fix is drawn for each
 grade on its own database.
 
 ``make g900-views`` builds the grade under ``build/g900/``, and ``make
 g900-views-update`` copies its abstract and model to ``views/g900/``.
 
-The grade's sign-off in run r37 ended SIGNOFF OPEN with 29 checks passed
+The grade's sign-off in run r39 ended SIGNOFF OPEN with 29 checks passed
 and only ``mutants`` open: 25 of 30 mutants caught, 26 needed, a row of
 the sign-off's pending list whose cause is the mutant check's fixed CPU
 limit (record r31). Its own goals held. The figures below are that
 run's, the cell and clock figures from the project's own checks on the
 grade's final layout.
 
-.. list-table:: The 900 MHz grade, run r37
+.. list-table:: The 900 MHz grade, run r39
    :header-rows: 1
    :widths: 50 25 25
 
@@ -256,29 +271,29 @@ grade's final layout.
      - Grade
      - Limit
    * - Setup at SS and FF, functional mode
-     - +36.4 and +339.1 ps
+     - +37.3 and +333.7 ps
      - 0 ps
    * - Hold at SS and FF, functional mode
-     - +22.8 and +10.6 ps
+     - +22.7 and +11.2 ps
      - 0 ps
    * - Power on the workload at 1.111 ns
-     - 27.15 mW, of which 12.30 mW the banks
+     - 27.00 mW, of which 12.30 mW the banks
      - 27.6 mW (goal)
    * - Cell area (project's cell report)
-     - 9,160.9 um2
+     - 9,179.3 um2
      - 9,650 um2 (goal)
    * - SLVT cells after layout (project's cell report)
-     - 13.0% (8,610 cells), 8.3% at synthesis
+     - 6.7% (4,439 cells), 8.3% at synthesis
      - 32%
    * - Hold cells (project's cell report)
-     - 940
+     - 792
      - 1,742
    * - Insertion delay of ``clk`` at SS, late, most and mean (project's
        clock report)
-     - 282.4 and 257.8 ps
+     - 282.0 and 257.6 ps
      - 350 ps
    * - Static IR drop
-     - 1.03% on VDD, 0.91% on VSS
+     - 1.03% on VDD, 0.92% on VSS
      - 2% per rail
 
 The portrait derivative
@@ -314,16 +329,16 @@ derivative). The chip takes it as follows:
   50, 100 and 150 um. The bank pairs and the M9 straps follow that map.
 
 Its worst static drop is on VSS at the east edge (1.59% at (124.5, 135.5)
-um), where the last VSS pad column ends 16 um short of the core's edge, so
-a chip that loses more than usual above the block there has less margin
-than over the base.
+um in run r39), where the last VSS pad column ends 16 um short of the
+core's edge, so a chip that loses more than usual above the block there has
+less margin than over the base.
 
 ``make tall-views`` builds the derivative under ``build/tall/``, and
 ``make tall-views-update`` copies its abstract and model to
 ``views/tall/``. The spare groups follow its own placement (50 groups of
-552 cells in run r37), so a metal fix is drawn on its own database.
+552 cells in run r39), so a metal fix is drawn on its own database.
 
-.. list-table:: The portrait derivative, run r37
+.. list-table:: The portrait derivative, run r39
    :header-rows: 1
    :widths: 50 25 25
 
@@ -331,23 +346,23 @@ than over the base.
      - Derivative
      - Limit
    * - Setup at SS and FF, functional mode
-     - +49.4 and +416.8 ps
+     - +42.8 and +415.6 ps
      - 0 ps
    * - Hold at SS and FF, functional mode
-     - +17.0 and +10.8 ps
+     - +22.2 and +10.8 ps
      - 0 ps
    * - Power on the workload at 1.25 ns
-     - 25.18 mW, of which 12.17 mW the banks
+     - 25.24 mW, of which 12.17 mW the banks
      - 25.96 mW (goal)
    * - Cell area (sign-off)
-     - 9,148.9 um2
+     - 9,144.2 um2
      - 9,373 um2 (goal)
    * - Hold cells (project's cell report)
-     - 741
+     - 646
      - 1,742
    * - Insertion delay of ``clk`` at SS, late, most and mean (project's
        clock report)
-     - 277.0 and 258.1 ps
+     - 275.3 and 257.4 ps
      - 350 ps
    * - Static IR drop
      - 1.13% on VDD, 1.59% on VSS
@@ -370,58 +385,59 @@ Size
      - Run
    * - Die (width by height)
      - 163.35 by 126.90 um, 20,729 um2
-     - r37
+     - r39
    * - Core
      - 159.03 by 122.58 um, 19,494 um2
-     - r37
+     - r39
    * - Cells at synthesis (``PREGS`` = 192)
      - 57,228, of which 8,520 registers
-     - r37
+     - r39
    * - Cells after layout
-     - 65,880, of which 530 spares
-     - r37
+     - 65,879, of which 530 spares
+     - r39
    * - Cell area
-     - 9,149.8 um2
-     - r37
+     - 9,143.8 um2
+     - r39
    * - Utilization at the floorplan
      - 51.6%
-     - r37
+     - r39
    * - Utilization, final
      - 57.1%
-     - r37
+     - r39
    * - Banks
      - eight, 8.36 by 28 um each
      - kit LEF
 
-Revisions 1 and 2 have 65,930 cells and 9,156.5 um2 after layout, since
-revision 1 adds its cells and revision 2 only rewires spares. The outline was
-sized at RTL freeze and is fixed, so the banks and the grid stay on the
-bump map. The specification gives the count by unit. Signals use M1 to M7,
-and M8 and M9 carry the block's grid.
+Revisions 1 and 2 have 65,929 cells and 9,150.5 um2 after layout in run
+r39, since revision 1 adds its cells and revision 2 only rewires spares.
+The outline was sized at RTL freeze and is fixed, so the banks and the grid
+stay on the bump map. The specification gives the count by unit. Signals
+use M1 to M7, and M8 and M9 carry the block's grid.
 
 
 Hand-off views
 ==============
 
 ``make views`` builds every view of the base from a clean checkout and the
-installed tools. In run r37 its layout stages and views took 129 s in all
-at eight threads, beside the grade's build (the stage times in
-``build/flow/logs/times.txt``), after a synthesis of 45 s. The files lie
-under the build folder ``build/flow/`` as the table gives them, and ``make
-eco-views`` and ``make eco2-views`` write those of revisions 1 and 2 under
-``build/eco/`` and ``build/eco2/`` with the same names. The abstract and
-the timing model are also committed, the base's under ``views/`` at the top
-of the repository and those of the revisions under ``views/r1/`` and
-``views/r2/``, where ``make views-update``, ``make eco-views-update`` and
-``make eco2-views-update`` copy a fresh build. Sign-off can compare a
-committed view with the one it has just built, so each begins with a line
-naming its generator, and neither holds a date or a path. Two clean builds
-at the same thread count gave byte-identical DEF, SPEF, abstract and model
-on layouts before release 1.0.1 (commits 28b274b and 1636e7f, whose layout
-scripts are the same), and DEF and SPEF were not compared again since. The
-abstracts and timing models of run r37's build equal the committed ones
-byte for byte in all five configurations, and its sign-off found each
-committed view equal to the rebuilt one.
+installed tools. In run r37, on the build of release 1.6, its layout stages
+and views took 129 s in all at eight threads, beside the grade's build (the
+stage times in ``build/flow/logs/times.txt``), after a synthesis of 45 s.
+The files lie under the build folder ``build/flow/`` as the table gives
+them, and ``make eco-views`` and ``make eco2-views`` write those of
+revisions 1 and 2 under ``build/eco/`` and ``build/eco2/`` with the same
+names. The abstract and the timing model are also committed, the base's
+under ``views/`` at the top of the repository and those of the revisions
+under ``views/r1/`` and ``views/r2/``, where ``make views-update``, ``make
+eco-views-update`` and ``make eco2-views-update`` copy a fresh build.
+Sign-off can compare a committed view with the one it has just built, so
+each begins with a line naming its generator, and neither holds a date or a
+path. Two clean builds at the same thread count gave byte-identical DEF,
+SPEF, abstract and model on layouts before release 1.0.1 (commits 28b274b
+and 1636e7f, whose layout scripts are the same), and DEF and SPEF were not
+compared again since. The abstracts of run r39's build equal the committed
+ones byte for byte in all five configurations, its timing models are the
+ones committed in 20ae388, and its sign-off found each committed view equal
+to the rebuilt one.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +480,7 @@ GDS
 The kit has no layout for ``fakeregfile_64x64``, so the eight banks stand in
 the GDS as empty cells of that name, at their placed positions and
 orientations. The integrator must merge the memory's own layout into those
-cells before DRC and LVS of the chip. The block's sign-off (r37) took the
+cells before DRC and LVS of the chip. The block's sign-off (r39) took the
 banks as black boxes by their LEF pins.
 
 Abstract
@@ -483,7 +499,7 @@ of the layout settings. It fails on a signal pin off its edge or layers, on
 a supply shape below M8, on an open layer among M1 to M7, on an
 obstruction on M8 or M9 and on a pin count that differs from the netlist.
 Its bad input (``make check-abstract-case``) has five such faults and is
-refused. In run r37 it found no fault in the abstract of any of the five
+refused. In run r39 it found no fault in the abstract of any of the five
 configurations.
 
 Timing model
@@ -504,7 +520,7 @@ but it holds across the table. With the load at the port set to 0.2, 2.9,
 46 and 92 fF, the scaled entries of ``ren_valid[0]`` stayed within 0.7 ps
 of the block's own arrival on the build of commit 28b274b, before release
 1.0.1, which was not repeated on a later layout. The comparison below finds
-the ratio holding from 10 to 80 ps of clock transition (run r37).
+the ratio holding from 10 to 80 ps of clock transition (run r39).
 
 Before scaling, the writer's tables read 451.1 and 429.3 ps for
 ``ren_valid[0]`` late and early where the block gave 504.3 and 408.5 ps
@@ -520,12 +536,12 @@ and 80 ps, with clock to output of ``ren_valid[0]`` and ``ret_valid[0]`` at
 10 fF and the insertion delay of both clocks. Every entry must agree within
 1 ps, or within the tolerance of a cause written in
 ``flow/model_compare.tcl``, or ``make views`` fails. Note that each output
-pin of the model has a capacitance of its own (on ``ren_valid[0]`` the 1.43
-fF of wire from its output buffer to the pin in the base of run r37), which
+pin of the model has a capacitance of its own (on ``ren_valid[0]`` the 0.75
+fF of wire from its output buffer to the pin in the base of run r39), which
 the top's timer adds to the load at which it reads the tables. The
 comparison reads them the same way.
 
-.. list-table:: Model against block, largest difference, run r37 (78 entries in each configuration)
+.. list-table:: Model against block, largest difference, run r39 (78 entries in each configuration)
    :header-rows: 1
    :widths: 30 10 12 12 12 12 12
 
@@ -541,27 +557,27 @@ comparison reads them the same way.
      - 0.03 ps
      - 0.03 ps
      - 0.03 ps
-     - 0.04 ps
-     - 0.04 ps
+     - 0.05 ps
+     - 0.03 ps
    * - clock to output of ``ren_valid[0]``, ``ret_valid[0]``, 10 fF
      - 12
-     - 0.54 ps
-     - 0.54 ps
-     - 0.54 ps
+     - 0.72 ps
      - 0.71 ps
-     - 0.30 ps
+     - 0.71 ps
+     - 0.56 ps
+     - 0.23 ps
    * - insertion delay of ``clk`` and ``cfg_clk``, early and late
      - 12
-     - 0.17 ps
-     - 0.16 ps
-     - 0.17 ps
      - 0.12 ps
-     - 0.15 ps
+     - 0.12 ps
+     - 0.12 ps
+     - 0.10 ps
+     - 0.14 ps
 
 No entry is off by more than 1 ps, so no cause is written. Every entry is
 listed in ``views/khella_du_ss_aged.compare.txt`` of each build. At the 10
-ps clock transition, for example, the base's model gives 599.1 ps late from
-``clk`` to ``ren_valid[0]`` and the block 598.7 ps (run r37).
+ps clock transition, for example, the base's model gives 574.5 ps late from
+``clk`` to ``ren_valid[0]`` and the block 574.0 ps (run r39).
 
 Every port is captured in a flop or leaves from one, so no port arc passes
 through a bank, and the script marks a row as an estimate where one does.
@@ -595,7 +611,7 @@ Pins are grouped by interface on the edges that face their partners. Every
 port is timed for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The
 budgets are the specification's input and output delays at the core clock,
 counted from the mean clock arrival at the registers. The pin counts are
-those of the abstracts of run r37, which are the same in all five
+those of the abstracts of run r39, which are the same in all five
 configurations.
 
 .. list-table::
@@ -706,7 +722,7 @@ rename and scheduler partitions. ``cfg_clk`` runs the register port at 100
 MHz, asynchronous to ``clk``. In scan shift both clocks come from the
 tester at 10 ns.
 
-.. list-table:: Clock trees of the base, run r37
+.. list-table:: Clock trees of the base, run r39
    :header-rows: 1
    :widths: 52 24 24
 
@@ -717,27 +733,36 @@ tester at 10 ns.
      - 8,492
      - 102
    * - Insertion delay at SS, late, most and mean (project's clock report)
-     - 269.1 and 249.0 ps
-     - 157.9 and 156.8 ps
+     - 269.0 and 249.2 ps
+     - 157.4 and 156.4 ps
+   * - Worst clock-pin transition at SS (project's clock report)
+     - 64.5 ps (a clock gate's ``CLK`` pin)
+     - 27.8 ps (a clock gate's ``GCLK`` pin)
    * - Model's tree arcs, early and late, at 10 ps clock transition
-     - 169.7 and 256.1 ps
-     - 122.9 and 154.4 ps
+     - 157.4 and 256.0 ps
+     - 122.7 and 153.7 ps
    * - The same at 80 ps clock transition
-     - 184.7 and 273.7 ps
-     - 139.2 and 173.7 ps
+     - 172.7 and 273.8 ps
+     - 139.0 and 173.0 ps
    * - Mean arrival at the registers at SS (sign-off)
-     - 231.2 ps
-     - 143.3 ps
+     - 231.5 ps
+     - 142.9 ps
    * - Largest skew of a port register from that mean at SS (sign-off)
-     - 20.4 ps (at most 62.5)
-     - 0.9 ps (at most 500)
+     - 18.6 ps (at most 62.5)
+     - 1.6 ps (at most 500)
 
-The tree has 910 buffers (111.7 um2) over 1,290 clock nets, of which 322
+Every clock pin of the five configurations is within the 80 ps clock-path
+limit at SS in run r39, at worst 64.5 ps in the base and both revisions,
+68.7 ps in the grade and 69.0 ps in the derivative. Each bank clock pin
+(``rclk`` and ``wclk``, 25 fF each) is driven by a leaf buffer of its own,
+a ``BUFx6f``, and sees 41.8 to 44.0 ps.
+
+The tree has 910 buffers (112.4 um2) over 1,290 clock nets, of which 322
 lie above the leaf buffers (the project's cell and clock reports).
 Revisions 1 and 2 have the same tree with eight more ``clk`` sinks. Their
-insertion delay at most is 269.1 ps in revision 1 and 269.0 ps in
-revision 2, and the mean arrival of ``clk`` at SS is 231.4 ps and 231.3 ps
-(run r37). The clock report found no clock wire above the leaf buffers
+insertion delay at most is 269.1 ps in revision 1 and 269.3 ps in
+revision 2, and the mean arrival of ``clk`` at SS is 231.6 ps and 231.8 ps
+(run r39). The clock report found no clock wire above the leaf buffers
 outside M5 to M7 in any of the five configurations.
 The base of release 1.3 failed that check in run r25 with 0.096 um of M4 on
 ``clknet_2_2__f_clk``, which the routing fix of release 1.3.1 removed
@@ -788,7 +813,7 @@ go to every kit macro whose Liberty names no corner, which is
 typical-only view, with aging on the late side. Maximum transition is 150
 ps on data nets and 80 ps on clock nets, or the kit's default where that is
 lower (it is 320 ps in the SS register library). The written SDC files of
-run r37 carry exactly the values of their corner, with no difference in the
+run r39 carry exactly the values of their corner, with no difference in the
 30 settings that ``make views`` checks in any file of the five
 configurations. At FF, for example, they hold
 ``set_timing_derate -cell_delay -late -clock 1.05`` and ``-data 1.1235``,
@@ -799,10 +824,10 @@ configurations. At FF, for example, they hold
 Power and the grid feed
 =======================
 
-Run r37 gave 25.00 mW on the sustained workload, of which 12.28 mW are
+Run r39 gave 25.03 mW on the sustained workload, of which 12.28 mW are
 the eight banks at their fixed figure of about 1.5 mW each. Revisions 1
-and 2 gave 25.00 mW as well. The static drop of the base is 1.02% on VDD
-(7.16 mV) and 0.91% on VSS (6.36 mV), both at bank 1 of the queue, and
+and 2 gave 25.03 mW as well. The static drop of the base is 1.02% on VDD
+(7.16 mV) and 0.91% on VSS (6.37 mV), both at bank 1 of the queue, and
 both revisions gave the same drops.
 
 That figure rests on an assumption about the feed that the integrator must
@@ -837,7 +862,7 @@ The block has full scan in sixteen chains of ``SDFH`` flops. Chains 0 to 14
 run on ``clk`` and are balanced, and chain 15 runs on ``cfg_clk``, each from
 ``scan_in[c]`` to ``scan_out[c]``. The chains are ordered by clock leaf
 after the tree, so a chain's ends can lie away from the west scan pins.
-The chains also carry the spare flops (section Spare cells). In run r37
+The chains also carry the spare flops (section Spare cells). In run r39
 the project's scan shift check traced 8,564 flops in the base, with its 50
 spare flops, 564 or 565 on each ``clk`` chain and 98 on chain 15, and
 shifted every chain without a fault. Revisions 1 and 2 hold 8,572 flops,
@@ -879,7 +904,7 @@ alone, a register behind such a gate whose input happens to be known would
 look reset (``u_cfg_port.core_read_data`` is one). The rule can err only
 towards counting a flop as reset, and such a flop can only make the check
 fail. The flops that the rule leaves out are printed by register. On this
-design they are these, the same in all five configurations of run r37:
+design they are these, the same in all five configurations of run r39:
 
 .. list-table::
    :header-rows: 1
@@ -915,11 +940,11 @@ design they are these, the same in all five configurations of run r37:
 The spare flops hold no register of the RTL. A free one loads its tie
 cell's 0, and those that revision 2 uses hold ``no_l2_flush``, which resets
 to 0, so the check expects every spare flop at 0. On the final layout of
-the base in run r37 it compared 6,706 flops (the 6,656 reset in the RTL,
+the base in run r39 it compared 6,706 flops (the 6,656 reset in the RTL,
 652 of them to 1, and the 50 spares) after both loads and found no
 mismatch and no unknown value. The 1,858 flops in the table were left out.
 Revisions 1 and 2 compared 6,714 flops, and the grade and the derivative
-6,720 each, with the same result. The whole check took 55 s on the base.
+6,720 each, with the same result. The whole check took 59 s on the base.
 Its parts were timed only on the build of commit 67f3e3d, a layout before
 release 1.0.1, and not again since. There the RTL runs took about 16 s of
 66 s and the capture about 6 s of the netlist simulation. On a netlist
@@ -927,7 +952,7 @@ copy in which the ``rst_n`` input of the bypass gate is moved to
 ``scan_mode`` (``tests/cases/scan_shift_sim/cut_reset_bypass.tcl``), so
 that the core domain never sees its reset in scan mode, the shift still
 passed and the capture failed with 6,104 mismatches, 467 of them unknown
-(run r37).
+(run r39).
 
 
 Spare cells
@@ -977,7 +1002,7 @@ core's lower left corner, and each cell ``spare_C_R_KIND``:
 
 All are LVT. In the base they are 530 cells and 59.5 um2, 0.65% of the
 cell area, and the final layouts of the base and both revisions hold all
-of them (run r37). The grade has 532 spare cells in 48 groups (60.2 um2,
+of them (run r39). The grade has 532 spare cells in 48 groups (60.2 um2,
 0.66%), four of them ``cfg_flop``, and the derivative 552 in 50 groups
 (62.0 um2, 0.68%), two of them ``cfg_flop``. The project's floorplan check
 with ``--spares`` measures how far, x plus y, every cell of the core lies
@@ -1000,12 +1025,12 @@ touched in the database. Clear that mark on the spares that a fix uses.
 Revision 2 used 27 spares (4 flops, 5 ``NOR2``, 5 ``AO21``, 3 ``AO22``, 4
 ``AND2`` and 6 ``INV``) in seven groups from ``spare_0_0`` to
 ``spare_1_3``, near the register port and the share check, and rerouted
-52 nets in the sign-off's count (run r37). The stage's own report is
-``build/eco2/reports/eco2.spares.rpt``. The worst slack through a used
-spare was +389.4 ps for setup at SS and +31.3 ps for hold at FF in the
-stage's own timing. The specification (section Release 1.3) puts the cost
-of a new wire of 25 um at about 26 ps at SS with the aged derate, and that
-of a spare gate put into a path at 80 to 100 ps with its two wires. A new
+52 nets in the sign-off's count (run r39). The stage's own report is
+``build/eco2/reports/eco2.spares.rpt``, and in that run it gave a worst
+slack through a used spare of +375.1 ps for setup at SS and +33.0 ps for
+hold at FF. The specification (section Release 1.3) puts the cost of a new
+wire of 25 um at about 26 ps at SS with the aged derate, and that of a
+spare gate put into a path at 80 to 100 ps with its two wires. A new
 wire also loads the base net that it joins. On the layout of release 1.3
 the first form of revision 2 took four base nets over the 150 ps
 transition limit (up to 202 ps, record r25), and its stage now moves the
@@ -1019,7 +1044,7 @@ them sets the length of its new wires. Besides the nearest spare of each
 kind, the floorplan check gives the largest distance from a cell to its
 fourth-nearest.
 
-.. list-table:: Farthest spare from a cell of the core, x plus y, run r37
+.. list-table:: Farthest spare from a cell of the core, x plus y, run r39
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -1028,7 +1053,7 @@ fourth-nearest.
      - Grade (um)
      - Derivative (um)
    * - one of any ``clk`` kind
-     - 30.5 to 33.8
+     - 30.6 to 33.8
      - 36.5 to 38.7
      - 34.9 to 37.7
    * - four of a kind that each group holds once (``flop``, ``nand2``,
@@ -1061,7 +1086,7 @@ ps transition limit at SS (Khella-DU design review, case S3), and the 67
 um of the derivative is past it. A register of four flops whose loads lie
 apart should therefore keep a spare buffer in hand for each far QN. The
 flops of threads 2 and 3 in revision 2 came 44 and 48 um at most from the
-cells they join (run r37). The worst cell of each ``clk`` row lies at the
+cells they join (run r39). The worst cell of each ``clk`` row lies at the
 edge of the core, where a fix is unlikely: a port buffer in a corner for
 four spares (the input buffer of ``scan_in[0]`` in the base), and a port
 or clock buffer for one. The base and the derivative have two ``cfg_flop``
