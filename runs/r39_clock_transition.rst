@@ -50,8 +50,8 @@ The check on bad inputs:
 
 * Release 1.6's layouts (the rebuild of 3fee368): ``CHECK clock_slew_ps
   83.66 at clkbuf_leaf_73_clk/Y, 16 over limit 80 FAIL`` on the base,
-  the same 16 leaf outputs as the flow's report, and 16 over on revision
-  2, the grade and the derivative as well (table below), each at 82.8 to
+  the same 16 leaf outputs as the flow's report, and 16 over on both
+  revisions, the grade and the derivative as well (table below), each at 82.8 to
   83.7 ps.
 * ``tests/cases/clock_report/tight_slew.limits`` on the small trunk case,
   the case ``clock_slew`` of ``make checks-bad-inputs``, which passes only
@@ -105,7 +105,7 @@ Clock transition
      - 83.66 ps, ``clkbuf_leaf_73_clk/Y``
      - 62.1 to 62.8 ps
      - 16
-   * - revision 2, release 1.6
+   * - revisions 1 and 2, release 1.6
      - 11,170
      - 83.66 ps, ``clkbuf_leaf_73_clk/Y``
      - 62.1 to 62.8 ps

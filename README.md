@@ -106,8 +106,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 design and bench checks of revisions 1 and 2 on their patched copies, synthesis, the reset reach
 check of the synthesized netlist, the layout through detailed placement with the spares, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on the placed DEF
-and the floorplan check with the spare plan. It took 615 s at the Makefile's eight threads on a
-clean clone of 15eb265 with an empty HOME, on an idle machine. It leaves to `make signoff` routing, the ECOs, the 900 MHz grade and the portrait
+and the floorplan check with the spare plan. It took 720 s at the Makefile's eight threads on a
+clean clone of ed76777 with an empty HOME. It leaves to `make signoff` routing, the ECOs, the 900 MHz grade and the portrait
 derivative (CI builds neither), the views, the project's checks on the routed databases, the
 leakage figures and every sign-off check that needs a routed layout (timing, power, IR drop, DRC,
 LVS, gate-level runs, frozen, equivalence of the final netlists).
