@@ -3,7 +3,7 @@ r39: clock transition at the bank clock pins, release 1.6.1
 =================================================================
 
 Release 1.6's layouts had 16 clock pins over the specification's 80 ps
-clock-path transition at SS in every configuration, in both modes. This
+clock-path transition at SS in every configuration. This
 record gives the cause, the change of the clock tree step, the project's
 new clock transition check, and the build and sign-off of all five
 configurations that followed.
@@ -11,8 +11,8 @@ configurations that followed.
 Cause
 =====
 
-On a rebuild of 3fee368 (release 1.6) on this machine, whose flow timing
-equals r37's, the flow's own limit report at ``6_final``
+On a rebuild of f747572, whose design files are those of 3fee368 (release
+1.6), the flow's own limit report at ``6_final``
 (``reports/6_final.drv.rpt``) listed 16 pins over the SDC's
 ``-clock_path 80`` limit at SS, 83.7 to 84.6 ps, and no other pin: the
 outputs of 16 leaf buffers, each a ``BUFx4`` driving one clock pin of a
@@ -48,14 +48,14 @@ folder.
 
 The check on bad inputs:
 
-* Release 1.6's layouts (the rebuild of 3fee368): ``CHECK clock_slew_ps
+* Release 1.6's layouts (the rebuild of f747572): ``CHECK clock_slew_ps
   83.66 at clkbuf_leaf_73_clk/Y, 16 over limit 80 FAIL`` on the base,
   the same 16 leaf outputs as the flow's report, and 16 over on both
-  revisions, the grade and the derivative as well (table below), each at 82.8 to
-  83.7 ps.
-* ``tests/cases/clock_report/tight_slew.limits`` on the small trunk case,
-  the case ``clock_slew`` of ``make checks-bad-inputs``, which passes only
-  if the check's own FAIL line appears: failed as it must in this run (10
+  revisions, the grade and the derivative as well (table below), each
+  at 82.8 to 83.7 ps.
+* ``tests/cases/clock_report/tight.limits`` on the small trunk case, the
+  case ``clock_slew`` of ``make checks-bad-inputs``, which passes only if
+  the check's own FAIL line appears: failed as it must (10
   pins over 5 ps, worst 22.50 ps).
 
 What was run
